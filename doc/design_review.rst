@@ -1,0 +1,170 @@
+Vicosa-CBR design review
+========================
+
+The plan was reviewed twice before the RTL was written, each time by readers
+who had only the requirements and the plan and worked concrete cases through
+it. The first review gave R1 to R10, the second S1 to S6. Each finding below
+has the case that failed, its severity, the fix or the reason for none, and
+the testbench run (``+test=NAME``) or flow run that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 16-byte frames on both channels each started a 64-byte cell at bank 0,
+       so one bank took every write and the reader moved one fragment every
+       four cycles (0.25 commits a cycle).
+     - serious
+     - 16-byte slots. Slot k of a fragment goes to bank (rot + k) mod 4, and
+       each writer's bank pointer runs on across fragments. The reader has
+       priority on its bank and reads one slot a cycle.
+     - ``workload``: ``commits_per_cycle`` must be 1.0, with both writers and
+       the reader meeting on one bank.
+   * - R2
+     - A 9,000-byte fragment needed more cells than a channel's ring held and
+       was dropped into an empty buffer.
+     - serious
+     - One pool of 256 blocks of 64 bytes for both channels, taken as payload
+       arrives. A 16,383-byte fragment fits an empty buffer.
+     - ``mixed``: 9,000 and 16,383-byte fragments into an empty buffer.
+       ``full``: a drop at the header for want of room, counted, with the
+       next fragment accepted.
+   * - R3
+     - While a split SDU was open only its Port-ID could commit, and the loss
+       rule cut the SDU in two with nothing lost.
+     - serious
+     - Every in-order fragment commits at once, and Port-IDs interleave on the
+       egress at fragment boundaries with their SDU state in the context
+       SRAM.
+     - ``mixed``: a split SDU with 40 SDUs of other Port-IDs between its
+       fragments, delivered whole, ``TRUNCATED`` 0.
+   * - R4
+     - Sequence 6 read the expected value before sequence 5 committed, entered
+       waiting and was never compared again.
+     - serious
+     - A new entry compares itself with every entry and with the entry
+       committing in its cycle, and holds a successor bit for it. Commits set
+       the successor in order.
+     - ``striped``: single-fragment SDUs of one Port-ID striped at zero skew,
+       ``LOSS`` 0. The merge pipeline model checks the same hazard.
+   * - R5
+     - After a skip of sequence 10, a late 10 matched again only after
+       65,536 fragments and blocked the ring.
+     - serious
+     - A fragment behind its expected value by signed 16-bit distance is
+       dropped, counted and its blocks freed. A skip goes to the smallest
+       number ahead.
+     - ``loss``: loss followed by the late fragment, and a sequence wrap from
+       65,535 to 0.
+   * - R6
+     - A counter read during ``rst_n`` alone waited for a ``clk_root``
+       answer that never came and stalled the fabric.
+     - serious
+     - The datapath reset state is synchronized into ``hclk``. Accesses that
+       need ``clk_root`` get ERROR while it is set, and a waiting one ends
+       with ERROR when ``rst_n`` asserts.
+     - ``reset_datapath``: a read during ``rst_n``, at its assertion under a
+       waiting read, and in the first cycle after it ends.
+   * - R7
+     - The latency estimate left out the payload fill and the read slot, and
+       a lone fragment waited for the lagging channel's skew.
+     - moderate
+     - The budget counts the fill. The aligner releases the leading channel
+       while the other has nothing waiting and the window has room.
+     - ``latency``: ``latency_cycles`` at most 40, aligned and with skew.
+   * - R8
+     - Egress pins at 0.2 um ran off the east end of a 212 um edge.
+     - moderate
+     - Pitches of 0.336 um (ingress) and 0.192 um (egress), multiples of the
+       M5 track.
+     - The floorplan check in CI: pin sides, order, pitch, and the centre
+       position of ``clk_root`` and ``div_sync``.
+   * - R9
+     - The merge engine's own figures came to about 16,400 cells against
+       11,000 budgeted, so no ``WINDOW`` reached 50,000 cells.
+     - moderate
+     - The engine is budgeted anew and ``WINDOW`` is chosen from the first
+       synthesis.
+     - First synthesis cell count by unit, recorded in a run record.
+   * - R10
+     - In shift, ``scan_clk`` entered after the dividers, so ``clk_root``
+       registers saw it about 150 ps late.
+     - moderate
+     - A delay line matching the divider path on the ``scan_clk`` input of
+       the ``clk_d2`` and ``clk_d4`` muxes. Lockup latches where chains
+       cross trees.
+     - The skew script at SS and FF in both modes, and the scan shift
+       simulation, once the clock trees are built.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A channel that stopped in mid-payload left the reader waiting for
+       slots that never came, and the other channel's traffic was dropped.
+     - serious
+     - A payload timeout, an early frame start or a ``cw_fail`` payload word
+       aborts the fragment. The reader stops at the abort flag, frees the
+       fragment's blocks, and reassembly truncates the SDU.
+     - ``errors``: a channel stops in mid-payload while the other keeps
+       sending, and a frame start cuts a fragment.
+   * - S2
+     - Reserving a whole fragment at its header dropped every second in-order
+       9,000-byte fragment, because the first was freed only after its last
+       read.
+     - serious
+     - Blocks are taken as payload arrives and freed once read, so a fragment
+       read while it arrives holds a few blocks.
+     - ``mixed``: back-to-back 9,000-byte fragments on one channel, all
+       delivered.
+   * - S3
+     - After a reset the expected numbers restarted at 0 while the sender went
+       on at 40,000, and every fragment was late for 25,536 fragments.
+     - serious
+     - A valid bit per Port-ID, cleared by ``rst_n`` and by ``CMD``. The
+       first fragment of an invalid Port-ID is in order and sets the expected
+       value.
+     - ``loss``: a sender that restarts its numbering after a ``CMD``
+       invalidate. ``reset_datapath``: traffic after ``rst_n`` that goes on
+       from the sender's old numbers.
+   * - S4
+     - Two SDUs of one Port-ID could share an egress word, which hid their
+       boundary.
+     - serious
+     - The gearbox closes the word at every LF fragment. A new SDU always
+       starts a new word.
+     - Every run's scoreboard checks that ``eg_start`` begins a word and
+       that ``eg_end`` ends it.
+   * - S5
+     - One missing fragment held the ring tail, used up the tags and stopped
+       every Port-ID until the loss timer expired.
+     - serious
+     - There is no ring tail. Blocks and tags are freed one by one as they
+       are read, so a waiting fragment holds only its own blocks.
+     - ``full``: one missing fragment of one Port-ID with heavy traffic on
+       another, which flows on.
+   * - S6
+     - The next-header rule found padding after a payload of 1 to 4 bytes,
+       and allowed 12-byte frames with two descriptors in one word.
+     - serious
+     - The next header lies 8 + max(8, PLI rounded up to 4) bytes on, so a
+       non-idle frame is at least 16 bytes.
+     - ``striped``: PLI 1 to 8 at every 4-byte offset.

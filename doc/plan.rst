@@ -1,0 +1,422 @@
+Vicosa-CBR design plan
+======================
+
+Vicosa-CBR is the upstream channel-bonding receiver of one bonded 50G-PON OLT
+port. Two FEC-decoded wavelength streams arrive on the south edge, XGEM frames
+are delineated and checked, fragments are aligned by superframe, put back into
+sequence order per XGEM Port-ID, joined into SDUs and sent out on one 512-bit
+stream. The block is hardened once in ASAP7 for 1.125 GHz at SS (0.63 V, 100 C)
+and instanced eight times by the chip. This document is the specification: the
+ports, registers and the behaviour seen at them are in ``interface.rst``, and
+the review findings with their tests are in ``design_review.rst``.
+
+Background on the XGEM framing is taken from ITU-T G.9804.2, clause 9 (XGEM
+framing), whose header layout and HEC code are also those of ITU-T G.987.3,
+clause 8.
+
+Data flow
+---------
+
+Each channel runs through its own parser on ``clk_d2``. The parser delineates
+XGEM frames, checks the HEC, filters Port-IDs and realigns the payload to
+16-byte slot words. The slot words and the header fields cross into
+``clk_root``, where a channel writer takes a block of the reorder buffer for
+each fragment, writes the payload into the banks and writes a 64-bit
+descriptor into its channel's descriptor store. The deskew aligner reads both
+stores and passes at most one descriptor a cycle to the merge engine, which
+puts each Port-ID's fragments back into sequence order and commits one
+fragment a cycle. Committed fragments are read out of the banks in commit
+order, the reassembly keeps the SDU state of each Port-ID, and the gearbox
+packs the bytes into 512-bit words for the ``clk_d4`` egress register.
+
+.. code-block:: text
+
+   ch0 pins -> parser 0 (clk_d2) -> writer 0 -> desc store 0 -+
+                                       |                      +-> aligner -> merge engine
+   ch1 pins -> parser 1 (clk_d2) -> writer 1 -> desc store 1 -+          (window, expected table)
+                                       |                                         |
+                                  bank scheduler <--- reader <--- commit queue <-+
+                                  4 banks x 2 SRAMs     |
+                                                        v
+                                  reassembly (context SRAM) -> gearbox -> egress (clk_d4) -> eg pins
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - ``clk_root``
+     - port
+     - 888.9 ps
+     - writers, aligner read side, merge engine, buffer, reassembly, gearbox, counters
+   * - ``clk_d2``
+     - divide-by-2 register on ``clk_root``
+     - 1,777.8 ps
+     - ingress capture and parsers
+   * - ``clk_d4``
+     - divide-by-4 register on ``clk_root``
+     - 3,555.6 ps
+     - egress register and skid buffer
+   * - ``hclk``
+     - port, asynchronous
+     - 4,000 ps
+     - AHB slave and configuration registers
+   * - ``scan_clk``
+     - port
+     - 10,000 ps
+     - every register, in scan shift only
+
+The divider registers run on the raw ``clk_root`` and have no reset, because
+the divided clocks must run while the datapath is in reset. ``div_sync`` is
+registered on ``clk_root``. In the cycle after the registered ``div_sync`` is
+1, both divided clocks rise together, so the neighbour drives a one-cycle
+``div_sync`` pulse aligned with its own divided clock, once after power-up and
+whenever it wants to check the phase. A pulse that agrees with the running
+phase changes nothing. Until the first pulse the divided clocks have no
+defined phase.
+
+Each divided clock is defined on a buffer after its divider register. A clock
+mux per functional clock (``clk_root``, ``clk_d2``, ``clk_d4``, ``hclk``)
+selects ``scan_clk`` when ``scan_mode`` is 1. The ``scan_clk`` input of the
+``clk_d2`` and ``clk_d4`` muxes passes through a delay line that matches the
+divider register's clock-to-output and its buffer, so that in shift all trees
+see ``scan_clk`` together.
+
+Transfers between related clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three transfers are timed as one ``clk_root`` period with no exception:
+
+* the parser's output register (``clk_d2``) into the writer's capture
+  register (``clk_root``), which loads only in the ``clk_root`` cycle that
+  follows a ``clk_d2`` edge. The enable comes from a ``clk_root`` copy of the
+  divider phase, so each word is captured exactly once.
+* the counter event pulses and the configuration fields between ``clk_root``
+  and ``clk_d2``, which are registers on both sides.
+* the gearbox's output word (``clk_root``) into the egress register
+  (``clk_d4``), and the egress's free-space flag back into ``clk_root``.
+
+Because these are one-period paths, whatever the divider register and its mux
+add to ``clk_d2`` and ``clk_d4`` comes straight out of them. The ``clk_root``
+tree is therefore built longer by the divider path, and the three trees meet
+within 80 ps at the crossing registers.
+
+Resets
+------
+
+``rst_n`` resets the datapath in ``clk_root``, ``clk_d2`` and ``clk_d4``, and
+``hresetn`` resets the AHB slave and the configuration. Each is asserted
+asynchronously and released through a two-register synchronizer in every
+domain that it reaches. In ``scan_mode`` the synchronizers are bypassed, so
+that the reset port controls every register directly.
+
+``rst_n`` alone empties the datapath and clears the expected-sequence table
+(every Port-ID becomes invalid, see below), the counters and the buffer. It
+leaves the configuration as it was, because the ``clk_root`` copy of the
+configuration is reset only by ``hresetn``. ``hresetn`` alone returns the
+configuration to its defaults in both ``hclk`` and ``clk_root`` and ends any
+AHB transfer. The datapath keeps running with the default configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - derived from
+   * - ``rst_n``
+     - 16 ns
+     - 3 ``hclk`` cycles for the ``hclk`` status synchronizer to see it and
+       clear a pending request, plus one cycle of margin
+   * - ``hresetn``
+     - 8 ns
+     - 2 ``hclk`` cycles, so that the AHB response registers see it on an edge
+
+Both can be asserted at any time, alone or together, and in any cycle of a
+transfer between clocks. Ingress words are ignored while ``rst_n`` is
+asserted and until the next ``chC_frame_start`` after its release.
+``eg_valid`` is 0 during ``rst_n``. ``ahb_hreadyout`` is 1 and no transfer is
+accepted during ``hresetn``.
+
+Ingress parser
+--------------
+
+The parser registers the channel's inputs on ``clk_d2`` and follows the XGEM
+chain from the PHY frame start. Byte 0 of a word is ``chC_data[127:120]``. A
+frame starts at byte 0 of the word that carries ``chC_frame_start``. A header
+is 8 bytes (PLI 14 bits, key index 2, Port-ID 16, options 18, LF 1, HEC 13)
+and can begin at byte 0, 4, 8 or 12, so it can straddle two words. The parser
+works on the previous word and the current one, and looks at headers that
+begin in the previous word.
+
+The next header follows 8 bytes after a header whose PLI is 0 (an idle frame),
+and ``8 + max(8, PLI rounded up to 4)`` bytes after any other, because XGEM
+pads a payload to at least 8 bytes. Non-idle frames are therefore at least
+16 bytes long, and at most one non-idle header begins in a word. Two headers
+can begin in one word only when the first is idle. The pointer update is a
+one-cycle loop at ``clk_d2``. The HEC is checked one stage later.
+
+The HEC is the BCH(63,12) code of ITU-T G.987.3 clause 8.1.1.4 on the first
+51 header bits, with generator x^12+x^10+x^8+x^5+x^4+x^3+1, followed by one
+bit of even parity over all 64 bits. The parser corrects nothing: a non-zero
+syndrome or a parity error is a HEC failure.
+
+A HEC failure, or a header that begins in a word flagged by ``chC_cw_fail``,
+ends delineation until the next ``chC_frame_start``, and is counted. A
+header whose Port-ID is 0xFFFF is idle and is skipped. A header whose Port-ID
+high byte differs from ``PORT_BASE`` is filtered: its payload is skipped and
+it is counted. Every other header starts a fragment.
+
+The payload is shifted by whole 4-byte lanes so that its first byte is byte 0
+of a 16-byte slot word, and the parser emits one slot word per ``clk_d2``
+cycle at most. A fragment ends as an abort when its payload is cut short:
+``chC_frame_start`` arrives before its last byte, ``chC_valid`` stays low for
+``PAYLOAD_TIMEOUT`` cycles inside its payload, or a payload word is flagged by
+``chC_cw_fail``. The writer then ends the fragment, and the reader treats it
+as lost.
+
+Reorder buffer
+--------------
+
+The buffer holds 16 KB in four banks, each two ``fakeram_256x64`` with one
+address (128 bits a row). It is organised as 256 blocks of four 16-byte
+slots. Block ``b`` is row ``b`` of every bank, and slot ``k`` of a fragment is
+written to bank ``(rot + k) mod 4``, where ``rot`` is the writer's bank
+pointer when the fragment started. Each writer's bank pointer advances by one
+with every slot that it writes, across fragment boundaries, so short fragments
+rotate over the banks (finding R1).
+
+Blocks are taken as payload arrives, not at the header (second review, case
+2). The header takes the fragment's first block, whose number is also the
+fragment's tag. Every fourth slot takes the next block, and the writer records
+it in the link table. A block is freed as soon as the reader has read its last
+slot, or when the fragment is dropped, so a long fragment that is read while
+it arrives holds only a few blocks. A 16,383-byte fragment needs 256 blocks
+and fits only an empty buffer (finding R2). A header that finds no free block
+or a full descriptor store drops its fragment whole and is counted. A
+fragment that finds no free block in mid-payload is aborted.
+
+Block pool
+~~~~~~~~~~
+
+The pool keeps a bitmap of free blocks, a link table (256 x 8 bits with a
+valid bit) and, per block, an end flag and an abort flag. A two-stage
+find-first scan over the bitmap keeps one prefetched free block ready for
+each writer and serves them alternately. Freeing sets the bitmap bit. The
+pool reports the number of free blocks to the merge engine's loss rule.
+
+Channel writer
+~~~~~~~~~~~~~~
+
+The writer captures the parser's output in the ``clk_root`` cycle after each
+``clk_d2`` edge. At a header it takes its prefetched block, forms the
+descriptor and writes it into the channel's descriptor store. Its slot words
+go into a staging FIFO of 8 entries (bank, row, data). Each cycle the bank
+scheduler writes the head of each staging FIFO into its bank, unless the
+reader uses that bank in the cycle or the other writer's head wants it too
+(the writers then alternate). The reader has priority, because it must
+keep up one slot a cycle. When a slot has been written the writer publishes
+the tag and the slot count of the fragment that it is draining, and sets the
+block's end flag after the fragment's last slot. A FIFO that is full when a
+slot word arrives aborts that fragment.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:56
+     - Port-ID low byte (the context index)
+   * - 55:40
+     - sequence number (options bits 15:0)
+   * - 39:26
+     - PLI
+   * - 25:18
+     - first block, also the fragment tag
+   * - 17:16
+     - bank pointer ``rot`` of slot 0
+   * - 15
+     - LF
+   * - 14
+     - channel
+   * - 13:8
+     - superframe count, low 6 bits
+   * - 7:0
+     - 0
+
+Deskew aligner
+--------------
+
+Each writer writes descriptors into its own ``fakeregfile_64x64`` on
+``clk_root``, and the aligner reads them on ``clk_root``. The stores are
+circular buffers with their pointers in ``clk_root``. Each channel keeps the
+superframe count of its last ``chC_frame_start``. The aligner releases a
+channel's head descriptor of superframe S when:
+
+* the other channel has reached S (modular 6-bit distance from S to its
+  count is below 32), or
+* the other channel is disabled in ``CTRL``, or has sent no frame start for
+  ``ALIGN_TIMEOUT`` cycles, or
+* the other channel's store is empty and the window has more than
+  ``LEAD_FREE`` free entries.
+
+The last rule keeps a lone in-order fragment from waiting for the skew
+(finding R7). Of two releasable heads the one of the older superframe goes
+first, otherwise the channels alternate. A descriptor is released only when
+the window has a free entry counting the ones in the insertion stages.
+
+Sequence merge engine
+---------------------
+
+The engine keeps ``WINDOW`` entries, an expected sequence number and a valid
+bit for each of the 256 Port-IDs, and commits one fragment a cycle. The
+expected table is kept in registers, because it is read at insertion and
+written at commit in the same cycle.
+
+Insertion
+~~~~~~~~~
+
+Stage I1 registers the released descriptor and reads its Port-ID's valid bit
+and expected value, with the value of a commit or skip in flight forwarded to
+it. Stage I2 decides:
+
+* If the Port-ID is invalid, the fragment is in order and sets the expected
+  value to its sequence number (second review, case 3). The context word is
+  treated as empty when it reaches reassembly.
+* If its sequence equals the expected value it is in order.
+* If it lies behind the expected value by modular 16-bit distance (the
+  difference, read as a signed number, is negative), it is late: it is not
+  entered, its blocks are freed unread and it is counted (finding R5).
+* Otherwise it enters the window waiting.
+
+A new entry also compares its (Port-ID, sequence) with every entry, and with
+the entry committing in the same cycle (finding R4), and records which entry
+it succeeds and which entry succeeds it.
+
+Commit
+~~~~~~
+
+Each entry holds a valid flag, an in-order flag, its descriptor and a row of
+the successor matrix (bit j set when the entry has the Port-ID of entry j and
+the next sequence number). An age matrix orders the entries. Every cycle the
+oldest in-order entry commits. Its row of the successor matrix selects the
+entry that becomes in order, so the loop is a priority pick, a one-hot select
+and an OR, with no adder or comparator in it. The expected table is written
+one cycle after the commit. A commit is made only when the commit queue has
+room.
+
+Loss
+~~~~
+
+Loss is declared when no entry is in order and the window is full, a
+descriptor store is full or fewer than 8 blocks are free, or when the oldest
+entry has waited ``LOSS_TIMEOUT`` cycles. The engine then stops releases and
+commits, finds the smallest sequence number ahead of the expected value among
+the entries of the oldest entry's Port-ID, sets the expected value to it,
+marks that entry in order and puts a loss event for the Port-ID into the
+commit queue. It takes at most ``WINDOW`` + 6 cycles.
+
+Commit queue and reader
+-----------------------
+
+The commit queue (8 entries) carries three kinds of event in order: a
+committed fragment, a fragment to drop (late), and a loss on a Port-ID. The
+reader takes the fragment's slots in order, one a cycle. It reads slot ``k``
+only after the writer has written it, that is when the block's end flag is
+set or the writer's published tag and count cover it. After the last slot of
+a block it frees the block and follows the link. When the abort flag of the
+fragment's tag is set, it stops, tells reassembly, and frees the blocks that
+the writer linked. A dropped fragment is walked and freed once the writer has
+ended it.
+
+Reassembly
+----------
+
+Reassembly keeps, per Port-ID, whether an SDU is open, whether fragments are
+being dropped after a loss, and the SDU's byte count, in one 32-bit word of
+the ``fakeram7_256x32``. It reads the word when the Port-ID changes and
+writes it back when the next change comes, and holds the current Port-ID's
+state in registers meanwhile.
+
+* A fragment of a Port-ID that is dropping is discarded. If it has LF set,
+  the Port-ID stops dropping after it.
+* A loss event, an aborted fragment or an SDU that grows past ``MAX_SDU``
+  closes an open SDU at once with an ``eg_end`` word that carries one filler
+  byte (0x00), so the neighbour's frame check rejects it, and sets the
+  dropping state. The SDU is counted as truncated.
+* Otherwise the fragment's bytes go to the gearbox. The first word of an SDU
+  has ``eg_start``, the word that holds an LF fragment's last byte has
+  ``eg_end``.
+
+Gearbox and egress
+------------------
+
+The gearbox packs the bytes of consecutive fragments of one Port-ID into a
+512-bit word with a 64-lane byte rotator. A word is closed when it is full,
+when it holds an LF fragment's last byte (second review, case 4), when the
+next fragment has another Port-ID, or when no fragment follows its last byte
+in the next cycle. ``eg_empty`` gives the unused bytes of any closed word.
+Closed words go into a two-word queue, and the egress register on ``clk_d4``
+takes one word per ``clk_d4`` cycle when its two-entry skid buffer has room.
+``eg_ready`` is registered, so the skid buffer absorbs the word in flight.
+
+AHB slave and configuration
+---------------------------
+
+The slave runs on ``hclk``. Its outputs come from registers. Configuration
+registers live in ``hclk``. After each write, and after ``rst_n`` is released,
+the slave copies the whole configuration into ``clk_root`` by a
+request/acknowledge handshake through two-register synchronizers. Counters
+live in ``clk_root`` and are read as a snapshot by the same handshake, and a
+command write (invalidating Port-IDs) is passed the same way. The datapath
+reset state is synchronized into ``hclk``. While it is set, a counter read or
+a command write gets a two-cycle ERROR response, and a pending request is
+dropped when ``rst_n`` asserts (finding R6).
+
+Latency
+-------
+
+A lone in-order fragment, counted in ``clk_root`` cycles from the ``clk_d2``
+edge that captures its header word to the ``clk_d4`` edge that presents its
+first egress word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register, parser (header window, HEC, output)
+     - 8
+   * - writer capture, descriptor store write and read
+     - 4
+   * - aligner, insertion I1 and I2, commit
+     - 4
+   * - commit queue, reader, bank read
+     - 3
+   * - reassembly and gearbox
+     - 3
+   * - transfer to ``clk_d4``
+     - up to 4
+   * - total
+     - 26, plus the time the first 64 bytes take to arrive (up to 8)
+
+The limit is 40 cycles, with the channels aligned or skewed.
+
+Floorplan
+---------
+
+The outline is 1.6:1, fixed at RTL freeze from 53% starting utilization. The
+south edge carries channel 0 at its west end, then channel 1, ``clk_root`` and
+``div_sync`` at the centre, and the egress to the east. Ingress pins stand at
+0.336 um and egress pins at 0.192 um, both whole multiples of the 48 nm M5
+track. The west edge carries AHB, scan and reset. The eight bank SRAMs stand
+along the north edge in four mirrored pairs, the descriptor stores above their
+parsers, and the context SRAM at the east edge above the gearbox. Signals
+route on M1 to M7, and M8 and M9 carry the power mesh with the block pins.
