@@ -1,0 +1,156 @@
+// Clock and reset unit.
+// clk_root is divided by registers on the raw port clock, which have no reset
+// so that the divided clocks keep running through rst_n. A registered div_sync
+// restarts the count, and both divided clocks rise at the next clk_root edge.
+// Every functional clock then passes a scan mux, and every reset is released
+// through a synchronizer in each domain that it reaches.
+
+module cbr_clock_reset (
+  input  logic       clk_root,
+  input  logic       div_sync,
+  input  logic       rst_n,
+  input  logic       hclk,
+  input  logic       hresetn,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  output logic       clk_root_g,
+  output logic       clk_d2_g,
+  output logic       clk_d4_g,
+  output logic       hclk_g,
+  output logic       rst_root_n,
+  output logic       rst_d2_n,
+  output logic       rst_d4_n,
+  output logic       rst_h_n,
+  output logic       rst_cfg_n,
+  output logic       rst_dp_h,
+  output logic [1:0] root_phase
+);
+
+  // divider on the raw clk_root
+  logic       sync_q;
+  logic [1:0] count;
+  logic [1:0] count_next;
+  logic       clk_d2_q;
+  logic       clk_d4_q;
+
+  assign count_next = sync_q ? 2'd0 : count + 2'd1;
+
+  always_ff @(posedge clk_root) begin
+    sync_q   <= div_sync;
+    count    <= count_next;
+    clk_d2_q <= ~count_next[0];
+    clk_d4_q <= ~count_next[1];
+  end
+
+  // divided clock drivers
+  logic clk_d2_buffered;
+  logic clk_d4_buffered;
+
+  cbr_clock_buffer u_buffer_d2 (
+    .clk_in  (clk_d2_q),
+    .clk_out (clk_d2_buffered)
+  );
+
+  cbr_clock_buffer u_buffer_d4 (
+    .clk_in  (clk_d4_q),
+    .clk_out (clk_d4_buffered)
+  );
+
+  // scan muxes
+  logic scan_clk_delayed;
+
+  cbr_clock_delay u_scan_delay (
+    .clk_in  (scan_clk),
+    .clk_out (scan_clk_delayed)
+  );
+
+  cbr_clock_mux u_mux_root (
+    .clk_func  (clk_root),
+    .clk_scan  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_root_g)
+  );
+
+  cbr_clock_mux u_mux_d2 (
+    .clk_func  (clk_d2_buffered),
+    .clk_scan  (scan_clk_delayed),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_d2_g)
+  );
+
+  cbr_clock_mux u_mux_d4 (
+    .clk_func  (clk_d4_buffered),
+    .clk_scan  (scan_clk_delayed),
+    .scan_mode (scan_mode),
+    .clk_out   (clk_d4_g)
+  );
+
+  cbr_clock_mux u_mux_h (
+    .clk_func  (hclk),
+    .clk_scan  (scan_clk),
+    .scan_mode (scan_mode),
+    .clk_out   (hclk_g)
+  );
+
+  // divider phase seen by the datapath
+  // This copy follows the same rule as count but sits on clk_root_g, so the
+  // crossing enables are timed on the datapath tree.
+  logic phase_sync_q;
+
+  always_ff @(posedge clk_root_g) begin
+    phase_sync_q <= div_sync;
+    root_phase   <= phase_sync_q ? 2'd0 : root_phase + 2'd1;
+  end
+
+  // reset synchronizers
+  cbr_reset_sync u_reset_root (
+    .clk       (clk_root_g),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_root_n)
+  );
+
+  cbr_reset_sync u_reset_d2 (
+    .clk       (clk_d2_g),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_d2_n)
+  );
+
+  cbr_reset_sync u_reset_d4 (
+    .clk       (clk_d4_g),
+    .rst_in_n  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_d4_n)
+  );
+
+  cbr_reset_sync u_reset_h (
+    .clk       (hclk_g),
+    .rst_in_n  (hresetn),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_h_n)
+  );
+
+  cbr_reset_sync u_reset_cfg (
+    .clk       (clk_root_g),
+    .rst_in_n  (hresetn),
+    .scan_mode (scan_mode),
+    .rst_out_n (rst_cfg_n)
+  );
+
+  // datapath reset state in hclk
+  // It reads 1 while hresetn holds the slave, which matches the STATUS reset value.
+  logic datapath_reset_sync;
+
+  cbr_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_datapath (
+    .clk   (hclk_g),
+    .rst_n (rst_h_n),
+    .d     (~rst_n),
+    .q     (datapath_reset_sync)
+  );
+
+  assign rst_dp_h = scan_mode ? ~rst_n : datapath_reset_sync;
+
+endmodule
