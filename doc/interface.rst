@@ -170,25 +170,34 @@ Bit 0 makes the number of ones in the 64 bits even.
 
 A header is taken when its HEC is clean. A header with a HEC error, or one
 that begins in a word with ``chC_cw_fail``, stops the channel until its next
-``chC_frame_start`` and counts in ``HEC_FAIL``. A Port-ID of 0xFFFF is an idle
-frame and is skipped. A Port-ID whose high byte is not ``PORT_BASE`` is
-skipped and counted in ``FILTERED``. Any other header starts a fragment of the
-Port-ID, which is identified by its low byte.
+``chC_frame_start`` and counts in ``HEC_FAIL``. A header with PLI 0 is an idle
+frame of 8 bytes, whatever its Port-ID. A header with Port-ID 0xFFFF and a
+non-zero PLI is skipped with its payload. A Port-ID whose high byte is not
+``PORT_BASE`` is skipped with its payload and counted in ``FILTERED``. Any
+other header starts a fragment of the Port-ID, which is identified by its low
+byte.
+
+A channel disabled in ``CTRL`` goes on delineating, but skips every header
+with its payload without counting it, so a channel that is enabled again takes
+fragments from its next header on.
 
 A fragment is aborted, counts in ``ABORTED`` and is treated as lost when its
 payload is cut short: ``chC_frame_start`` arrives before its last byte,
 ``chC_valid`` is low for ``PAYLOAD_TIMEOUT`` ``clk_d2`` cycles inside it, or a
-payload word has ``chC_cw_fail``. A fragment that finds the buffer or its
-channel's descriptor store full at its header is dropped whole and counts in
-``NO_ROOM``, or, once started, aborted. ``chC_valid`` low between frames,
-or for fewer than ``PAYLOAD_TIMEOUT`` cycles inside one, is harmless.
+payload word has ``chC_cw_fail``. After a timeout the channel waits for its
+next ``chC_frame_start``. After a ``cw_fail`` abort it goes on with the next
+header, whose place the PLI gives. A fragment that finds the buffer, its
+channel's descriptor store or the parser's output queue full at its header is
+dropped whole and counts in ``NO_ROOM``. A fragment that finds no free block
+in mid-payload is aborted. ``chC_valid`` low between frames, or for fewer than
+``PAYLOAD_TIMEOUT`` cycles inside one, is harmless.
 
 Sequence order
 --------------
 
 Fragments of one Port-ID leave in sequence-number order, whatever channel they
 came on and however the channels are skewed, as long as the disorder fits the
-window (``WINDOW`` entries). Fragments of different Port-IDs keep no order
+window (``WINDOW`` entries, 16). Fragments of different Port-IDs keep no order
 between them.
 
 Each Port-ID has an expected sequence number and a valid bit. After ``rst_n``
@@ -222,16 +231,23 @@ An SDU is truncated when its Port-ID has a loss, one of its fragments is
 aborted, or it grows past ``MAX_SDU`` bytes. The SDU then ends at once with an
 ``eg_end`` word whose last valid byte is a filler byte 0x00, which the
 neighbour's frame check rejects, and ``TRUNCATED`` counts one. If the bytes so
-far fill their word, the filler goes alone into a new word. After a loss or
+far fill their word, the filler goes alone into a new word. An aborted
+fragment leaves an unspecified prefix of its bytes in the SDU ahead of the
+filler. After a loss or
 abort on a Port-ID, its fragments are dropped and counted in ``DROPPED`` up to
-and including the next fragment with LF, whether or not an SDU was open. A
-truncated SDU does not start dropping by itself.
+and including the next fragment with LF, whether or not an SDU was open. An
+aborted fragment that has LF itself ends its SDU, so no dropping follows it.
+An SDU that grows past ``MAX_SDU`` keeps a prefix of at most ``MAX_SDU`` bytes
+ahead of the filler, and the rest of it is dropped up to and including its
+fragment with LF.
 
 The egress follows valid/ready. A word is transferred at a ``clk_d4`` edge
 where ``eg_valid`` and ``eg_ready`` are both 1. While ``eg_valid`` is 1 and
 ``eg_ready`` is 0 the word and its fields hold. ``eg_ready`` may be low for any
-time; the block then fills and drops new fragments at their headers (counted
-in ``NO_ROOM``), never a fragment already accepted.
+time. The block then fills and drops new fragments at their headers (counted
+in ``NO_ROOM``), and a fragment that is arriving when the last block is taken
+is aborted. ``eg_valid`` is 0 from the first ``clk_d4`` edge after ``rst_n``
+asserts.
 
 Throughput and latency
 ----------------------
@@ -378,6 +394,10 @@ with no wait state. A read of a counter, or a write of ``CMD``, holds
 ``hclk`` cycles), then gives the data with OKAY. While the datapath is in
 reset (``STATUS`` bit 0), such an access gets the two-cycle ERROR response
 instead, and one that is waiting when ``rst_n`` asserts ends with it too.
+Because ``STATUS`` bit 0 follows ``rst_n`` through a synchronizer, such an
+access can also get ERROR in the first 3 ``hclk`` cycles after ``rst_n`` is
+released. Every other access is served from the first ``hclk`` cycle after
+``hresetn`` is released.
 ``STATUS`` bit 0 is set within 3 ``hclk`` cycles of ``rst_n`` asserting and
 cleared within 3 ``hclk`` cycles of its release.
 

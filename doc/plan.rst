@@ -110,10 +110,13 @@ Resets
 ------
 
 ``rst_n`` resets the datapath in ``clk_root``, ``clk_d2`` and ``clk_d4``, and
-``hresetn`` resets the AHB slave and the configuration. Each is asserted
-asynchronously and released through a two-register synchronizer in every
-domain that it reaches. In ``scan_mode`` the synchronizers are bypassed, so
-that the reset port controls every register directly.
+``hresetn`` resets the AHB slave and the configuration. ``rst_n`` is asserted
+asynchronously and released through a two-register synchronizer in each of
+its three domains. ``hresetn`` is an AHB reset, which the fabric releases on
+an ``hclk`` edge, so the slave takes it directly as a synchronous reset and
+can serve a transfer in the first cycle after it. Its copy in ``clk_root``
+goes through a synchronizer. In ``scan_mode`` the synchronizers are bypassed,
+so that the reset port controls every register directly.
 
 ``rst_n`` alone empties the datapath and clears the expected-sequence table
 (every Port-ID becomes invalid, see below), the counters and the buffer. It
@@ -134,7 +137,7 @@ AHB transfer. The datapath keeps running with the default configuration.
        clear a pending request, plus one cycle of margin
    * - ``hresetn``
      - 8 ns
-     - 2 ``hclk`` cycles, so that the AHB response registers see it on an edge
+     - 2 ``hclk`` cycles, so that the slave's registers see it on an edge
 
 Both can be asserted at any time, alone or together, and in any cycle of a
 transfer between clocks. Ingress words are ignored while ``rst_n`` is
@@ -275,8 +278,8 @@ the window has a free entry counting the ones in the insertion stages.
 Sequence merge engine
 ---------------------
 
-The engine keeps ``WINDOW`` entries, an expected sequence number and a valid
-bit for each of the 256 Port-IDs, and commits one fragment a cycle. The
+The engine keeps ``WINDOW`` entries (16, see Sizing), an expected sequence number and a
+valid bit for each of the 256 Port-IDs, and commits one fragment a cycle. The
 expected table is kept in registers, because it is read at insertion and
 written at commit in the same cycle.
 
@@ -350,7 +353,9 @@ state in registers meanwhile.
 * A loss event, an aborted fragment or an SDU that grows past ``MAX_SDU``
   closes an open SDU at once with an ``eg_end`` word that carries one filler
   byte (0x00), so the neighbour's frame check rejects it, and sets the
-  dropping state. The SDU is counted as truncated.
+  dropping state, unless the fragment in hand has LF and so ends the SDU
+  anyway. The SDU is counted as truncated. ``MAX_SDU`` is checked per slot,
+  and the slot that would pass it is dropped with the rest of the SDU.
 * Otherwise the fragment's bytes go to the gearbox. The first word of an SDU
   has ``eg_start``, the word that holds an LF fragment's last byte has
   ``eg_end``.
@@ -408,6 +413,46 @@ first egress word:
      - 26, plus the time the first 64 bytes take to arrive (up to 8)
 
 The limit is 40 cycles, with the channels aligned or skewed.
+
+Sizing
+------
+
+The first synthesis of the whole design (slow corner, registers kept) gave
+these counts of standard cells, without the 11 macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW``
+     - cells
+     - registers
+     - merge engine
+   * - 16
+     - 96,619
+     - 23,959
+     - 25,145
+   * - 32
+     - 107,054
+     - 26,394
+     - 35,894
+   * - 48
+     - 122,825
+     - 29,852
+     - 54,066
+
+No allowed ``WINDOW`` comes near the 50,000 cells first estimated, so
+``WINDOW`` is 16, the value nearest to it, and the planned size is corrected
+to about 100,000 placed cells. The estimate had counted the buffer at 7,000
+cells, but the linked blocks need a 256-entry link table with its read
+multiplexers (13,000 cells in the block pool). The gearbox, with its rotator,
+word queue and transfer register, takes 13,000 cells against 6,000, and the
+parsers with their output queues 9,000 each against 5,500. The expected
+table alone is 4,352 registers and a 256-to-1 read multiplexer. The run
+record ``runs/window-choice.rst`` has the figures by unit.
+
+A window of 16 still holds the disorder that the aligner lets through, because
+the aligner holds the leading channel by superframe under load and releases it
+early only while the window has more than ``LEAD_FREE`` (8) free entries.
 
 Floorplan
 ---------

@@ -1,0 +1,238 @@
+Vicosa-CBR physical flow
+========================
+
+Vicosa-CBR is laid out as one flat block with eleven macros: eight
+``fakeram_256x64`` banks, two ``fakeregfile_64x64`` descriptor stores and one
+``fakeram7_256x32`` context SRAM. The flow takes the RTL through synthesis at
+the slow corner (SS, 0.63 V, 100 C), builds the floorplan, places the pins,
+macros, taps and power grid, swaps every flop for its scan twin and places
+the cells, each step saving a database and a DEF. The tools behind each step
+and their versions are listed in ``tools/README.rst``.
+
+Running the stages
+------------------
+
+Everything runs from the repository root, and results go to
+``build/vicosa_cbr/`` (``results``, ``reports``, ``logs``).
+
+.. code-block:: text
+
+   make synth        # netlist and cell count by unit
+   make floorplan    # outline, pins, macros, taps and grid, scan swap
+   make place        # global placement, legalization, timing in both modes
+   make check        # floorplan and scan check of the placed DEF
+   make THREADS=8 place
+
+``THREADS`` (4 by default) sets the threads of every tool. A stage depends on
+a stamp that holds the sha256 of its inputs (``scripts/stamp.py``), so it
+reruns only when the content of a script, a constraint, the netlist or the
+database before it has changed, and touching a file does nothing. When a
+stage writes a database identical to the last one, the stages after it are
+skipped too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - result
+   * - synthesis
+     - ``tools/synth.tcl``
+     - ``1_synth.v``, ``reports/1_synth_units.txt``
+   * - outline
+     - ``flow/floorplan.tcl``
+     - ``2_1_floorplan``
+   * - pins
+     - ``flow/pins.tcl``
+     - ``2_2_pins``
+   * - macros, halos, blockages
+     - ``flow/macros.tcl``
+     - ``2_3_macros``
+   * - taps and power grid
+     - ``flow/power.tcl``
+     - ``2_4_power``
+   * - scan swap
+     - ``flow/scan.tcl``
+     - ``2_5_scan``
+   * - placement
+     - ``flow/place.tcl``
+     - ``3_1_place``
+   * - timing after placement
+     - ``flow/timing.tcl``
+     - ``reports/3_2_timing_func.rpt``, ``reports/3_2_timing_shift.rpt``
+   * - floorplan check
+     - ``scripts/check_floorplan.tcl``
+     - ``reports/3_3_check.txt``
+
+Each database stage also writes a ``.def`` beside its ``.odb``, because
+other tools can't read the router's database.
+
+A stage stops with a non-zero exit when the constraints don't read cleanly
+(any warning, such as a name that matches nothing), when an endpoint or a
+register is left untimed, when a macro leaves the core, overlaps another or
+is off the site and row grid, and when a supply pin is not on its net or the
+grid doesn't reach it (``check_power_grid``, and a via onto the M4 pins of
+every macro). The flow reads the constraints of ``func`` everywhere, and the
+timing stage reads each mode once. An endpoint that only an asynchronous
+reset reaches and a ``set_max_delay`` bounds counts as timed. Shift mode has
+two of these (the datapath reset state in the AHB slave and its synchronizer),
+because the reset synchronizers are bypassed there.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist, at 53% utilization for cell
+and macro area together, with a width to height ratio of 1.6. Cell area is
+the sum of the LEF outlines of the standard cells before the scan swap. The
+die adds 2.16 um on every side (8 rows, 40 sites), which holds the pins.
+
+.. code-block:: text
+
+   core area   = (cell area + macro area) / 0.53
+   core width  = sqrt(1.6 * core area), then the die is made a width of
+                 0.024 + n * 0.096 um so that its centre is on an M5 track
+   core height = core area / core width, in whole rows of 0.27 um
+
+The die is also never narrower than the south pins need, 212.6 um. Should the
+pins set the width, the core loses rows to keep 53%. At the first synthesis
+of the released RTL the numbers were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cell area
+     - 14,398.5 um2 (97,602 cells, 24,340 flops)
+   * - macro area
+     - 6,437.2 um2 (8 x 702.24, 2 x 234.08, 1 x 351.12)
+   * - core
+     - 250.830 x 156.600 um (4,645 sites x 580 rows)
+   * - die
+     - 255.192 x 160.920 um
+   * - utilization
+     - 53.0% before the scan swap
+
+The scan swap adds about 0.07 um2 per flop, and placement repair some more,
+so the placed design sits near 59%. The check allows 53% to 65%.
+
+Macros
+------
+
+The banks stand in a row along the north edge of the core, top aligned to
+the last whole row. Each bank is a pair: the high half (bits 127:64) is
+mirrored (``MY``) so that its pins face east, the low half stays upright
+(``R0``) with its pins facing west, and the 14.06 um channel between them
+holds the bank's address, write data and read registers and the hold buffers
+that the SRAM inputs need. The four pairs spread evenly from the west edge
+of the core to the east edge.
+
+The descriptor stores sit at 30% of the core height, each centred over the
+ingress pins of its channel, store 0 mirrored and store 1 upright so that
+their pins face each other across the aligner. The context SRAM is upright
+on the east edge at 28% of the core height, above the gearbox and egress
+registers.
+
+Every macro has a 2 um halo in which the rows are cut, so no cell lies next
+to a macro edge. A gap under 15 um between two macros (or a macro and the
+core edge) that no pair of pin edges faces gets a soft blockage, since logic
+there would have nowhere to route. With the present outline no gap is that
+narrow: the pairs are 23.8 um apart and the context SRAM is 32.5 um below
+the banks. All macro corners are on the site and row grid.
+
+Pins
+----
+
+The south edge carries 834 pins on M5, from west to east: channel 0,
+channel 1, ``clk_root`` and ``div_sync``, then the egress. Within a bus the
+highest bit is furthest west. ``clk_root`` sits exactly on the die centre,
+which is an M5 track, and ``div_sync`` one ingress pitch east of it. Every
+pitch is a whole number of 48 nm M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - pitch
+     - x (um), first to last
+   * - ``ch0_*``, ``ch1_*``
+     - 294
+     - 0.336
+     - 31.356 to 129.804
+   * - ``clk_root``, ``div_sync``
+     - 2
+     - 0.336
+     - 131.820, 132.156 (die centre 131.820)
+   * - ``eg_*``
+     - 538
+     - 0.192
+     - 133.836 to 236.940
+
+The west edge carries 124 pins on M4 at 0.48 um, from north to south: the
+AHB inputs and outputs, ``scan_en``, ``scan_mode``, ``scan_in``,
+``scan_out``, ``hclk``, ``hresetn``, ``rst_n`` and ``scan_clk``. They are
+centred between the core bottom and the bank row, from y = 90.684 um down to
+31.644 um, because the banks block M4 beside them. The numbers above are
+for the outline of the table in the last section and move with it.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, also over the macros
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh
+     - 1.6
+     - 21.6
+   * - M9
+     - mesh and block supply pins
+     - 1.6
+     - 21.6
+
+Signals use M1 to M7, so the straps below M8 are kept narrow. The M5 straps
+cross the M4 supply pins of every macro, where the macro grid drops vias.
+The V6 cuts between M6 and M7 are set 78 nm apart and the V8 cuts 114 nm
+apart, because the default via arrays break the kit's cut spacing there.
+Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row and at both
+row ends.
+
+Scan
+----
+
+After the grid, each plain flop is rebuilt as its scan twin under the same
+name (``DFFHQNx1`` to ``SDFHx1`` and so on), with ``scan_en`` on SE. Until the
+chains are stitched, SI joins the flop's own QN. Synthesis uses only flops
+that have a twin, so the only plain flops left are the ten asynchronous
+flops of the reset synchronizers, which have none, and the five divider
+registers on the raw ``clk_root``, which never move to ``scan_clk``.
+
+Timing after placement
+----------------------
+
+The timing stage estimates wires from the placement and times each mode at
+the slow corner with ideal clocks, so the reports show the logic and wires
+but no clock tree. Each report begins with the worst and total negative
+slack of each clock, then the worst paths and the 50 worst ``clk_root``
+endpoints.
