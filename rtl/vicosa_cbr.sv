@@ -1,7 +1,7 @@
 // Vicosa-CBR top: clocks, both ingress channels, reorder path, egress and registers
 
 module vicosa_cbr #(
-  parameter int WINDOW = 32
+  parameter int WINDOW = 16
 ) (
   input  logic         clk_root,
   input  logic         div_sync,
