@@ -223,7 +223,9 @@ module cbr_ahb (
   logic [31:0] read_value;
   logic [31:0] status;
 
-  assign status = {30'd0, copy_pending || copy_req, rst_dp_h};
+  // A configuration write in its data phase already counts as pending,
+  // because a STATUS read in that cycle must see bit 1 set.
+  assign status = {30'd0, config_write || copy_pending || copy_req, rst_dp_h};
 
   always_comb begin
     read_value = 32'd0;

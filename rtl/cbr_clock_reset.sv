@@ -3,14 +3,18 @@
 // so that the divided clocks keep running through rst_n. A registered div_sync
 // restarts the count, and both divided clocks rise at the next clk_root edge.
 // Every functional clock then passes a scan mux, and every reset is released
-// through a synchronizer in each domain that it reaches.
+// through a synchronizer in each domain that it reaches, except hresetn in hclk.
 
 module cbr_clock_reset (
   input  logic       clk_root,
   input  logic       div_sync,
   input  logic       rst_n,
   input  logic       hclk,
+  // hresetn is the synchronous reset of hclk and the asynchronous input of
+  // its clk_root synchronizer, both on purpose.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic       hresetn,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic       scan_clk,
   input  logic       scan_mode,
   output logic       clk_root_g,
@@ -124,12 +128,11 @@ module cbr_clock_reset (
     .rst_out_n (rst_d4_n)
   );
 
-  cbr_reset_sync u_reset_h (
-    .clk       (hclk_g),
-    .rst_in_n  (hresetn),
-    .scan_mode (scan_mode),
-    .rst_out_n (rst_h_n)
-  );
+  // The slave takes hresetn directly as its synchronous reset, since AHB-Lite
+  // releases it on an hclk edge. A synchronizer would hold the slave in reset
+  // through an access in the first cycle after the release. In scan mode the
+  // port drives these registers directly as well.
+  assign rst_h_n = hresetn;
 
   cbr_reset_sync u_reset_cfg (
     .clk       (clk_root_g),
@@ -139,14 +142,14 @@ module cbr_clock_reset (
   );
 
   // datapath reset state in hclk
-  // It reads 1 while hresetn holds the slave, which matches the STATUS reset value.
+  // No reset here, because a counter read in the first cycle after hresetn
+  // must see the real state of rst_n. rst_n is asserted from power-up, which
+  // sets this state before any transfer.
   logic datapath_reset_sync;
 
-  cbr_sync #(
-    .RESET_VALUE (1'b1)
-  ) u_sync_datapath (
+  cbr_sync u_sync_datapath (
     .clk   (hclk_g),
-    .rst_n (rst_h_n),
+    .rst_n (1'b1),
     .d     (~rst_n),
     .q     (datapath_reset_sync)
   );

@@ -36,7 +36,8 @@ module cbr_parser (
   output logic         sfc_valid,
   output logic [15:0]  sfc,
   output logic         hec_fail,
-  output logic         filtered
+  output logic         filtered,
+  output logic         no_room
 );
 
   localparam int QUEUE_DEPTH = 8;
@@ -115,7 +116,7 @@ module cbr_parser (
   logic        found;
 
   assign start    = in_valid & in_frame_start;
-  assign active   = start ? enable : locked & ~kill;
+  assign active   = start | (locked & ~kill);
   assign position = start ? 13'd1 : next_lane;
   assign found    = in_valid & active & (position < 13'd4);
 
@@ -257,6 +258,7 @@ module cbr_parser (
   logic        accept;
   logic        hec_event;
   logic        filter_event;
+  logic        refuse_event;
 
   logic [3:0]  used;
   logic [3:0]  reserved;
@@ -303,6 +305,7 @@ module cbr_parser (
     kill          = 1'b0;
     hec_event     = 1'b0;
     filter_event  = 1'b0;
+    refuse_event  = 1'b0;
 
     // payload timeout
     if (!word_valid) begin
@@ -365,21 +368,24 @@ module cbr_parser (
     end
 
     // headers that end in this word
+    // A disabled channel keeps delineation and skips each header with its
+    // payload, which lets it take the next header once it is enabled again.
     proceed = word_valid;
     for (int k = 0; k < 2; k++) begin
       if (proceed && header_found[k]) begin
-        if (!enable) begin
-          kill = 1'b1;
-          proceed = 1'b0;
-        end else if (header_broken[k] || !header_clean[k]) begin
+        if (header_broken[k] || !header_clean[k]) begin
           hec_event = 1'b1;
           kill = 1'b1;
           proceed = 1'b0;
         end else if (header_pli[k] == 14'd0 || header_port[k] == 16'hffff) begin
           // idle, skipped
+        end else if (!enable) begin
+          // disabled, skipped
         end else if (header_port[k][15:8] != port_base) begin
           filter_event = 1'b1;
-        end else if (header_room) begin
+        end else if (!header_room) begin
+          refuse_event = 1'b1;
+        end else begin
           accept = 1'b1;
           active_next = 1'b1;
           sent_next = 1'b0;
@@ -528,6 +534,7 @@ module cbr_parser (
       sfc_valid <= 1'b0;
       hec_fail  <= 1'b0;
       filtered  <= 1'b0;
+      no_room   <= 1'b0;
     end else begin
       hd_valid  <= pop & queue_flags[read_pointer][5];
       sl_valid  <= pop & queue_flags[read_pointer][4];
@@ -535,6 +542,7 @@ module cbr_parser (
       sfc_valid <= pop & queue_flags[read_pointer][0];
       hec_fail  <= hec_event;
       filtered  <= filter_event;
+      no_room   <= refuse_event;
     end
     hd_port  <= queue_port[read_pointer];
     hd_seq   <= queue_seq[read_pointer];

@@ -31,6 +31,7 @@ module cbr_writer #(
   input  logic [15:0]  sfc,
   input  logic         hec_fail,
   input  logic         filtered,
+  input  logic         no_room,
 
   // block pool
   input  logic         blk_avail,
@@ -88,6 +89,7 @@ module cbr_writer #(
   logic [15:0]  cap_sfc;
   logic         cap_hec_fail;
   logic         cap_filtered;
+  logic         cap_no_room;
 
   assign capture = !root_phase[0];
 
@@ -99,6 +101,7 @@ module cbr_writer #(
       cap_sfc_valid <= 1'b0;
       cap_hec_fail  <= 1'b0;
       cap_filtered  <= 1'b0;
+      cap_no_room   <= 1'b0;
     end else begin
       cap_hd_valid  <= capture && hd_valid;
       cap_sl_valid  <= capture && sl_valid;
@@ -106,6 +109,7 @@ module cbr_writer #(
       cap_sfc_valid <= capture && sfc_valid;
       cap_hec_fail  <= capture && hec_fail;
       cap_filtered  <= capture && filtered;
+      cap_no_room   <= capture && no_room;
     end
   end
 
@@ -232,19 +236,26 @@ module cbr_writer #(
   end
 
   // link, abort and event outputs
+  logic refused;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       link_we    <= 1'b0;
       abort_set  <= 1'b0;
-      ev_no_room <= 1'b0;
+      refused    <= 1'b0;
       ev_aborted <= 1'b0;
     end else begin
       link_we    <= old_take;
       abort_set  <= fragment_abort;
-      ev_no_room <= cap_hd_valid && !accept;
+      refused    <= cap_hd_valid && !accept;
       ev_aborted <= fragment_abort;
     end
   end
+
+  // Our own refusal is registered a cycle after its capture, while the
+  // parser's is passed on in the capture cycle itself. Captures are two cycles
+  // apart, which keeps the two out of one cycle, and one bit counts both.
+  assign ev_no_room = refused || cap_no_room;
 
   always_ff @(posedge clk) begin
     link_from <= current_row;

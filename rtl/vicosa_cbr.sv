@@ -114,6 +114,7 @@ module vicosa_cbr #(
   logic [15:0]  frame_sfc0;
   logic         hec_fail0;
   logic         filtered0;
+  logic         no_room0;
 
   logic         hd_valid1;
   logic [7:0]   hd_port1;
@@ -129,6 +130,7 @@ module vicosa_cbr #(
   logic [15:0]  frame_sfc1;
   logic         hec_fail1;
   logic         filtered1;
+  logic         no_room1;
 
   cbr_parser u_parser0 (
     .clk                 (clk_d2_g),
@@ -154,7 +156,8 @@ module vicosa_cbr #(
     .sfc_valid           (frame_valid0),
     .sfc                 (frame_sfc0),
     .hec_fail            (hec_fail0),
-    .filtered            (filtered0)
+    .filtered            (filtered0),
+    .no_room             (no_room0)
   );
 
   cbr_parser u_parser1 (
@@ -181,7 +184,8 @@ module vicosa_cbr #(
     .sfc_valid           (frame_valid1),
     .sfc                 (frame_sfc1),
     .hec_fail            (hec_fail1),
-    .filtered            (filtered1)
+    .filtered            (filtered1),
+    .no_room             (no_room1)
   );
 
   // writers
@@ -256,6 +260,7 @@ module vicosa_cbr #(
     .sfc           (frame_sfc0),
     .hec_fail      (hec_fail0),
     .filtered      (filtered0),
+    .no_room       (no_room0),
     .blk_avail     (blk_avail[0]),
     .blk_num       (blk_num0),
     .blk_take      (blk_take[0]),
@@ -305,6 +310,7 @@ module vicosa_cbr #(
     .sfc           (frame_sfc1),
     .hec_fail      (hec_fail1),
     .filtered      (filtered1),
+    .no_room       (no_room1),
     .blk_avail     (blk_avail[1]),
     .blk_num       (blk_num1),
     .blk_take      (blk_take[1]),
