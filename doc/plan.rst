@@ -172,7 +172,12 @@ A HEC failure, or a header that begins in a word flagged by ``chC_cw_fail``,
 ends delineation until the next ``chC_frame_start``, and is counted. A
 header whose Port-ID is 0xFFFF is idle and is skipped. A header whose Port-ID
 high byte differs from ``PORT_BASE`` is filtered: its payload is skipped and
-it is counted. Every other header starts a fragment.
+it is counted. A disabled channel keeps delineating and skips every header
+without counting it. Every other header starts a fragment, unless the
+parser's output queue (8 entries) holds 6 or more, when the fragment is
+skipped and counted as no room. Fragments of 17 to 20 bytes give more slot
+words than input words, so a long burst of them at full input rate can fill
+the queue.
 
 The payload is shifted by whole 4-byte lanes so that its first byte is byte 0
 of a 16-byte slot word, and the parser emits one slot word per ``clk_d2``
