@@ -280,6 +280,8 @@ module cbr_parser (
   assign slot_room   = reserved <= 4'(QUEUE_DEPTH - 2);
   assign header_room = reserved <= 4'(QUEUE_DEPTH - 3);
 
+  logic sfc_alone;
+
   always_comb begin
     logic proceed;
 
@@ -306,6 +308,7 @@ module cbr_parser (
     hec_event     = 1'b0;
     filter_event  = 1'b0;
     refuse_event  = 1'b0;
+    sfc_alone     = 1'b0;
 
     // payload timeout
     if (!word_valid) begin
@@ -332,9 +335,13 @@ module cbr_parser (
           entry_header[entry_count] = 1'b1;
           entry_count = entry_count + 2'd1;
         end
-        entry_abort[entry_count] = fragment_active;
-        entry_sfc[entry_count] = 1'b1;
-        entry_count = entry_count + 2'd1;
+        if (fragment_active) begin
+          entry_abort[entry_count] = 1'b1;
+          entry_sfc[entry_count] = 1'b1;
+          entry_count = entry_count + 2'd1;
+        end else begin
+          sfc_alone = 1'b1;
+        end
         active_next = 1'b0;
       end else if (fragment_active) begin
         if (word_cw_fail || !slot_room) begin
@@ -414,6 +421,15 @@ module cbr_parser (
           end
         end
       end
+    end
+
+    // A frame start with no fragment to abort rides on the word's first
+    // entry. An entry of its own would cost an output cycle at every frame
+    // start, which a fully loaded channel never gives back.
+    if (sfc_alone) begin
+      entry_sfc[0] = 1'b1;
+      if (entry_count == 2'd0)
+        entry_count = 2'd1;
     end
   end
 
