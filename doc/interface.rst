@@ -203,7 +203,11 @@ between them.
 Each Port-ID has an expected sequence number and a valid bit. After ``rst_n``
 and after a ``CMD`` invalidate, the Port-ID is invalid. The first fragment
 that reaches the window while it is invalid is in order, whatever its number,
-and its SDU state starts closed. A fragment whose number equals the expected
+and sets the expected value. Because a fragment does not show whether it
+begins an SDU, the Port-ID then drops its fragments, counted in ``DROPPED``,
+up to and including the first one with LF, and its first SDU leaves with the
+next fragment. A fragment numbered before the first one that arrives after it
+is late. A fragment whose number equals the expected
 value is in order and commits. A fragment ahead of it waits. A fragment
 behind it (the 16-bit difference, read as signed, is negative) is late,
 dropped and counted in ``LATE``.

@@ -296,8 +296,10 @@ and expected value, with the value of a commit or skip in flight forwarded to
 it. Stage I2 decides:
 
 * If the Port-ID is invalid, the fragment is in order and sets the expected
-  value to its sequence number (second review, case 3). The context word is
-  treated as empty when it reaches reassembly.
+  value to its sequence number (second review, case 3). The block cannot tell
+  whether this fragment begins an SDU, so reassembly starts the Port-ID in the
+  dropping state and delivers from the SDU after the first fragment with LF.
+  A fragment that was sent before the first one but arrives after it is late.
 * If its sequence equals the expected value it is in order.
 * If it lies behind the expected value by modular 16-bit distance (the
   difference, read as a signed number, is negative), it is late: it is not
@@ -312,8 +314,8 @@ Commit
 ~~~~~~
 
 Each entry holds a valid flag, an in-order flag, its descriptor and a row of
-the successor matrix (bit j set when the entry has the Port-ID of entry j and
-the next sequence number). An age matrix orders the entries. Every cycle the
+the successor matrix (bit j set when entry j has the entry's Port-ID and the
+next sequence number). An age matrix orders the entries. Every cycle the
 oldest in-order entry commits. Its row of the successor matrix selects the
 entry that becomes in order, so the loop is a priority pick, a one-hot select
 and an OR, with no adder or comparator in it. The expected table is written
@@ -323,10 +325,14 @@ room.
 Loss
 ~~~~
 
-Loss is declared when no entry is in order and the window is full, a
-descriptor store is full or fewer than 8 blocks are free, or when the oldest
-entry has waited ``LOSS_TIMEOUT`` cycles. The engine then stops releases and
-commits, finds the smallest sequence number ahead of the expected value among
+Loss is declared only when no entry is in order, and then when the window is
+full, a descriptor store is full, fewer than 8 blocks are free, or the oldest
+entry has waited ``LOSS_TIMEOUT`` cycles. An in-order entry that waits for
+room in the commit queue never times out, because skipping past it would put
+a loss event ahead of a fragment that commits later. The engine then stops
+releases and commits and lets the insertion stages drain. If a fragment that
+arrives in the drain is in order, the loss is given up. Otherwise the engine
+finds the smallest sequence number ahead of the expected value among
 the entries of the oldest entry's Port-ID, sets the expected value to it,
 marks that entry in order and puts a loss event for the Port-ID into the
 commit queue. It takes at most ``WINDOW`` + 6 cycles.
