@@ -2,8 +2,9 @@
 // sequence number in I1 and is judged in I2, then waits in one of WINDOW
 // slots until it is in order. Every cycle the oldest in-order slot leaves as
 // an event, and the successor matrix makes the next fragment of its Port-ID
-// in order with no arithmetic in the loop. When nothing can move, a loss
-// skips the oldest slot's Port-ID ahead to its nearest waiting fragment.
+// in order with no arithmetic in the loop. When the oldest waiting slot has
+// waited too long, or the window is stuck, a loss skips its Port-ID ahead to
+// the nearest waiting fragment.
 
 module cbr_merge #(
   parameter int WINDOW = 32
@@ -214,7 +215,8 @@ module cbr_merge #(
   assign late = i2_valid && known_now && !in_step && behind;
 
   // Links of the new fragment. Two fragments with the same Port-ID and
-  // sequence number are both kept and both delivered.
+  // sequence number are both kept and both delivered, and the later commit
+  // writes the table again, which can take the expected value back.
   logic [WINDOW-1:0] predecessor;
   logic [WINDOW-1:0] successor;
 
@@ -227,12 +229,17 @@ module cbr_merge #(
     end
   end
 
-  // Free slot
+  // Free slot, chosen a cycle ahead. Slots freed by the commit of that cycle
+  // are not seen yet, but the window credit still leaves one free slot for
+  // every fragment in I2.
   logic [WINDOW-1:0] insert_slot;
+  logic [WINDOW-1:0] taken;
 
-  always_comb begin
+  assign taken = entry_valid | (i2_valid ? insert_slot : '0);
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW; i++) begin
-      insert_slot[i] = !entry_valid[i] && ((~entry_valid & ((WINDOW'(1) << i) - WINDOW'(1))) == '0);
+      insert_slot[i] <= !taken[i] && ((~taken & ((WINDOW'(1) << i) - WINDOW'(1))) == '0);
     end
   end
 
@@ -281,7 +288,7 @@ module cbr_merge #(
         entry_in_order[i] <= 1'b0;
       end else begin
         entry_valid[i] <= (entry_valid[i] && !commit[i]) || (i2_valid && insert_slot[i]);
-        entry_in_order[i] <= (entry_in_order[i] && !commit[i]) || advance[i]
+        entry_in_order[i] <= (entry_in_order[i] && !commit[i]) || (advance[i] && entry_valid[i])
                              || (i2_valid && insert_slot[i] && insert_in_order) || loss_mark[i];
       end
     end
@@ -314,14 +321,13 @@ module cbr_merge #(
     end
   end
 
-  // Successor matrix. A committed slot's row is cleared, so that a duplicate
-  // predecessor that commits later cannot wake a free slot.
+  // Successor matrix. The row of a free slot keeps stale bits, so a wake-up
+  // above is taken only by a valid slot. A duplicate predecessor that commits
+  // after its successor would else wake the free slot.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW; i++) begin
       for (int j = 0; j < WINDOW; j++) begin
-        if (!rst_n || commit[i]) begin
-          follows[i][j] <= 1'b0;
-        end else if (i2_valid && insert_slot[i]) begin
+        if (i2_valid && insert_slot[i]) begin
           follows[i][j] <= predecessor[j] && !late;
         end else if (i2_valid && insert_slot[j]) begin
           follows[i][j] <= successor[i] && !late;
@@ -397,39 +403,96 @@ module cbr_merge #(
 
   // Loss detection
 
+  logic [19:0]       clock_count;
+  logic [WINDOW-1:0][19:0] entry_stamp;
+  logic [WINDOW-1:0] waiting;
   logic [WINDOW-1:0] oldest;
-  logic [WINDOW-1:0] oldest_last;
-  logic              oldest_waiting;
   logic              pressure;
-  logic [19:0]       wait_timer;
-  logic              timer_expired;
   logic              loss_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_count <= '0;
+    end else begin
+      clock_count <= clock_count + 20'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW; i++) begin
+      if (i2_valid && insert_slot[i]) begin
+        entry_stamp[i] <= clock_count;
+      end
+    end
+  end
+
+  assign waiting = entry_valid & ~entry_in_order;
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
-      oldest[i] = entry_valid[i] && ((entry_valid & older[i]) == '0);
+      oldest[i] = waiting[i] && ((waiting & older[i]) == '0);
     end
   end
 
-  assign oldest_waiting = (oldest & ~entry_in_order) != '0;
+  // Age of the oldest waiting slot, pipelined over three cycles. A slot that
+  // is still waiting is still the oldest one, because a slot never goes back
+  // from in order to waiting and new slots are younger.
+  logic [WINDOW-1:0] watch_slot;
+  logic [WINDOW-1:0] watch_slot_late;
+  logic [WINDOW-1:0] watch_slot_last;
+  logic [19:0]       watch_stamp;
+  logic [7:0]        watch_port;
+  logic              watch_expired;
+  logic [WINDOW-1:0] watch_same_port;
+  logic              watch_busy;
+  logic              timed_out;
+
+  always_ff @(posedge clk) begin
+    watch_slot <= oldest;
+    watch_slot_late <= watch_slot;
+    watch_slot_last <= watch_slot_late;
+  end
+
+  logic [19:0] watch_stamp_next;
+  logic [7:0]  watch_port_next;
+
+  always_comb begin
+    watch_stamp_next = '0;
+    watch_port_next = '0;
+    for (int i = 0; i < WINDOW; i++) begin
+      watch_stamp_next = watch_stamp_next | ({20{watch_slot[i]}} & entry_stamp[i]);
+      watch_port_next = watch_port_next | ({8{watch_slot[i]}} & entry_port[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    watch_stamp <= watch_stamp_next;
+    watch_port <= watch_port_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_expired <= 1'b0;
+    end else begin
+      watch_expired <= watch_slot_late != '0 && (clock_count - watch_stamp) >= cfg_loss_timeout;
+    end
+  end
+
+  // While a fragment of the same Port-ID is in order the skip is put off,
+  // since the chain behind it may still reach the waiting slot. The port match
+  // is a cycle old. A slot filled in that cycle can be missed, and the search
+  // then ends without an event (below).
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WINDOW; i++) begin
+      watch_same_port[i] <= entry_port[i] == watch_port;
+    end
+  end
+
+  assign watch_busy = (entry_in_order & watch_same_port) != '0;
+  assign timed_out = watch_expired && (watch_slot_last & waiting) != '0 && !watch_busy;
+
   assign pressure = (&entry_valid) || store_full_any || pool_low;
-  assign timer_expired = wait_timer >= cfg_loss_timeout;
-  assign loss_request = oldest_waiting && (timer_expired || (entry_in_order == '0 && pressure));
-
-  always_ff @(posedge clk) begin
-    oldest_last <= oldest;
-  end
-
-  // The timer restarts whenever another slot becomes the oldest. It stands
-  // still while the commit queue is full, because a stalled egress also holds
-  // the missing fragment back in the descriptor stores.
-  always_ff @(posedge clk) begin
-    if (!rst_n || loss_state == LOSS_APPLY || !oldest_waiting || oldest != oldest_last) begin
-      wait_timer <= '0;
-    end else if (loss_state == LOSS_IDLE && queue_room && !timer_expired) begin
-      wait_timer <= wait_timer + 20'd1;
-    end
-  end
+  assign loss_request = timed_out || (entry_in_order == '0 && waiting != '0 && pressure);
 
   // Loss search
 
@@ -542,9 +605,10 @@ module cbr_merge #(
     end
   end
 
-  // The expected fragment can arrive just as the timer runs out, or while I1
-  // and I2 drain, and then waits behind older commits. The loss is dropped
-  // without an event in that case, so that reassembly truncates nothing.
+  // The expected fragment can already be in the window, when the port match
+  // above was a cycle late or a Port-ID was invalidated while its fragments
+  // waited. The loss then only marks it in order, without an event, so that
+  // reassembly truncates nothing.
   assign skip_needed = !(use_best && best_distance == '0);
   assign loss_done = loss_state == LOSS_APPLY && (queue_room || !skip_needed);
   assign loss_emit = loss_done && skip_needed;
