@@ -103,18 +103,18 @@ of the released RTL the numbers were:
    * - item
      - value
    * - cell area
-     - 14,398.5 um2 (97,602 cells, 24,340 flops)
+     - 14,367.9 um2 (94,579 cells, 24,374 flops)
    * - macro area
      - 6,437.2 um2 (8 x 702.24, 2 x 234.08, 1 x 351.12)
    * - core
-     - 250.830 x 156.600 um (4,645 sites x 580 rows)
+     - 250.668 x 156.600 um (4,642 sites x 580 rows)
    * - die
-     - 255.192 x 160.920 um
+     - 255.000 x 160.920 um
    * - utilization
      - 53.0% before the scan swap
 
 The scan swap adds about 0.07 um2 per flop, and placement repair some more,
-so the placed design sits near 59%. The check allows 53% to 65%.
+so the placed design sits at 59%. The check allows 53% to 65%.
 
 Macros
 ------
@@ -137,7 +137,7 @@ Every macro has a 2 um halo in which the rows are cut, so no cell lies next
 to a macro edge. A gap under 15 um between two macros (or a macro and the
 core edge) that no pair of pin edges faces gets a soft blockage, since logic
 there would have nowhere to route. With the present outline no gap is that
-narrow: the pairs are 23.8 um apart and the context SRAM is 32.5 um below
+narrow: the pairs are 20.2 um apart and the context SRAM is 28.7 um below
 the banks. All macro corners are on the site and row grid.
 
 Pins
@@ -159,21 +159,21 @@ pitch is a whole number of 48 nm M5 tracks.
    * - ``ch0_*``, ``ch1_*``
      - 294
      - 0.336
-     - 31.356 to 129.804
+     - 27.036 to 125.484
    * - ``clk_root``, ``div_sync``
      - 2
      - 0.336
-     - 131.820, 132.156 (die centre 131.820)
+     - 127.500, 127.836 (die centre 127.500)
    * - ``eg_*``
      - 538
      - 0.192
-     - 133.836 to 236.940
+     - 129.516 to 232.620
 
 The west edge carries 124 pins on M4 at 0.48 um, from north to south: the
 AHB inputs and outputs, ``scan_en``, ``scan_mode``, ``scan_in``,
 ``scan_out``, ``hclk``, ``hresetn``, ``rst_n`` and ``scan_clk``. They are
-centred between the core bottom and the bank row, from y = 90.684 um down to
-31.644 um, because the banks block M4 beside them. The numbers above are
+centred between the core bottom and the bank row, from y = 87.996 um down to
+28.956 um, because the banks block M4 beside them. The numbers above are
 for the outline of the table in the last section and move with it.
 
 Power grid
@@ -224,8 +224,8 @@ Scan
 After the grid, each plain flop is rebuilt as its scan twin under the same
 name (``DFFHQNx1`` to ``SDFHx1`` and so on), with ``scan_en`` on SE. Until the
 chains are stitched, SI joins the flop's own QN. Synthesis uses only flops
-that have a twin, so the only plain flops left are the ten asynchronous
-flops of the reset synchronizers, which have none, and the five divider
+that have a twin, so the only plain flops left are the asynchronous flops
+of the reset synchronizers (eight), which have none, and the five divider
 registers on the raw ``clk_root``, which never move to ``scan_clk``.
 
 Timing after placement

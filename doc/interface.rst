@@ -213,8 +213,9 @@ behind it (the 16-bit difference, read as signed, is negative) is late,
 dropped and counted in ``LATE``.
 
 A fragment that waits is released by loss when nothing can commit and the
-window, a descriptor store or the buffer is full, or when the oldest fragment
-in the window has waited ``LOSS_TIMEOUT`` cycles. The Port-ID of the oldest
+window, a descriptor store or the buffer is full, or when the oldest waiting
+fragment has waited ``LOSS_TIMEOUT`` cycles in the window while no fragment of
+its Port-ID is in order. The Port-ID of the oldest
 fragment then skips to the smallest waiting sequence number ahead of it,
 ``LOSS`` counts one, and the Port-ID's open SDU is truncated (below). A
 fragment with the skipped number that comes later is late.

@@ -302,8 +302,10 @@ it. Stage I2 decides:
   A fragment that was sent before the first one but arrives after it is late.
 * If its sequence equals the expected value it is in order.
 * If it lies behind the expected value by modular 16-bit distance (the
-  difference, read as a signed number, is negative), it is late: it is not
-  entered, its blocks are freed unread and it is counted (finding R5).
+  difference, read as a signed number, is negative), it is late (finding R5).
+  It takes a slot as a drop entry that is in order at once, and leaves through
+  the normal pick as a drop event, so that its blocks are freed unread and
+  the commit queue's room is respected. It is counted when it leaves.
 * Otherwise it enters the window waiting.
 
 A new entry also compares its (Port-ID, sequence) with every entry, and with
@@ -325,17 +327,24 @@ room.
 Loss
 ~~~~
 
-Loss is declared only when no entry is in order, and then when the window is
-full, a descriptor store is full, fewer than 8 blocks are free, or the oldest
-entry has waited ``LOSS_TIMEOUT`` cycles. An in-order entry that waits for
-room in the commit queue never times out, because skipping past it would put
-a loss event ahead of a fragment that commits later. The engine then stops
+Loss is declared when no entry is in order and the window is full, a
+descriptor store is full or fewer than 8 blocks are free. It is also declared
+when the oldest waiting entry has waited ``LOSS_TIMEOUT`` cycles since it
+entered the window, unless an entry of its own Port-ID is in order, because
+skipping past that entry would put a loss event ahead of a fragment that
+commits later. Other Port-IDs may go on committing meanwhile. The engine then stops
 releases and commits and lets the insertion stages drain. If a fragment that
 arrives in the drain is in order, the loss is given up. Otherwise the engine
 finds the smallest sequence number ahead of the expected value among
 the entries of the oldest entry's Port-ID, sets the expected value to it,
 marks that entry in order and puts a loss event for the Port-ID into the
-commit queue. It takes at most ``WINDOW`` + 6 cycles.
+commit queue. It takes at most ``WINDOW`` + 6 cycles. If the search finds
+the expected number itself in the window, that entry is marked in order and no
+loss event is sent.
+
+The expected table has one write port. A first fragment in I2 writes it, so
+the commit of that cycle is held, and throughput is one commit a cycle except
+for one cycle each time a Port-ID starts.
 
 Commit queue and reader
 -----------------------
