@@ -1,0 +1,115 @@
+# Vicosa-CBR build stages: synthesis, floorplan and global placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN  := vicosa_cbr
+THREADS ?= 4
+BUILD   := build/$(DESIGN)
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+LOGS    := $(BUILD)/logs
+STAMPS  := $(BUILD)/stamps
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC  := constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_func.sdc /opt/signoff/sdc.tcl
+SHIFT_SDC := constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_shift.sdc /opt/signoff/sdc.tcl
+LIBERTY_FILES := $(shell echo 'source flow/settings.tcl; puts $$liberty_files' | tclsh)
+KIT_FILES := $(LIBERTY_FILES) \
+             $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh) \
+             $(shell echo 'source flow/settings.tcl; puts "$$platform_dir/setRC.tcl $$platform_dir/openRoad/make_tracks.tcl"' | tclsh)
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(KIT_FILES)
+
+include tools/tools.mk
+
+export THREADS RTL_FILES
+export OMP_NUM_THREADS := $(THREADS)
+export RESULTS_DIR := $(RESULTS)
+export REPORTS_DIR := $(REPORTS)
+export SYNTH_NETLIST := $(RESULTS)/1_synth.v
+export SYNTH_REPORTS := $(REPORTS)
+
+STAMP = python3 scripts/stamp.py
+
+.PHONY: all synth floorplan place check clean FORCE
+.DELETE_ON_ERROR:
+
+all: place check
+
+synth: $(RESULTS)/1_synth.v
+floorplan: $(RESULTS)/2_5_scan.odb
+place: $(REPORTS)/3_2_timing_func.rpt $(REPORTS)/3_2_timing_shift.rpt
+check: $(REPORTS)/3_3_check.txt
+
+$(RESULTS) $(REPORTS) $(LOGS) $(STAMPS):
+	mkdir -p $@
+
+# Each stage depends on a stamp that changes only with the content of the
+# stage's inputs, kit files included, so a touched but unchanged file reruns
+# nothing.
+
+# synthesis
+$(STAMPS)/1_synth: FORCE | $(STAMPS)
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/settings.tcl scripts/cells_by_unit.py \
+	  $(LIBERTY_FILES) $(FUNC_SDC)
+
+$(RESULTS)/1_synth.v: $(STAMPS)/1_synth | $(RESULTS) $(REPORTS) $(LOGS)
+	$(SYNTH) 2>&1 | tee $(LOGS)/1_synth.log
+	python3 scripts/cells_by_unit.py $@ $(LIBERTY_FILES) > $(REPORTS)/1_synth_units.txt
+
+# floorplan
+$(STAMPS)/2_1_floorplan: FORCE $(RESULTS)/1_synth.v
+	@$(STAMP) $@ $(RESULTS)/1_synth.v flow/floorplan.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
+	$(PNR) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
+
+$(STAMPS)/2_2_pins: FORCE $(RESULTS)/2_1_floorplan.odb
+	@$(STAMP) $@ $(RESULTS)/2_1_floorplan.odb flow/pins.tcl $(LAYOUT_COMMON)
+
+$(RESULTS)/2_2_pins.odb: $(STAMPS)/2_2_pins
+	$(PNR) -log $(LOGS)/2_2_pins.log flow/pins.tcl
+
+$(STAMPS)/2_3_macros: FORCE $(RESULTS)/2_2_pins.odb
+	@$(STAMP) $@ $(RESULTS)/2_2_pins.odb flow/macros.tcl $(LAYOUT_COMMON)
+
+$(RESULTS)/2_3_macros.odb: $(STAMPS)/2_3_macros
+	$(PNR) -log $(LOGS)/2_3_macros.log flow/macros.tcl
+
+$(STAMPS)/2_4_power: FORCE $(RESULTS)/2_3_macros.odb
+	@$(STAMP) $@ $(RESULTS)/2_3_macros.odb flow/power.tcl $(LAYOUT_COMMON)
+
+$(RESULTS)/2_4_power.odb: $(STAMPS)/2_4_power
+	$(PNR) -log $(LOGS)/2_4_power.log flow/power.tcl
+
+$(STAMPS)/2_5_scan: FORCE $(RESULTS)/2_4_power.odb
+	@$(STAMP) $@ $(RESULTS)/2_4_power.odb flow/scan.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/2_5_scan.odb: $(STAMPS)/2_5_scan
+	$(PNR) -log $(LOGS)/2_5_scan.log flow/scan.tcl
+
+# placement
+$(STAMPS)/3_1_place: FORCE $(RESULTS)/2_5_scan.odb
+	@$(STAMP) $@ $(RESULTS)/2_5_scan.odb flow/place.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/3_1_place.odb: $(STAMPS)/3_1_place
+	$(PNR) -log $(LOGS)/3_1_place.log flow/place.tcl
+
+$(STAMPS)/3_2_timing_func: FORCE $(RESULTS)/3_1_place.odb
+	@$(STAMP) $@ $(RESULTS)/3_1_place.odb flow/timing.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(STAMPS)/3_2_timing_shift: FORCE $(RESULTS)/3_1_place.odb
+	@$(STAMP) $@ $(RESULTS)/3_1_place.odb flow/timing.tcl $(LAYOUT_COMMON) $(SHIFT_SDC)
+
+$(REPORTS)/3_2_timing_%.rpt: $(STAMPS)/3_2_timing_%
+	MODE=$* $(PNR) -log $(LOGS)/3_2_timing_$*.log flow/timing.tcl
+
+# floorplan check of the placed design
+$(STAMPS)/3_3_check: FORCE $(RESULTS)/3_1_place.odb
+	@$(STAMP) $@ $(RESULTS)/3_1_place.def scripts/check_floorplan.tcl $(LAYOUT_COMMON)
+
+$(REPORTS)/3_3_check.txt: $(STAMPS)/3_3_check
+	CHECK_DEF=$(RESULTS)/3_1_place.def CHECK_REPORT=$@ $(PNR) -log $(LOGS)/3_3_check.log scripts/check_floorplan.tcl
+
+clean:
+	rm -rf $(BUILD)

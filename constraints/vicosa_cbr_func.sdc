@@ -1,0 +1,71 @@
+# Vicosa-CBR functional mode
+
+source constraints/vicosa_cbr_common.sdc
+
+# test controls
+# scan_mode holds every clock mux on its functional clock and scan_en holds
+# the scan flops on their D inputs.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+
+# ingress, clk_d2
+set clk_d2_outside [at_mean_arrival clk_d2]
+set ingress [get_ports {ch0_* ch1_*}]
+set_input_delay {*}$clk_d2_outside -max 700 $ingress
+set_input_delay {*}$clk_d2_outside -min 0 $ingress
+
+# egress, clk_d4
+set clk_d4_outside [at_mean_arrival clk_d4]
+set egress_out [get_ports -filter "direction == output" eg_*]
+set_input_delay {*}$clk_d4_outside -max 1600 [get_ports eg_ready]
+set_input_delay {*}$clk_d4_outside -min 0 [get_ports eg_ready]
+set_output_delay {*}$clk_d4_outside -max 1600 $egress_out
+set_output_delay {*}$clk_d4_outside -min 0 $egress_out
+
+# divider phase, clk_root
+set clk_root_outside [at_mean_arrival clk_root]
+set_input_delay {*}$clk_root_outside -max 450 [get_ports div_sync]
+set_input_delay {*}$clk_root_outside -min 0 [get_ports div_sync]
+
+# AHB-Lite, hclk
+set hclk_outside [at_mean_arrival hclk]
+set ahb_in [get_ports -filter "direction == input" ahb_*]
+set ahb_out [get_ports -filter "direction == output" ahb_*]
+set_input_delay {*}$hclk_outside -max 2000 $ahb_in
+set_input_delay {*}$hclk_outside -min 0 $ahb_in
+set_output_delay {*}$hclk_outside -max 2000 $ahb_out
+set_output_delay {*}$hclk_outside -min 0 $ahb_out
+
+# scan ports, scan_clk
+set scan_clk_outside [at_mean_arrival scan_clk]
+set scan_in [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$scan_clk_outside -max 3000 $scan_in
+set_input_delay {*}$scan_clk_outside -min 0 $scan_in
+set_output_delay {*}$scan_clk_outside -max 3000 [get_ports scan_out[*]]
+set_output_delay {*}$scan_clk_outside -min 0 [get_ports scan_out[*]]
+
+# asynchronous resets
+# rst_n and hresetn may assert in any cycle. rst_n reaches only the reset
+# synchronizers and the datapath reset state in hclk, and hresetn also
+# resets the AHB slave directly. We bound both by one clk_root period, the
+# fastest domain they reach, and leave out hold, as for any input that is
+# not in step with a clock.
+set_max_delay 888.89 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# hclk into clk_root
+# The AHB request and the configuration transfer register are taken through
+# a two-register synchronizer on clk_root, and the transfer register holds
+# still until the acknowledge returns. Each bit needs only to arrive within
+# one clk_root period of the request, and there is no hold relation.
+set_max_delay 888.89 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_root]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_root]
+
+# clk_root into hclk
+# The acknowledges, the counter snapshot and the CMD handshake return the same
+# way through two-register synchronizers on hclk, with the snapshot held until
+# the request drops, so the same one-period bound applies.
+set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_root] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk_root] -to [get_clocks hclk]

@@ -1,0 +1,48 @@
+# Vicosa-CBR layout: libraries, folders and the steps that every stage shares
+
+source flow/settings.tcl
+
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set sdc_file constraints/${design}_${mode}.sdc
+
+foreach file $liberty_files {
+  read_liberty $file
+}
+
+# Constraints are read strictly. The router only warns about a pattern that
+# matches nothing or an exception that is dropped, so any warning during the
+# read stops the stage, as does a register left unclocked or an endpoint left
+# untimed. An endpoint that only an asynchronous reset reaches, which a
+# set_max_delay bounds (shift mode has two), counts as timed, as at sign-off.
+proc read_constraints {} {
+  tee -quiet -variable read_log [list read_sdc $::sdc_file]
+  set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $read_log]
+  if {[llength $warnings]} {
+    error "constraints: $::sdc_file did not read cleanly:\n[join $warnings \n]"
+  }
+
+  tee -quiet -variable setup_log {check_setup -verbose -no_clock -generated_clocks -loops}
+  if {[string trim $setup_log] ne ""} {
+    error "constraints: check_setup found gaps in $::sdc_file:\n$setup_log"
+  }
+
+  tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints}
+  set untimed {}
+  foreach line [split $setup_log \n] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || ![llength [find_timing_paths -to $pin -path_delay max]]} {
+      lappend untimed $name
+    }
+  }
+  if {[llength $untimed]} {
+    error "constraints: untimed endpoints in $::sdc_file:\n[join $untimed \n]"
+  }
+}
+
+proc save_stage {name} {
+  write_db $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+}

@@ -1,0 +1,181 @@
+# Vicosa-CBR macro placement, halos and blockages
+
+source flow/common.tcl
+read_db $results_dir/2_2_pins.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set left [expr {double([$core xMin]) / $dbu}]
+set bottom [expr {double([$core yMin]) / $dbu}]
+set right [expr {double([$core xMax]) / $dbu}]
+set top [expr {double([$core yMax]) / $dbu}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc on_grid {value origin step} {
+  expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+# macros by master, numbered by the first index in their names
+set banks [dict create]
+set stores [dict create]
+set contexts {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set master [[$inst getMaster] getName]
+  set name [string map {\\ {}} [$inst getName]]
+  regexp {\[(\d+)\]} $name -> index
+  switch $master {
+    fakeram_256x64 {
+      set half [expr {[string match *high* $name] ? "high" : "low"}]
+      dict set banks $index $half $inst
+    }
+    fakeregfile_64x64 {
+      dict set stores $index $inst
+    }
+    fakeram7_256x32 {
+      lappend contexts $inst
+    }
+  }
+}
+if {[dict size $banks] != 4 || [dict size $stores] != 2 || [llength $contexts] != 1
+    || [llength $macros] != 11} {
+  error "macros: expected 4 banks of two, 2 stores and 1 context SRAM"
+}
+
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# banks along the north edge
+# Each bank is a pair: the high half mirrored so that its pins face east,
+# the low half upright with its pins facing west, and the bank logic in the
+# channel between them. The four pairs spread over the full core width.
+set bank_master [[ord::get_db] findMaster fakeram_256x64]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set low_offset [expr {ceil(($bank_width + $bank_channel) / $site_width - 1e-6) * $site_width}]
+set pair_width [expr {$low_offset + $bank_width}]
+set pair_step [expr {($right - $left - $pair_width) / 3}]
+set bank_y [on_grid [expr {$top - $bank_height}] $bottom $row_height]
+foreach index [lsort -integer [dict keys $banks]] {
+  set x [on_grid [expr {$left + $index * $pair_step}] $left $site_width]
+  put_macro [dict get $banks $index high] $x $bank_y MY
+  put_macro [dict get $banks $index low] [expr {$x + $low_offset}] $bank_y R0
+}
+
+# descriptor stores
+# Each store stands over the middle of its channel's ingress pins, pins
+# facing the other store, with the aligner between them.
+set core_height [expr {$top - $bottom}]
+set store_y [on_grid [expr {$bottom + $store_bottom_share * $core_height}] $bottom $row_height]
+foreach index [lsort -integer [dict keys $stores]] {
+  set inst [dict get $stores $index]
+  set pins 0
+  set total 0.0
+  foreach bterm [$block getBTerms] {
+    if {[string match ch${index}_* [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set total [expr {$total + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      incr pins
+    }
+  }
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  set x [on_grid [expr {$total / $pins - $width / 2}] $left $site_width]
+  put_macro $inst $x $store_y [expr {$index == 0 ? "MY" : "R0"}]
+}
+
+# context SRAM on the east edge, pins facing west
+set context [lindex $contexts 0]
+set width [expr {double([[$context getMaster] getWidth]) / $dbu}]
+set context_y [on_grid [expr {$bottom + $context_bottom_share * $core_height}] $bottom $row_height]
+put_macro $context [on_grid [expr {$right - $width}] $left $site_width] $context_y R0
+
+# legality
+# Every macro must lie inside the core, on the site and row grid, and clear
+# of every other macro.
+set faults {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend faults "[$inst getName] leaves the core"
+  }
+  if {([$box xMin] - [$core xMin]) % [$site getWidth] != 0
+      || ([$box yMin] - [$core yMin]) % [$site getHeight] != 0} {
+    lappend faults "[$inst getName] is off the placement grid"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set box2 [$other getBBox]
+    if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax]
+        && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+      lappend faults "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+if {[llength $faults]} {
+  error "macros: illegal placement\n[join $faults \n]"
+}
+
+# halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# soft blockages
+# A gap narrower than narrow_gap between two macros, or between a macro and
+# the core edge, that no pair of pin edges faces would fill with logic that
+# has nowhere to route, so the placer is kept out of it. Gaps that the halos
+# already empty of rows are left alone.
+proc pin_side {inst} {
+  expr {[$inst getOrient] eq "MY" ? "east" : "west"}
+}
+
+proc block_gap {x1 y1 x2 y2} {
+  create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+}
+
+set between [expr {2 * $macro_halo}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x1 [expr {double([$box xMin]) / $dbu}]
+  set y1 [expr {double([$box yMin]) / $dbu}]
+  set x2 [expr {double([$box xMax]) / $dbu}]
+  set y2 [expr {double([$box yMax]) / $dbu}]
+
+  foreach other $macros {
+    set box2 [$other getBBox]
+    set u1 [expr {double([$box2 xMin]) / $dbu}]
+    set v1 [expr {double([$box2 yMin]) / $dbu}]
+    set u2 [expr {double([$box2 xMax]) / $dbu}]
+    set v2 [expr {double([$box2 yMax]) / $dbu}]
+    set gap [expr {$u1 - $x2}]
+    if {$gap > $between && $gap < $narrow_gap && min($y2, $v2) > max($y1, $v1)
+        && !([pin_side $inst] eq "east" && [pin_side $other] eq "west")} {
+      block_gap $x2 [expr {max($y1, $v1)}] $u1 [expr {min($y2, $v2)}]
+    }
+    set gap [expr {$v1 - $y2}]
+    if {$gap > $between && $gap < $narrow_gap && min($x2, $u2) > max($x1, $u1)} {
+      block_gap [expr {max($x1, $u1)}] $y2 [expr {min($x2, $u2)}] $v1
+    }
+  }
+
+  if {$x1 - $left > $macro_halo && $x1 - $left < $narrow_gap && [pin_side $inst] eq "east"} {
+    block_gap $left $y1 $x1 $y2
+  }
+  if {$right - $x2 > $macro_halo && $right - $x2 < $narrow_gap && [pin_side $inst] eq "west"} {
+    block_gap $x2 $y1 $right $y2
+  }
+  if {$y1 - $bottom > $macro_halo && $y1 - $bottom < $narrow_gap} {
+    block_gap $x1 $bottom $x2 $y1
+  }
+  if {$top - $y2 > $macro_halo && $top - $y2 < $narrow_gap} {
+    block_gap $x1 $y2 $x2 $top
+  }
+}
+
+save_stage 2_3_macros

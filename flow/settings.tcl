@@ -1,0 +1,149 @@
+# Vicosa-CBR implementation settings, read by synthesis, every layout stage and the floorplan check
+
+set design vicosa_cbr
+
+# kit
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir /opt/orfs/flow/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Flops and clock buffers come from the first threshold named.
+set thresholds {LVT L RVT R SLVT SL}
+
+set liberty_files {}
+foreach {vt suffix} $thresholds {
+  lappend liberty_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach {vt suffix} $thresholds {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+}
+
+set macro_masters {fakeram_256x64 fakeregfile_64x64 fakeram7_256x32}
+foreach macro $macro_masters {
+  lappend liberty_files $lib_dir/$macro.lib
+  lappend cell_lefs $lef_dir/$macro.lef
+}
+
+# cells kept out of synthesis and repair
+# The smallest drive strengths are barred as in the kit's own flow, for
+# routability. Flops are held to LVT parts that have a scan twin; DFFHQx4
+# has a Q output while every ASAP7 scan flop has only QN.
+set dont_use {
+  *x1p*_ASAP7*
+  *xp*_ASAP7*
+  SDF*
+  ICG*
+  DHL*
+  DLL*
+  DFFHQx4*
+  DFFLQx4*
+  *DFF*_ASAP7_75t_R
+  *DFF*_ASAP7_75t_SL
+}
+
+# scan twins
+# The asynchronous flops of the reset synchronizers have none, and the
+# divider registers run on the raw clk_root, which scan_clk never replaces.
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+  DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+  DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+set plain_flops {
+  u_clock_reset/u_reset_*
+  u_clock_reset/sync_q*
+  u_clock_reset/count*
+  u_clock_reset/clk_d2_q*
+  u_clock_reset/clk_d4_q*
+}
+set scan_enable_port scan_en
+
+# clock cells kept as written
+set clock_cells {
+  u_clock_reset/u_buffer_*/u_cell
+  u_clock_reset/u_mux_*/u_*
+  u_clock_reset/u_scan_delay/*
+}
+
+# outline
+set target_utilization 0.53
+set aspect_ratio 1.6
+set core_margin 2.16
+set site_width 0.054
+set row_height 0.27
+
+# macros
+# Channels are the gaps between the pin edges of a bank pair. A gap narrower
+# than narrow_gap that no pin edge faces gets a soft blockage.
+set macro_halo 2.0
+set bank_channel 14.04
+set narrow_gap 15.0
+set store_bottom_share 0.30
+set context_bottom_share 0.28
+
+# pins
+set south_layer M5
+set west_layer M4
+set ingress_pitch 0.336
+set egress_pitch 0.192
+set west_pitch 0.48
+set centre_clearance 2.016
+set corner_clearance 1.2
+set ingress_order {
+  ch0_data ch0_valid ch0_frame_start ch0_sfc ch0_cw_fail
+  ch1_data ch1_valid ch1_frame_start ch1_sfc ch1_cw_fail
+}
+set centre_order {clk_root div_sync}
+set egress_order {
+  eg_data eg_valid eg_start eg_end eg_empty eg_port_id eg_ready
+}
+set west_order {
+  ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready
+  ahb_hrdata ahb_hreadyout ahb_hresp
+  scan_en scan_mode scan_in scan_out
+  hclk hresetn rst_n scan_clk
+}
+
+# Port bits of the groups above in pin order: group by group, and within a
+# bus from the highest bit down.
+proc ordered_ports {groups} {
+  set bits [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+      dict lappend bits $base [list $index $name]
+    } else {
+      dict lappend bits $name [list 0 $name]
+    }
+  }
+  set names {}
+  foreach group $groups {
+    if {![dict exists $bits $group]} {
+      error "no port $group"
+    }
+    foreach bit [lsort -integer -decreasing -index 0 [dict get $bits $group]] {
+      lappend names [lindex $bit 1]
+    }
+  }
+  return $names
+}
+
+# layers
+set signal_layers M2-M7
+set top_signal_layer M7
+set supply_pin_layer M9
