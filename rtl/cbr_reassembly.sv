@@ -130,8 +130,11 @@ module cbr_reassembly (
     end else begin
       loaded = ahead_word;
     end
+    // A first fragment may come from the middle of an SDU, so the Port-ID
+    // starts out dropping and the stored word is not used.
     if (bt_first && bt_new) begin
-      base = '0;
+      base          = '0;
+      base.dropping = 1'b1;
     end else if (hit_ctx) begin
       base = ctx_word;
     end else begin
@@ -143,6 +146,7 @@ module cbr_reassembly (
   logic [16:0] total;
   logic        over;
   logic        lf_end;
+  logic        abort_lf;
   context_t    updated;
   logic        out_valid;
   logic        out_start;
@@ -151,9 +155,10 @@ module cbr_reassembly (
   logic        truncate;
   logic        drop_count;
 
-  assign total  = 17'(base.count) + 17'(bt_count);
-  assign over   = base.open && total > {1'b0, cfg_max_sdu};
-  assign lf_end = bt_last && bt_lf;
+  assign total    = 17'(base.count) + 17'(bt_count);
+  assign over     = base.open && total > {1'b0, cfg_max_sdu};
+  assign lf_end   = bt_last && bt_lf;
+  assign abort_lf = bt_kind == BEAT_ABORT && bt_lf;
 
   always_comb begin
     updated    = base;
@@ -170,7 +175,7 @@ module cbr_reassembly (
       truncate         = base.open;
       drop_count       = bt_kind == BEAT_ABORT && bt_first && base.dropping;
       updated.open     = 1'b0;
-      updated.dropping = 1'b1;
+      updated.dropping = !abort_lf;
       updated.count    = 16'd0;
     end else if (base.dropping) begin
       drop_count       = bt_first;
@@ -185,13 +190,18 @@ module cbr_reassembly (
         updated.count = 16'd0;
       end
     end else begin
-      out_valid     = 1'b1;
-      out_filler    = over;
-      truncate      = over;
-      out_start     = !base.open || over;
-      out_end       = lf_end;
-      updated.open  = !lf_end;
-      updated.count = lf_end ? 16'd0 : (out_start ? 16'(bt_count) : total[15:0]);
+      // The slot that would pass MAX_SDU carries only the filler, and its
+      // count is cleared a stage later to keep it off this path. The rest
+      // of the SDU is dropped, and the fragment in hand is not counted
+      // because dropping counts a fragment at its first beat.
+      out_valid        = 1'b1;
+      out_filler       = over;
+      truncate         = over;
+      out_start        = !base.open;
+      out_end          = lf_end && !over;
+      updated.open     = !lf_end && !over;
+      updated.dropping = !lf_end && over;
+      updated.count    = lf_end || over ? 16'd0 : (base.open ? total[15:0] : 16'(bt_count));
     end
   end
 
@@ -353,7 +363,7 @@ module cbr_reassembly (
     s1_end    <= out_end;
     s1_filler <= out_filler;
     s2_port   <= s1_port;
-    s2_count  <= s1_count;
+    s2_count  <= s1_filler ? 5'd0 : s1_count;
     s2_start  <= s1_start;
     s2_end    <= s1_end;
     s2_filler <= s1_filler;
