@@ -470,11 +470,13 @@ package cbr_ref_model;
           state.dropping = 1;
           continue;
         end
+        // A Port-ID that was invalid cannot tell whether its first fragment
+        // begins an SDU, so it drops up to and including its first LF fragment.
         if (fragment.first) begin
           if (state.sdu_open)
             bench_fault($sformatf("Port-ID %04h restarted with an SDU open", fragment.port_id));
           state.sdu_open = 0;
-          state.dropping = 0;
+          state.dropping = 1;
         end
         if (state.dropping) begin
           dropped++;
@@ -483,44 +485,67 @@ package cbr_ref_model;
           continue;
         end
         if (fragment.aborted) begin
-          if (state.sdu_open) begin
-            int kept_before;
-            kept_before = state.sdu_bytes.size();
-            for (int i = 0; i < fragment.kept; i++)
-              state.sdu_bytes.push_back(fragment.payload[i]);
-            close_truncated(state, kept_before, state.sdu_bytes.size());
-          end else begin
-            // Bytes of it may have left before the abort was seen, so the SDU may
-            // show up truncated or not at all.
-            trunc_uncertain++;
-            state.sdu_port = fragment.port_id;
-            state.sdu_optional = OPTIONAL_ABORT;
-            state.sdu_bytes.delete();
-            for (int i = 0; i < fragment.kept; i++)
-              state.sdu_bytes.push_back(fragment.payload[i]);
-            close_truncated(state, 0, state.sdu_bytes.size());
-            truncated--;
-          end
-          state.dropping = 1;
+          take_aborted(state, fragment);
           continue;
         end
-        // The fragment that would take the SDU past MAX_SDU closes it with the
-        // filler and opens the next SDU, because truncation alone drops nothing.
-        if (state.sdu_open && state.sdu_bytes.size() + fragment.pli > max_sdu)
-          close_truncated(state, state.sdu_bytes.size(), state.sdu_bytes.size());
         if (!state.sdu_open) begin
           state.sdu_open = 1;
           state.sdu_port = fragment.port_id;
           state.sdu_optional = fragment.optional_kind;
           state.sdu_bytes.delete();
-          if (fragment.pli > max_sdu)
-            bench_fault($sformatf("fragment of %0d bytes exceeds MAX_SDU alone", fragment.pli));
+        end
+        if (state.sdu_bytes.size() + fragment.pli > max_sdu) begin
+          take_oversized(state, fragment);
+          continue;
         end
         foreach (fragment.payload[i])
           state.sdu_bytes.push_back(fragment.payload[i]);
         if (fragment.lf)
           close_normal(state);
       end
+    endfunction
+
+    // An aborted fragment with LF ends its SDU, one without LF starts dropping.
+    function void take_aborted(Context state, Fragment fragment);
+      int kept_before;
+      int limit;
+      if (state.sdu_open) begin
+        kept_before = state.sdu_bytes.size();
+        for (int i = 0; i < fragment.kept; i++)
+          state.sdu_bytes.push_back(fragment.payload[i]);
+        limit = state.sdu_bytes.size() < max_sdu ? state.sdu_bytes.size() : max_sdu;
+        close_truncated(state, kept_before, limit);
+      end else begin
+        // Bytes of it may have left before the abort was seen, so the SDU may
+        // show up truncated or not at all.
+        trunc_uncertain++;
+        state.sdu_port = fragment.port_id;
+        state.sdu_optional = OPTIONAL_ABORT;
+        state.sdu_bytes.delete();
+        for (int i = 0; i < fragment.kept; i++)
+          state.sdu_bytes.push_back(fragment.payload[i]);
+        limit = state.sdu_bytes.size() < max_sdu ? state.sdu_bytes.size() : max_sdu;
+        close_truncated(state, 0, limit);
+        truncated--;
+      end
+      state.dropping = !fragment.lf;
+    endfunction
+
+    // Reassembly checks MAX_SDU per 16-byte slot, so the kept prefix is at most
+    // 15 bytes short of the limit and holds every byte ahead of the fragment
+    // that passes it. That fragment is not counted in DROPPED.
+    function void take_oversized(Context state, Fragment fragment);
+      int held;
+      int shortest;
+      held = state.sdu_bytes.size();
+      for (int i = 0; held + i < max_sdu; i++)
+        state.sdu_bytes.push_back(fragment.payload[i]);
+      shortest = max_sdu - 15 > held ? max_sdu - 15 : held;
+      if (trace)
+        $display("[%0t] trace MAX_SDU: Port-ID %04h seq %0d passes %0d bytes with %0d before it", $time,
+                 fragment.port_id, fragment.seq, max_sdu, held);
+      close_truncated(state, shortest, max_sdu);
+      state.dropping = !fragment.lf;
     endfunction
 
     function void close_normal(Context state);

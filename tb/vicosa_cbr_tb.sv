@@ -967,7 +967,9 @@ module vicosa_cbr_tb;
     wait_status_clear();
   endtask
 
-  // every accepted fragment of a Port-ID striped over both channels needs a lone first one
+  // An invalid Port-ID drops up to and including its first LF fragment, and its
+  // first fragment must come alone on one channel, so every Port-ID starts with
+  // a lone LF fragment that is expected to be dropped.
   task automatic prime(bit [15:0] port_id, int ch);
     void'(send(ch, port_id, $urandom_range(40, 8), 1));
   endtask
@@ -1037,6 +1039,11 @@ module vicosa_cbr_tb;
     power_up();
     frame_shape(64, 80, 0);
     start_sources(0);
+
+    // the measured fragment is the second of its Port-ID, after a dropped one
+    for (int step = 0; step < 4; step++)
+      prime(16'h0060 + step, step % 2);
+    drain("priming");
     cycles(300);
     worst = 0;
     for (int step = 0; step < 4; step++) begin
@@ -1179,6 +1186,7 @@ module vicosa_cbr_tb;
         source[1].pending.push_back(frame);
       end
     for (pli = 1; pli <= 8; pli++) begin
+      prime(16'h0046 + pli, 0);
       frame = make_frame(16'h0046 + pli, pli, 1);
       frame.align = 4 * (pli % 4);
       source[0].pending.push_back(frame);
@@ -1282,6 +1290,40 @@ module vicosa_cbr_tb;
     frame.stall_slots = 20;
     source[1].pending.push_back(frame);
     drain("frame start cut");
+    check_counters("aborts without LF");
+
+    // An aborted fragment with LF ends its SDU, so the fragment after it begins
+    // the next SDU instead of being dropped.
+    $display("[%0t] case: aborted LF fragments end their SDU", $time);
+    void'(send(0, codeword_port, 100, 0));
+    frame = make_frame(codeword_port, 120, 1);
+    frame.cw_payload_at = 60;
+    frame.fill_after = 1;
+    source[0].pending.push_back(frame);
+    void'(send(0, codeword_port, 50, 1));
+    void'(send(0, codeword_port, 70, 0));
+    void'(send(0, codeword_port, 30, 1));
+    drain("payload codeword failure on an LF fragment");
+
+    frame = make_frame(timeout_port, 200, 1);
+    frame.new_frame = 1;
+    frame.stall_at = 40;
+    frame.dead_frames = 2;
+    source[1].pending.push_back(frame);
+    void'(send(1, timeout_port, 40, 1));
+    void'(send(1, timeout_port, 60, 0));
+    void'(send(1, timeout_port, 20, 1));
+    for (int i = 0; i < 30; i++)
+      void'(send(0, normal, $urandom_range(120, 8), 1));
+    drain("payload timeout on a lone LF fragment");
+
+    void'(send(0, cut_port, 90, 0));
+    frame = make_frame(cut_port, 200, 1);
+    frame.cut = 1;
+    source[0].pending.push_back(frame);
+    void'(send(0, cut_port, 30, 1));
+    void'(send(0, cut_port, 44, 1));
+    drain("frame start cuts an LF fragment");
     check_counters("errors");
   endtask
 
@@ -1310,6 +1352,16 @@ module vicosa_cbr_tb;
     long_port = 16'h0075;
     full_word = 16'h0076;
 
+    // priming
+    prime(lossy, 0);
+    next_seq[wrap_loss] = 65533;
+    prime(wrap_loss, 1);
+    next_seq[waiting_port] = 599;
+    prime(waiting_port, 0);
+    prime(long_port, 1);
+    prime(full_word, 0);
+    cycles(300);
+
     // a missing fragment inside an SDU, then R5: the skipped one comes late
     $display("[%0t] case R5: late fragment after a loss skip", $time);
     void'(send(0, lossy, 60, 0));
@@ -1332,7 +1384,6 @@ module vicosa_cbr_tb;
     drain("wrap");
 
     // a loss across the wrap
-    next_seq[wrap_loss] = 65534;
     void'(send(1, wrap_loss, 30, 1));
     skip_seq(wrap_loss);
     void'(send(1, wrap_loss, 30, 1));
@@ -1340,7 +1391,9 @@ module vicosa_cbr_tb;
     cycles(hold);
     drain("loss across the wrap");
 
-    // the sender restarts its numbering after a CMD invalidate of its Port-ID
+    // The first fragment of the Port-ID has no LF, so the rest of its SDU is
+    // dropped too. The sender then restarts its numbering after a CMD invalidate.
+    $display("[%0t] case: first fragments of a Port-ID dropped up to LF", $time);
     next_seq[restart_port] = 1000;
     void'(send(1, restart_port, 30, 0));
     void'(send(1, restart_port, 30, 1));
@@ -1353,8 +1406,19 @@ module vicosa_cbr_tb;
     void'(send(1, restart_port, 30, 1));
     drain("restart");
 
+    // a fragment numbered before the first one but arriving after it is late
+    command_invalidate(restart_port[7:0], 0);
+    frame = make_frame_seq(restart_port, 30, 1, 20);
+    source[1].pending.push_back(frame);
+    frame = make_frame_seq(restart_port, 30, 1, 19);
+    source[1].pending.push_back(frame);
+    next_seq[restart_port] = 21;
+    void'(send(1, restart_port, 30, 0));
+    void'(send(1, restart_port, 30, 1));
+    drain("late after a first fragment");
+    check_counters("first fragments");
+
     // an invalidate while a fragment waits in the window
-    next_seq[waiting_port] = 600;
     void'(send(0, waiting_port, 30, 1));
     skip_seq(waiting_port);
     void'(send(0, waiting_port, 30, 1));
@@ -1367,13 +1431,27 @@ module vicosa_cbr_tb;
     void'(send(0, waiting_port, 30, 1));
     drain("invalidate with a waiting fragment");
 
-    // MAX_SDU truncation, then the next SDU as usual
+    // MAX_SDU truncation on the LF fragment, then the next SDU as usual
+    $display("[%0t] case: SDUs past MAX_SDU", $time);
     config_write(ADDR_MAX_SDU, 100);
     void'(send(1, long_port, 48, 0));
     void'(send(1, long_port, 48, 0));
     void'(send(1, long_port, 48, 1));
     void'(send(1, long_port, 40, 1));
+
+    // passed in mid-fragment: the rest of the SDU is dropped up to its LF fragment
+    void'(send(1, long_port, 60, 0));
+    void'(send(1, long_port, 80, 0));
+    void'(send(1, long_port, 30, 0));
+    void'(send(1, long_port, 20, 1));
+    void'(send(1, long_port, 40, 1));
+
+    // one fragment longer than MAX_SDU, then an SDU of exactly MAX_SDU
+    void'(send(1, long_port, 150, 1));
+    void'(send(1, long_port, 50, 0));
+    void'(send(1, long_port, 50, 1));
     drain("MAX_SDU");
+    check_counters("MAX_SDU");
     config_write(ADDR_MAX_SDU, 16383);
 
     // a loss when the open bytes fill their word, so the filler takes a word alone
@@ -1392,10 +1470,13 @@ module vicosa_cbr_tb;
     bit [15:0] heavy;
     bit [15:0] lossy;
     longint hold_start;
+    int difference;
     power_up();
     frame_shape(128, 136, 0);
     start_sources(0);
-    cycles(100);
+    for (int i = 0; i < 200; i++)
+      prime(16'h0020 + i, i % 2);
+    drain("priming");
 
     // descriptor stores fill with one-block fragments of 200 Port-IDs
     ready_mode = READY_LOW;
@@ -1412,9 +1493,14 @@ module vicosa_cbr_tb;
     if (model.missing[OPTIONAL_ROOM] == 0)
       fail("no fragment was dropped for room with the egress stalled");
 
-    // later traffic of the same Port-IDs is delivered
-    for (int i = 0; i < 200; i++)
+    // A fragment dropped for room leaves a gap in its Port-ID's numbers that
+    // the bench cannot see, so the Port-IDs are invalidated before their later
+    // traffic, which must then be delivered.
+    command_invalidate(0, 1);
+    for (int i = 0; i < 200; i++) begin
+      prime(16'h0020 + i, i % 2);
       void'(send(i % 2, 16'h0020 + i, $urandom_range(64, 1), 1));
+    end
     drain("after stores full");
 
     // the buffer fills with four-block fragments
@@ -1437,13 +1523,21 @@ module vicosa_cbr_tb;
     heavy = 16'h00F0;
     lossy = 16'h00F1;
     prime(heavy, 0);
+    prime(lossy, 1);
     cycles(300);
     void'(send(0, lossy, 40, 1));
     skip_seq(lossy);
     void'(send(0, lossy, 40, 1));
     void'(send(0, lossy, 40, 1));
-    for (int i = 0; i < 1500; i++)
-      void'(send((i + 1) % 2, heavy, $urandom_range(24, 8), i % 10 == 9 || i == 1499));
+
+    // Each fragment goes to the channel with fewer bytes queued. Plain
+    // alternation lets random lengths walk the channels apart by more than the
+    // window holds, which then ends in losses and drops for room.
+    for (int i = 0; i < 1500; i++) begin
+      difference = queued_bytes(0) - queued_bytes(1);
+      void'(send(difference > 0 ? 1 : difference < 0 ? 0 : (i + 1) % 2, heavy, $urandom_range(24, 8),
+                 i % 10 == 9 || i == 1499));
+    end
     drain("loss under load");
     check_counters("full");
   endtask
@@ -1612,7 +1706,8 @@ module vicosa_cbr_tb;
     drain("traffic with register accesses");
     check_counters("under traffic");
 
-    // CMD invalidate of every Port-ID: a number behind the expected one is then first
+    // CMD invalidate of every Port-ID: a number behind the expected one is then
+    // first and dropped, and the next SDU is delivered
     command_invalidate(0, 1);
     next_seq[port_id] = (next_seq[port_id] - 100) & 16'hFFFF;
     void'(send(0, port_id, 40, 1));
@@ -1622,6 +1717,7 @@ module vicosa_cbr_tb;
     // PORT_BASE selects the served Port-IDs
     config_write(ADDR_PORT_BASE, 32'h5A);
     for (int i = 0; i < 10; i++) begin
+      prime(16'h5A40 + i, i % 2);
       void'(send(i % 2, 16'h5A40 + i, $urandom_range(80, 1), 1));
       void'(send(i % 2, 16'h0040 + i, $urandom_range(80, 1), 1));
     end
@@ -1714,10 +1810,15 @@ module vicosa_cbr_tb;
       read_expect(ADDR_LEAD_FREE, 5, "LEAD_FREE after rst_n");
       check_counter(ADDR_COMMITTED, "COMMITTED after rst_n", 0);
 
-      // traffic after the reset, Port-IDs invalid again
+      // The senders go on from their old numbers, two of them in mid-SDU, and
+      // each Port-ID drops up to and including its first LF fragment.
       restart_traffic();
-      foreach (ports[i])
+      foreach (ports[i]) begin
+        if (i % 2 == 0)
+          repeat ($urandom_range(2, 1))
+            void'(send(i % 2, ports[i], $urandom_range(200, 8), 0));
         prime(ports[i], i % 2);
+      end
       cycles(300);
       for (int i = 0; i < 40; i++)
         send_sdu(2, ports[$urandom_range(3, 0)], $urandom_range(400, 1), 200);
@@ -1747,6 +1848,7 @@ module vicosa_cbr_tb;
       config_write(ADDR_ALIGN_TIMEOUT, 9999);
       config_write(ADDR_PAYLOAD_TIMEOUT, 100);
       port_id = 16'h0090 + round;
+      prime(port_id, 0);
       for (int i = 0; i < 80; i++)
         send_sdu(0, port_id, $urandom_range(1500, 1), 400);
       cycles($urandom_range(1200, 600));
@@ -1787,6 +1889,7 @@ module vicosa_cbr_tb;
         read_expect(config_addresses[i], config_value[config_addresses[i]], "default after hresetn");
 
       // channel 1 enabled and MAX_SDU back to 16,383 in clk_root
+      prime(16'h00A0 + round, 1);
       for (int i = 0; i < 4; i++)
         void'(send(1, 16'h00A0 + round, 3000, 1));
       drain("after hresetn");
