@@ -50,7 +50,8 @@ set_false_path -from [get_ports {rst_n hresetn}]
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $::env(SYNTH_STAGES)
 
 report_results > $reports/synth_results.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
