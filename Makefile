@@ -28,10 +28,11 @@ export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 export SYNTH_NETLIST := $(RESULTS)/1_synth.v
 export SYNTH_REPORTS := $(REPORTS)
+export SYNTH_STAGES := $(RESULTS)/1_synth_stages
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan place check clean FORCE
+.PHONY: all synth floorplan place check equiv early ci ci-signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -40,6 +41,7 @@ synth: $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_5_scan.odb
 place: $(REPORTS)/3_2_timing_func.rpt $(REPORTS)/3_2_timing_shift.rpt
 check: $(REPORTS)/3_3_check.txt
+equiv: $(REPORTS)/3_4_equiv.json
 
 $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS):
 	mkdir -p $@
@@ -54,6 +56,7 @@ $(STAMPS)/1_synth: FORCE | $(STAMPS)
 	  $(LIBERTY_FILES) $(FUNC_SDC)
 
 $(RESULTS)/1_synth.v: $(STAMPS)/1_synth | $(RESULTS) $(REPORTS) $(LOGS)
+	rm -rf $(SYNTH_STAGES)
 	$(SYNTH) 2>&1 | tee $(LOGS)/1_synth.log
 	python3 scripts/cells_by_unit.py $@ $(LIBERTY_FILES) > $(REPORTS)/1_synth_units.txt
 
@@ -110,6 +113,61 @@ $(STAMPS)/3_3_check: FORCE $(RESULTS)/3_1_place.odb
 
 $(REPORTS)/3_3_check.txt: $(STAMPS)/3_3_check
 	CHECK_DEF=$(RESULTS)/3_1_place.def CHECK_REPORT=$@ $(PNR) -log $(LOGS)/3_3_check.log scripts/check_floorplan.tcl
+
+# netlist of the placed design
+$(STAMPS)/3_1_netlist: FORCE $(RESULTS)/3_1_place.odb
+	@$(STAMP) $@ $(RESULTS)/3_1_place.odb flow/netlist.tcl flow/settings.tcl
+
+$(RESULTS)/3_1_place.v: $(STAMPS)/3_1_netlist
+	$(PNR) -log $(LOGS)/3_1_netlist.log flow/netlist.tcl
+
+# equivalence of the placed netlist with the RTL
+# Scan flops are swapped but not stitched at this point. The test controls
+# are held in functional mode, and the scan outputs, tied low in the RTL and
+# driven by the chains later, are left out on both sides.
+EQUIV_DIR    := $(BUILD)/equiv
+CLOCK_PORTS  := clk_root hclk scan_clk
+SCAN_OUTPUTS := scan_out
+TEST_HOLD    := scan_en=0 scan_mode=0
+
+$(STAMPS)/3_4_equiv: FORCE $(RESULTS)/3_1_place.v
+	@$(STAMP) $@ $(RESULTS)/3_1_place.v $(RESULTS)/1_synth.v $(SYNTH_STAGES)/hints.lec $(RTL_FILES) \
+	  $(LIBERTY_FILES) tools/equiv_job.py tools/tools.mk
+
+$(REPORTS)/3_4_equiv.json: $(STAMPS)/3_4_equiv
+	rm -rf $@ $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF) 2>&1 | tee $(LOGS)/3_4_equiv_ref.log
+	$(EQUIV_JOB)
+	$(EQUIV_RUN) 2>&1 | tee $(LOGS)/3_4_equiv.log
+	cp $(EQUIV_DIR)/report.json $@
+
+# early sign-off of the placed design
+early: $(RESULTS)/3_1_place.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_1_place.def --out build/signoff_early
+
+# landing checks
+# Each step runs in its own make call, in order, and the first failure ends
+# the run.
+# The mutants step repeats the bench many times and nothing else runs beside
+# it, so it takes twice the threads of the layout stages.
+SIGNOFF_JOBS ?= 8
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci
+
+CI_STEPS := ci-signoff place equiv early check
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  echo "ci: $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step FAILED after $$((SECONDS - start)) s"; \
+	    exit 1; \
+	  fi; \
+	  echo "ci: $$step passed in $$((SECONDS - start)) s"; \
+	done
 
 clean:
 	rm -rf $(BUILD)

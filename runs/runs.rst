@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Placement
+timing uses the placer's wire estimate and ideal clocks, because no clock
+tree is built yet. Hold, overflow and DRC need a clock tree and routing and
+are not measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk_root (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells / area
+     - record
+   * - first synthesis, ``WINDOW`` 16, 32, 48
+     - ``13840bb``
+     - synthesis
+     - -706, -846, -876
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 96,619 / 107,054 / 122,825 cells
+     - ``window-choice.rst``
