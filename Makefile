@@ -32,7 +32,7 @@ export SYNTH_STAGES := $(RESULTS)/1_synth_stages
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan place check equiv early ci ci-signoff clean FORCE
+.PHONY: all synth floorplan place check equiv early ci ci-signoff picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -171,3 +171,12 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# layout picture for the README, from the placed DEF (made by flow/picture.tcl,
+# reduced to 640 pixels and 8 colours)
+PICTURE_SOURCE ?= $(RESULTS)/3_1_place.def
+
+picture: $(PICTURE_SOURCE)
+	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	convert $(BUILD)/layout_full.png -resize 640x -colors 8 PNG8:doc/layout.png
