@@ -30,3 +30,13 @@ are not measured yet.
      - not run
      - 96,619 / 107,054 / 122,825 cells
      - ``window-choice.rst``
+   * - first placement
+     - ``6ecac63``
+     - global and detailed placement
+     - +27.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 101,285 cells, 59.2% of 39,255 um2
+     - ``place-first.rst``
