@@ -32,7 +32,7 @@ export SYNTH_STAGES := $(RESULTS)/1_synth_stages
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan place check equiv early ci ci-signoff picture clean FORCE
+.PHONY: all synth floorplan place check equiv early ci ci-signoff picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -180,3 +180,7 @@ picture: $(PICTURE_SOURCE)
 	PICTURE_DEF=$(PICTURE_SOURCE) PICTURE_PNG=$(BUILD)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	convert $(BUILD)/layout_full.png -resize 640x -colors 8 PNG8:doc/layout.png
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model BUILD=$(abspath build)
