@@ -25,6 +25,7 @@ package cbr_stimulus;
     int stall_slots;
     int dead_frames;
     bit cut;
+    int cut_room = 48;
     bit new_frame;
     bit fill_after;
     int align = -1;
@@ -82,6 +83,8 @@ package cbr_stimulus;
     int stall_left;
     int skip_starts;
     int faults;
+    bit [127:0] stray_word;
+    int stray_words;
 
     function new(int index);
       channel = index;
@@ -95,12 +98,14 @@ package cbr_stimulus;
       words_left = 0;
       stall_left = 0;
       skip_starts = 0;
+      stray_words = 0;
       line.delete();
       line_flags.delete();
     endfunction
 
     function void stop();
       running = 0;
+      stray_words = 0;
       words_left = 0;
       stall_left = 0;
       line.delete();
@@ -166,7 +171,7 @@ package cbr_stimulus;
           continue;
         end
         if (frame.cut) begin
-          if (room > 48) begin
+          if (room > frame.cut_room) begin
             idle_step();
             continue;
           end
@@ -213,6 +218,14 @@ package cbr_stimulus;
       sfc = $urandom;
       frame_start = noisy_idle ? $urandom_range(1, 0) : 0;
       cw_fail = noisy_idle ? $urandom_range(1, 0) : 0;
+      if (!running && stray_words > 0) begin
+        stray_words--;
+        valid = 1;
+        data = stray_word;
+        frame_start = 0;
+        cw_fail = 0;
+        return;
+      end
       if (!running)
         return;
       if (slot >= next_start) begin
@@ -423,6 +436,9 @@ module vicosa_cbr_tb;
   bit latency_armed;
   longint latency_present;
   longint mark_capture[2];
+  longint start_capture[2];
+  logic [536:0] egress_after_edge;
+  bit egress_after_valid;
 
   // AHB master state
   bit ahb_lock;
@@ -462,6 +478,7 @@ module vicosa_cbr_tb;
     if (started) begin
       if (phase == 0 || phase == 2)
         drive_ingress();
+      watch_egress();
       if (phase == 3)
         sample_egress();
       model.tick(root_edges);
@@ -500,6 +517,8 @@ module vicosa_cbr_tb;
       model.ingress_word(ch, valid, data, frame_start, cw_fail, root_edges + 2);
       if (mark)
         mark_capture[ch] = root_edges + 2;
+      if (valid && frame_start)
+        start_capture[ch] = root_edges + 2;
     end
   endfunction
 
@@ -510,6 +529,26 @@ module vicosa_cbr_tb;
       READY_RANDOM: return $urandom_range(99, 0) < ready_percent;
       default: return 1'b0;
     endcase
+  endfunction
+
+  // The egress outputs come from clk_d4 registers, so they must keep the value
+  // seen half a clk_root period after the bench's clk_d4 edge until just before
+  // the next one. A divider out of phase with div_sync shows up here.
+  function automatic void watch_egress();
+    logic [536:0] outputs;
+    outputs = {eg_valid, eg_start, eg_end, eg_empty, eg_port_id, eg_data};
+    if (!monitor_on || rst_n !== 1'b1) begin
+      egress_after_valid = 0;
+      return;
+    end
+    if (phase == 0) begin
+      egress_after_edge = outputs;
+      egress_after_valid = 1;
+    end else if (egress_after_valid && outputs !== egress_after_edge) begin
+      fail($sformatf("egress outputs changed %0d clk_root cycles after a clk_d4 edge (eg_valid %b, eg_port_id %04h)",
+                     phase, eg_valid, eg_port_id));
+      egress_after_valid = 0;
+    end
   endfunction
 
   function automatic void sample_egress();
@@ -929,8 +968,28 @@ module vicosa_cbr_tb;
     model.reset_release();
   endtask
 
-  // ingress restarts well after the release, with a frame start on both channels
+  // A header {half, half} is clean at every 4-byte lane of a word made of the
+  // same 32-bit half, so a parser that kept its delineation across a reset
+  // takes fragments from such words wherever its pointer stands.
+  function automatic bit [127:0] stray_word(bit [7:0] base);
+    bit [31:0] half;
+    for (int pli = 1; pli < 64; pli++)
+      for (int low = 0; low < 1024; low++) begin
+        half = {pli[13:0], low[9:8], base, low[7:0]};
+        if (half[15:0] != 16'hFFFF && header_clean({half, half}))
+          return {4{half}};
+      end
+    fail($sformatf("no stray header word for PORT_BASE %02h", base));
+    return '0;
+  endfunction
+
+  // Words without a frame start right after the release must be ignored. Then
+  // ingress restarts with a frame start on both channels.
   task automatic restart_traffic();
+    for (int ch = 0; ch < 2; ch++) begin
+      source[ch].stray_word = stray_word(config_value[ADDR_PORT_BASE][7:0]);
+      source[ch].stray_words = 16;
+    end
     cycles(40);
     start_sources(0);
     cycles(8);
@@ -985,6 +1044,72 @@ module vicosa_cbr_tb;
     end else begin
       $display("BENCH FAIL: %0d errors in run %s", total, test_name);
       $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  // A fragment held out of order keeps every block it takes. One of HELD_BYTES
+  // leaves a few blocks above the eight below which the loss rule fires, so a
+  // buffer that lost blocks to earlier aborts and drops shows a loss or an abort.
+  localparam int HELD_BYTES = 15680;
+
+  // Late and aborted fragments that wait unread are freed by walking their
+  // links. Fragments of most of the buffer take nearly every block number,
+  // once late and once aborted while held out of order, on each channel.
+  task automatic long_walks(bit [15:0] port_id);
+    bit [15:0] port;
+    XgemFrame missing;
+    XgemFrame frame;
+    for (int ch = 0; ch < 2; ch++) begin
+      port = port_id + ch;
+      prime(port, ch);
+      drain("priming for long walks");
+      $display("[%0t] case: late and held aborted fragments of 15,000 bytes on channel %0d", $time, ch);
+      frame = make_frame_seq(port, 15000, 1, next_seq[port] - 1);
+      frame.new_frame = 1;
+      source[ch].pending.push_back(frame);
+      drain("late fragment of 15,000 bytes");
+
+      missing = make_frame(port, 40, 0);
+      frame = make_frame(port, 15000, 1);
+      frame.new_frame = 1;
+      frame.cw_payload_at = 14000;
+      frame.fill_after = 1;
+      source[ch].pending.push_back(frame);
+      source[ch].pending.push_back(missing);
+      drain("held fragment of 15,000 bytes aborted");
+    end
+  endtask
+
+  task automatic check_buffer_free(bit [15:0] port_id);
+    bit [11:0] addresses[3];
+    bit [31:0] first_count[3];
+    bit [31:0] last_count[3];
+    string names[3];
+    XgemFrame missing;
+    XgemFrame held;
+    addresses = '{ADDR_NO_ROOM, ADDR_ABORTED, ADDR_LOSS};
+    names = '{"NO_ROOM", "ABORTED", "LOSS"};
+    drain("before the free buffer check");
+    frame_shape(1100, 1180, 0);
+    config_write(ADDR_LOSS_TIMEOUT, 11250);
+    long_walks(port_id + 1);
+    prime(port_id, 0);
+    drain("priming the free buffer check");
+    foreach (addresses[i])
+      read_counter(addresses[i], first_count[i]);
+
+    $display("[%0t] case: whole buffer free, %0d bytes held out of order", $time, HELD_BYTES);
+    missing = make_frame(port_id, 40, 0);
+    held = make_frame(port_id, HELD_BYTES, 1);
+    held.new_frame = 1;
+    source[0].pending.push_back(held);
+    source[0].pending.push_back(missing);
+    drain("free buffer check");
+    foreach (addresses[i]) begin
+      read_counter(addresses[i], last_count[i]);
+      if (last_count[i] != first_count[i])
+        fail($sformatf("buffer not free: %s went from %0d to %0d with %0d bytes held", names[i], first_count[i],
+                       last_count[i], HELD_BYTES));
     end
   endtask
 
@@ -1085,8 +1210,75 @@ module vicosa_cbr_tb;
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > 40)
       fail($sformatf("lone fragment latency %0d cycles exceeds 40", worst));
+
+    // ALIGN_TIMEOUT, with LEAD_FREE at its largest so that the lead rule never
+    // releases, once per quiet channel and with two values
+    config_write(ADDR_LEAD_FREE, 63);
+    config_write(ADDR_ALIGN_TIMEOUT, 1500);
+    align_timeout(1, 16'h0060);
+    config_write(ADDR_ALIGN_TIMEOUT, 2600);
+    align_timeout(0, 16'h0061);
+    config_write(ADDR_ALIGN_TIMEOUT, 281250);
+    config_write(ADDR_LEAD_FREE, 8);
     drain("latency");
     check_counters("latency");
+  endtask
+
+  // One channel stops sending frame starts just after one, and the other sends
+  // a fragment in its next superframe, which the skew rule holds. The fragment
+  // may leave only once the quiet channel has been silent for ALIGN_TIMEOUT
+  // cycles, and must then reach the egress within the lone-fragment latency.
+  task automatic align_timeout(int quiet, bit [15:0] port_id);
+    int sender;
+    int limit;
+    longint silent_from;
+    longint held;
+    XgemFrame frame;
+    sender = 1 - quiet;
+    limit = config_value[ADDR_ALIGN_TIMEOUT];
+    $display("[%0t] case: ALIGN_TIMEOUT %0d with channel %0d quiet", $time, limit, quiet);
+    silent_from = start_capture[quiet];
+    while (start_capture[quiet] == silent_from)
+      cycles(1);
+    silent_from = start_capture[quiet];
+    source[quiet].skip_starts = (limit + 1000) / (2 * source[quiet].period) + 1;
+
+    // the sender's frame of the same superframe must pass first
+    while (start_capture[sender] <= silent_from - source[sender].period)
+      cycles(1);
+    frame = make_frame(port_id, 64, 1);
+    frame.new_frame = 1;
+    frame.mark = 1;
+    mark_capture[sender] = -1;
+    latency_port = port_id;
+    latency_armed = 1;
+    source[sender].pending.push_back(frame);
+    fork
+      begin
+        fork
+          cycles(limit + 1000);
+          wait (!latency_armed);
+        join_any
+        disable fork;
+      end
+    join
+    if (latency_armed || mark_capture[sender] < 0) begin
+      fail($sformatf("fragment on channel %0d not released %0d cycles after channel %0d went quiet", sender,
+                     limit + 1000, quiet));
+      latency_armed = 0;
+      return;
+    end
+    if (mark_capture[sender] + 40 >= silent_from + limit) begin
+      model.bench_fault("fragment for the ALIGN_TIMEOUT case captured too late to show an early release");
+      return;
+    end
+    held = latency_present - silent_from;
+    $display("[%0t] released %0d cycles after the last frame start on channel %0d", $time, held, quiet);
+    if (held < limit || held > limit + 40)
+      fail($sformatf("fragment released %0d cycles after the last frame start of the quiet channel, expected %0d..%0d",
+                     held, limit, limit + 40));
+    while (start_capture[quiet] == silent_from)
+      cycles(16);
   endtask
 
   // mixed sizes and Port-IDs, largest fragments, split SDUs
@@ -1324,7 +1516,53 @@ module vicosa_cbr_tb;
     void'(send(0, cut_port, 30, 1));
     void'(send(0, cut_port, 44, 1));
     drain("frame start cuts an LF fragment");
+
+    // Long fragments are aborted on one channel while the other holds
+    // multi-block fragments out of order, whose links then wait unread.
+    for (int held_ch = 0; held_ch < 2; held_ch++)
+      aborts_beside_held(held_ch, 16'h0055 + held_ch, 16'h0057 + held_ch);
+    check_counters("long aborts");
+    check_buffer_free(16'h005D);
     check_counters("errors");
+  endtask
+
+  task automatic aborts_beside_held(int held_ch, bit [15:0] held_port, bit [15:0] abort_port);
+    int aborting;
+    XgemFrame first;
+    XgemFrame frame;
+    aborting = 1 - held_ch;
+    $display("[%0t] case: long aborts on channel %0d beside held fragments on channel %0d", $time, aborting,
+             held_ch);
+    prime(held_port, held_ch);
+    prime(abort_port, aborting);
+    drain("priming for long aborts");
+
+    first = make_frame(held_port, 120, 0);
+    for (int i = 0; i < 3; i++)
+      void'(send(held_ch, held_port, 500 + 200 * i, i == 2));
+
+    // codeword failure, frame start and payload timeout, each several blocks in
+    void'(send(aborting, abort_port, 300, 0));
+    frame = make_frame(abort_port, 900, 0);
+    frame.cw_payload_at = 650;
+    frame.fill_after = 1;
+    source[aborting].pending.push_back(frame);
+    void'(send(aborting, abort_port, 200, 1));
+    frame = make_frame(abort_port, 1000, 1);
+    frame.cut = 1;
+    frame.cut_room = 700;
+    source[aborting].pending.push_back(frame);
+    void'(send(aborting, abort_port, 600, 0));
+    frame = make_frame(abort_port, 1200, 0);
+    frame.new_frame = 1;
+    frame.stall_at = 800;
+    frame.dead_frames = 2;
+    source[aborting].pending.push_back(frame);
+    void'(send(aborting, abort_port, 100, 1));
+    void'(send(aborting, abort_port, 700, 1));
+    wait_sent();
+    source[held_ch].pending.push_back(first);
+    drain("long aborts beside held fragments");
   endtask
 
   // loss, late fragments, wrap, restart after invalidate, truncation
@@ -1462,7 +1700,42 @@ module vicosa_cbr_tb;
     cycles(hold);
     void'(send(0, full_word, 40, 1));
     drain("filler alone");
+    check_counters("filler alone");
+
+    // late multi-block fragments are freed unread while the other channel
+    // holds multi-block fragments out of order
+    config_write(ADDR_LOSS_TIMEOUT, 11250);
+    for (int held_ch = 0; held_ch < 2; held_ch++)
+      late_beside_held(held_ch, 16'h0077 + held_ch, 16'h0079 + held_ch);
+    check_counters("late long fragments");
+    check_buffer_free(16'h007D);
     check_counters("loss");
+  endtask
+
+  task automatic late_beside_held(int held_ch, bit [15:0] held_port, bit [15:0] late_port);
+    int late_ch;
+    XgemFrame first;
+    XgemFrame frame;
+    late_ch = 1 - held_ch;
+    $display("[%0t] case: late long fragments on channel %0d beside held fragments on channel %0d", $time,
+             late_ch, held_ch);
+    prime(held_port, held_ch);
+    prime(late_port, late_ch);
+    drain("priming for late long fragments");
+
+    first = make_frame(held_port, 100, 0);
+    for (int i = 0; i < 3; i++)
+      void'(send(held_ch, held_port, 600 + 150 * i, i == 2));
+    void'(send(late_ch, late_port, 400, 0));
+    void'(send(late_ch, late_port, 500, 1));
+    frame = make_frame_seq(late_port, 900, 0, next_seq[late_port] - 2);
+    source[late_ch].pending.push_back(frame);
+    frame = make_frame_seq(late_port, 1300, 1, next_seq[late_port] - 1);
+    source[late_ch].pending.push_back(frame);
+    void'(send(late_ch, late_port, 300, 1));
+    wait_sent();
+    source[held_ch].pending.push_back(first);
+    drain("late long fragments beside held fragments");
   endtask
 
   // full buffer and descriptor stores under a stalled egress
@@ -1539,6 +1812,8 @@ module vicosa_cbr_tb;
                  i % 10 == 9 || i == 1499));
     end
     drain("loss under load");
+    check_counters("loss under load");
+    check_buffer_free(16'h00FA);
     check_counters("full");
   endtask
 
@@ -1973,6 +2248,90 @@ module vicosa_cbr_tb;
       drain("after a minimum reset");
       check_counters($sformatf("minimum reset %0d", round));
     end
+    scan_mode_reset(ports);
+  endtask
+
+  // Switch clocks only where clk_root, clk_d2, clk_d4, hclk and scan_clk are all
+  // low, so that the clock muxes make no edge of their own.
+  task automatic wait_clocks_low();
+    @(negedge clk_root);
+    while (phase != 3 || hclk !== 1'b0)
+      @(negedge clk_root);
+  endtask
+
+  task automatic scan_pulses(int count);
+    repeat (count) begin
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
+    end
+  endtask
+
+  // In scan mode every register runs on scan_clk and rst_n reaches each of
+  // them without its synchronizer. An egress word is held, rst_n clears it on
+  // the next scan_clk edge, and after the return to functional clocks the
+  // parsers must have lost their delineation and the block must run as usual.
+  task automatic scan_mode_reset(bit [15:0] ports[6]);
+    int waited;
+    bit valid_before;
+    $display("[%0t] case: rst_n in scan mode with an egress word held", $time);
+    ready_mode = READY_LOW;
+    void'(send(0, ports[0], 200, 1));
+    wait_sent();
+    source[0].stop();
+    source[1].stop();
+    waited = 0;
+    while (eg_valid !== 1'b1 && waited < 400) begin
+      cycles(4);
+      waited += 4;
+    end
+    if (eg_valid !== 1'b1) begin
+      fail("no egress word held before the scan mode reset");
+      return;
+    end
+    cycles(100);
+
+    monitor_on = 0;
+    wait_clocks_low();
+    scan_en = 0;
+    scan_mode = 1;
+    #2.0;
+    scan_pulses(3);
+    if (eg_valid !== 1'b1)
+      fail("held egress word lost on scan_clk with eg_ready low");
+
+    #2.0 datapath_reset_assert();
+    #1.0 valid_before = eg_valid;
+    #2.0 scan_clk = 1'b1;
+    #1.0;
+    $display("[%0t] eg_valid %b before and %b after the first scan_clk edge in rst_n", $time, valid_before, eg_valid);
+    if (eg_valid !== 1'b0)
+      fail("eg_valid not 0 after a scan_clk edge with rst_n asserted in scan mode");
+    #4.0 scan_clk = 1'b0;
+    scan_pulses(3);
+    #2.0 datapath_reset_release();
+    #3.0;
+    scan_pulses(4);
+
+    wait_clocks_low();
+    scan_mode = 0;
+    @(negedge clk_root);
+    while (phase != 2)
+      @(negedge clk_root);
+    div_sync = 1;
+    @(negedge clk_root);
+    div_sync = 0;
+    reset_edge = root_edges;
+    ready_mode = READY_HIGH;
+    monitor_on = 1;
+    wait_status_clear();
+    restart_traffic();
+    foreach (ports[i])
+      prime(ports[i], i % 2);
+    cycles(200);
+    for (int i = 0; i < 12; i++)
+      send_sdu(2, ports[$urandom_range(5, 0)], $urandom_range(300, 1), 160);
+    drain("after the scan mode reset");
+    check_counters("scan mode reset");
   endtask
 
   // random backpressure, gaps, skew and sizes
