@@ -328,7 +328,8 @@ Loss
 ~~~~
 
 Loss is declared when no entry is in order and the window is full, a
-descriptor store is full or fewer than 8 blocks are free. It is also declared
+descriptor store is full or fewer than 8 blocks are free, counting the
+blocks prefetched for the writers as taken. It is also declared
 when the oldest waiting entry has waited ``LOSS_TIMEOUT`` cycles since it
 entered the window, unless an entry of its own Port-ID is in order, because
 skipping past that entry would put a loss event ahead of a fragment that
