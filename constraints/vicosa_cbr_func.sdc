@@ -69,3 +69,14 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_root]
 # the request drops, so the same one-period bound applies.
 set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_root] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_root] -to [get_clocks hclk]
+
+# scan ports in functional mode
+# scan_en is held at 0, so scan_in reaches only the SI pins of the first
+# flops, which take no data from it, and scan_out shows a register that the
+# tester reads only in shift. scan_clk shares no period with the functional
+# clocks, so we bound these paths by one scan_clk period and leave out hold,
+# as for an input that is not in step with the clocks it reaches.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in[*]]
+set_max_delay 10000 -ignore_clock_latency -to [get_ports scan_out[*]]
+set_false_path -hold -from [get_ports scan_in[*]]
+set_false_path -hold -to [get_ports scan_out[*]]

@@ -18,6 +18,29 @@ proc on_grid {value origin step} {
   expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
+# The lowest whole row at or above y (um) that puts the master's signal pins
+# on the M4 tracks, which run every 48 nm while rows are 270 nm.
+proc on_track_row {master y} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  set origin [lindex [$grid getGridY] 0]
+  set step [expr {[lindex [$grid getGridY] 1] - $origin}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set row [expr {round($::row_height * $dbu)}]
+  for {set rows 0} {$rows < $step} {incr rows} {
+    set at [expr {round($y * $dbu) + $rows * $row + $centre}]
+    if {($at - $origin) % $step == 0} {
+      return [expr {$y + $rows * $::row_height}]
+    }
+  }
+  error "macros: no row puts [$master getName] on the M4 tracks"
+}
+
 # macros by master, numbered by the first index in their names
 set banks [dict create]
 set stores [dict create]
@@ -87,14 +110,15 @@ foreach index [lsort -integer [dict keys $stores]] {
   }
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set x [on_grid [expr {$total / $pins - $width / 2}] $left $site_width]
-  put_macro $inst $x $store_y [expr {$index == 0 ? "MY" : "R0"}]
+  put_macro $inst $x [on_track_row [$inst getMaster] $store_y] [expr {$index == 0 ? "MY" : "R0"}]
 }
 
 # context SRAM on the east edge, pins facing west
 set context [lindex $contexts 0]
 set width [expr {double([[$context getMaster] getWidth]) / $dbu}]
 set context_y [on_grid [expr {$bottom + $context_bottom_share * $core_height}] $bottom $row_height]
-put_macro $context [on_grid [expr {$right - $width}] $left $site_width] $context_y R0
+put_macro $context [on_grid [expr {$right - $width}] $left $site_width] \
+  [on_track_row [$context getMaster] $context_y] R0
 
 # legality
 # Every macro must lie inside the core, on the site and row grid, and clear
