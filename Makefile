@@ -184,3 +184,6 @@ picture: $(PICTURE_SOURCE)
 # protocol models, outside CI
 model:
 	$(MAKE) -C model BUILD=$(abspath build)
+
+# scan chains, clock trees, repair, routing, fill and GDS
+include flow/route.mk

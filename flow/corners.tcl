@@ -1,0 +1,116 @@
+# Slow and fast corners for the stages after placement
+
+source flow/settings.tcl
+define_corners ss ff
+
+# common.tcl reads each slow view. We put that into the slow corner and its
+# fast twin into the fast one, so that it stays the only place that reads the
+# libraries. The memories have only a typical view, which serves both.
+rename read_liberty read_liberty_corner
+proc read_liberty {file} {
+  read_liberty_corner -corner ss $file
+  read_liberty_corner -corner ff [string map {_SS_ _FF_} $file]
+}
+source flow/common.tcl
+rename read_liberty {}
+rename read_liberty_corner read_liberty
+
+# database, constraints and wire values of a stage; built is 1 behind the
+# clock tree
+proc open_stage {name {built 0}} {
+  read_db $::results_dir/$name.odb
+
+  # The fast RVT views give XOR2 and XNOR2 other arc groups than the slow
+  # ones, which the timer reports (STA-1122) when it first builds the graph.
+  # We build it here, ahead of the strict constraint read, so that those
+  # warnings land in the log and not in its check.
+  report_worst_slack -max -digits 1
+  if {$built} {
+    read_constraints_after_tree
+  } else {
+    read_constraints
+  }
+  source $::platform_dir/setRC.tcl
+  foreach pattern $::dont_use {
+    set cells [get_lib_cells -quiet $pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+  set_routing_layers -signal $::signal_layers
+
+  # Clock nets are estimated on M5, which carries the trunks, at 19 ohm/um
+  # against the 51 that setRC.tcl gives every layer.
+  set_wire_rc -clock -layer M5
+}
+
+# Constraints again once the tree is built, so that the port budgets take a
+# reference pin at the mean register arrival. With such a reference the
+# router lists input ports that load nothing (unused bits of ahb_hwdata and
+# the superframe counts, say) as untimed endpoints. We let those pass, and
+# only those.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  if {![catch read_constraints message]} {
+    set_propagated_clock [all_clocks]
+    return
+  }
+  set block [ord::get_db_block]
+  set idle {}
+  foreach name [lrange [split [string trim $message] \n] 1 end] {
+    set bterm [$block findBTerm $name]
+    if {![string match "*untimed endpoints*" $message] || $bterm eq "NULL" || [$bterm getIoType] ne "INPUT"
+        || [llength [[$bterm getNet] getITerms]]} {
+      error $message
+    }
+    lappend idle $name
+  }
+  puts "constraints: [llength $idle] input ports that load nothing are left untimed"
+  set_propagated_clock [all_clocks]
+}
+
+# Functional mode times scan_in and scan_out against scan_clk, which clocks
+# no register in that mode and has no common period with clk_root, so those
+# 32 paths read about -3 ns whatever is done to them. Repair would spend
+# itself on them, so they are set false in the repair sessions alone; the
+# clock and timing reports still time them.
+proc leave_scan_ports_to_shift {} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# Worst and total negative slack of each clock at one corner, as a table
+proc clock_slack_table {corner delay} {
+  set lines [list [format "%-10s %-6s %-5s %12s %10s %12s %8s" clock corner check "worst (ps)" "WNS (ps)" "TNS (ps)" failing]]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach end [find_timing_paths -path_group $clock -path_delay $delay -scene $corner -sort_by_slack \
+                   -group_path_count 1000000 -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq ""} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    if {$worst eq ""} {
+      lappend lines [format "%-10s %-6s %-5s %12s %10s %12s %8s" $clock $corner $delay - - - -]
+    } else {
+      lappend lines [format "%-10s %-6s %-5s %12.1f %10.1f %12.1f %8d" $clock $corner $delay $worst \
+                       [expr {min($worst, 0)}] $total $failing]
+    }
+  }
+  return [join $lines \n]
+}
+
+# Clock cells of the design stay as written, so that the generated clocks
+# and the scan muxes keep their pins.
+proc keep_clock_cells {} {
+  foreach pattern $::clock_cells {
+    set_dont_touch [get_cells $pattern]
+  }
+}

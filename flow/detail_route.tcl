@@ -1,0 +1,36 @@
+# Vicosa-CBR detailed route, antenna check and timing on extracted wires
+
+source flow/corners.tcl
+open_stage 5_1_grt 1
+keep_clock_cells
+leave_scan_ports_to_shift
+set_routing_layers -signal $signal_layers -clock M4-$top_signal_layer
+
+detailed_route -output_drc $reports_dir/5_2_route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
+  -verbose 1
+
+# ASAP7's technology LEF states no antenna rules, so the check is expected
+# to find nothing. A count above zero stops the stage.
+set antennas [check_antennas -report_file $reports_dir/5_2_antennas.rpt]
+if {$antennas > 0} {
+  error "route: $antennas antenna violations, see $reports_dir/5_2_antennas.rpt"
+}
+
+# The database is written ahead of extraction, which drops the router's
+# patches.
+save_stage 5_2_route
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/5_2_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results_dir/5_2_route.spef
+}
+set summary [open $reports_dir/5_2_route.txt w]
+foreach {corner delay} {ss max ss min ff min} {
+  puts $summary [clock_slack_table $corner $delay]
+}
+close $summary
+report_design_area >> $reports_dir/5_2_route.txt
+report_wire_length -summary -detailed_route >> $reports_dir/5_2_route.txt

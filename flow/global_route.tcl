@@ -1,0 +1,43 @@
+# Vicosa-CBR global route and repair on its wires
+
+source flow/corners.tcl
+open_stage 4_3_repair_shift 1
+keep_clock_cells
+leave_scan_ports_to_shift
+
+# Clock nets keep to M4 and above, where the wires are wider and faster.
+set_routing_layers -signal $signal_layers -clock M4-$top_signal_layer
+set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
+
+# Without -allow_congestion the router stops on overflow beyond the real
+# tracks, which is the gate for detailed routing.
+global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set report $reports_dir/5_1_grt.txt
+set summary [open $report w]
+puts $summary "on global routes, before repair"
+foreach {corner delay} {ss max ss min ff min} {
+  puts $summary [clock_slack_table $corner $delay]
+}
+
+# repair on global routes
+# Setup repair keeps every buffer, because this session sees functional mode
+# alone and would take out the hold buffers that the shift stage put on
+# paths with setup slack to spare here (div_sync into the divider, say).
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+puts $summary "\non global routes, after repair"
+foreach {corner delay} {ss max ss min ff min} {
+  puts $summary [clock_slack_table $corner $delay]
+}
+close $summary
+report_design_area >> $report
+save_stage 5_1_grt

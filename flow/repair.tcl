@@ -1,0 +1,29 @@
+# Vicosa-CBR setup and hold repair behind the clock trees, functional mode, SS and FF
+
+source flow/corners.tcl
+open_stage 4_1_cts 1
+keep_clock_cells
+leave_scan_ports_to_shift
+estimate_parasitics -placement
+
+set report $reports_dir/4_2_repair.txt
+set summary [open $report w]
+puts $summary "before repair"
+foreach {corner delay} {ss max ss min ff min} {
+  puts $summary [clock_slack_table $corner $delay]
+}
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+puts $summary "\nafter repair"
+foreach {corner delay} {ss max ss min ff min} {
+  puts $summary [clock_slack_table $corner $delay]
+}
+close $summary
+report_design_area >> $report
+save_stage 4_2_repair

@@ -1,0 +1,26 @@
+# Vicosa-CBR hold repair of the scan chains, shift mode, SS and FF
+
+source flow/corners.tcl
+open_stage 4_2_repair 1
+keep_clock_cells
+estimate_parasitics -placement
+
+set report $reports_dir/4_3_repair_shift.txt
+set summary [open $report w]
+puts $summary "before repair"
+foreach {corner delay} {ss max ss min ff min} {
+  puts $summary [clock_slack_table $corner $delay]
+}
+
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+puts $summary "\nafter repair"
+foreach {corner delay} {ss max ss min ff min} {
+  puts $summary [clock_slack_table $corner $delay]
+}
+close $summary
+report_design_area >> $report
+save_stage 4_3_repair_shift

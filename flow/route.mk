@@ -1,0 +1,102 @@
+# Vicosa-CBR stages after placement: scan chains, clock trees, repair,
+# routing, fill and GDS. Included by the Makefile, whose variables it uses.
+
+FAST_LIBERTY_FILES := $(subst _SS_,_FF_,$(LIBERTY_FILES))
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl $(FAST_LIBERTY_FILES)
+
+.PHONY: scan_chains cts repair route_global route_detail route_timing fill gds clock_report clock_report_route
+
+scan_chains: $(RESULTS)/3_4_scan_chains.odb
+cts: $(RESULTS)/4_1_cts.odb
+repair: $(RESULTS)/4_3_repair_shift.odb
+route_global: $(RESULTS)/5_1_grt.odb
+route_detail: $(RESULTS)/5_2_route.odb
+route_timing: $(REPORTS)/5_5_timing_func.rpt $(REPORTS)/5_5_timing_shift.rpt
+fill: $(RESULTS)/5_3_fill.odb
+gds: $(RESULTS)/6_final.gds
+clock_report: $(REPORTS)/4_4_clock_func.rpt $(REPORTS)/4_4_clock_shift.rpt
+clock_report_route: $(REPORTS)/5_4_clock_func.rpt $(REPORTS)/5_4_clock_shift.rpt
+
+# The report stamps are pattern targets, which make would otherwise delete
+# after each run and so run them again.
+.SECONDARY: $(foreach mode,func shift,$(STAMPS)/4_4_clock_$(mode) $(STAMPS)/5_4_clock_$(mode) $(STAMPS)/5_5_timing_$(mode))
+
+# scan chains
+$(STAMPS)/3_4_scan_chains: FORCE $(RESULTS)/3_1_place.odb
+	@$(STAMP) $@ $(RESULTS)/3_1_place.odb flow/scan_chains.tcl $(LAYOUT_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/3_4_scan_chains.odb: $(STAMPS)/3_4_scan_chains
+	$(PNR) -log $(LOGS)/3_4_scan_chains.log flow/scan_chains.tcl
+
+# clock trees
+$(STAMPS)/4_1_cts: FORCE $(RESULTS)/3_4_scan_chains.odb
+	@$(STAMP) $@ $(RESULTS)/3_4_scan_chains.odb flow/cts.tcl $(ROUTE_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts
+	$(PNR) -log $(LOGS)/4_1_cts.log flow/cts.tcl
+
+# setup and hold repair, functional mode, then hold in shift
+$(STAMPS)/4_2_repair: FORCE $(RESULTS)/4_1_cts.odb
+	@$(STAMP) $@ $(RESULTS)/4_1_cts.odb flow/repair.tcl $(ROUTE_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/4_2_repair.odb: $(STAMPS)/4_2_repair
+	$(PNR) -log $(LOGS)/4_2_repair.log flow/repair.tcl
+
+$(STAMPS)/4_3_repair_shift: FORCE $(RESULTS)/4_2_repair.odb
+	@$(STAMP) $@ $(RESULTS)/4_2_repair.odb flow/repair_shift.tcl $(ROUTE_COMMON) $(SHIFT_SDC)
+
+$(RESULTS)/4_3_repair_shift.odb: $(STAMPS)/4_3_repair_shift
+	MODE=shift $(PNR) -log $(LOGS)/4_3_repair_shift.log flow/repair_shift.tcl
+
+# clock tree report, both modes, both corners
+$(STAMPS)/4_4_clock_%: FORCE $(RESULTS)/4_3_repair_shift.odb
+	@$(STAMP) $@ $(RESULTS)/4_3_repair_shift.odb scripts/clock_report.tcl $(ROUTE_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+# The report is written beside the target and copied to it only when every
+# target is met, so that a miss leaves the report to read and runs again.
+$(REPORTS)/4_4_clock_%.rpt: $(STAMPS)/4_4_clock_%
+	MODE=$* CLOCK_DB=$(RESULTS)/4_3_repair_shift.odb CLOCK_REPORT=$(REPORTS)/4_4_clock_$*.txt \
+	  $(PNR) -log $(LOGS)/4_4_clock_$*.log scripts/clock_report.tcl
+	cp $(REPORTS)/4_4_clock_$*.txt $@
+
+# global route
+$(STAMPS)/5_1_grt: FORCE $(RESULTS)/4_3_repair_shift.odb
+	@$(STAMP) $@ $(RESULTS)/4_3_repair_shift.odb flow/global_route.tcl $(ROUTE_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt
+	$(PNR) -log $(LOGS)/5_1_grt.log flow/global_route.tcl
+
+# detailed route and antenna repair
+$(STAMPS)/5_2_route: FORCE $(RESULTS)/5_1_grt.odb
+	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route
+	$(PNR) -log $(LOGS)/5_2_route.log flow/detail_route.tcl
+
+# clock tree report on the extracted routes
+$(STAMPS)/5_4_clock_%: FORCE $(RESULTS)/5_2_route.odb
+	@$(STAMP) $@ $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef scripts/clock_report.tcl $(ROUTE_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(REPORTS)/5_4_clock_%.rpt: $(STAMPS)/5_4_clock_%
+	MODE=$* CLOCK_DB=$(RESULTS)/5_2_route.odb CLOCK_REPORT=$(REPORTS)/5_4_clock_$*.txt \
+	  CLOCK_PARASITICS=$(RESULTS)/5_2_route.spef $(PNR) -log $(LOGS)/5_4_clock_$*.log scripts/clock_report.tcl
+	cp $(REPORTS)/5_4_clock_$*.txt $@
+
+# timing on the extracted routes, both modes
+$(STAMPS)/5_5_timing_%: FORCE $(RESULTS)/5_2_route.odb
+	@$(STAMP) $@ $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/route_timing.tcl $(ROUTE_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(REPORTS)/5_5_timing_%.rpt: $(STAMPS)/5_5_timing_%
+	MODE=$* $(PNR) -log $(LOGS)/5_5_timing_$*.log flow/route_timing.tcl
+
+# fill
+$(STAMPS)/5_3_fill: FORCE $(RESULTS)/5_2_route.odb
+	@$(STAMP) $@ $(RESULTS)/5_2_route.odb flow/fill.tcl $(ROUTE_COMMON)
+
+$(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill
+	$(PNR) -log $(LOGS)/5_3_fill.log flow/fill.tcl
+
+# GDS merge
+$(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(RESULTS)/5_3_fill.def -rd out=$@ \
+	  -rd platform=/opt/orfs/flow/platforms/asap7 2>&1 | tee $(LOGS)/6_gds.log

@@ -1,0 +1,250 @@
+# Vicosa-CBR scan chains, stitched by location after global placement
+
+source flow/common.tcl
+read_db $results_dir/3_1_place.odb
+read_constraints
+source $platform_dir/setRC.tcl
+
+foreach pattern $dont_use {
+  set cells [get_lib_cells -quiet $pattern]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+set_routing_layers -signal $signal_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 16
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set stripe_height [expr {20 * [$block getDbUnitsPerMicron] * $row_height}]
+
+proc pin_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# clock net of a register named by the cell that drives it
+proc clock_label {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# scan flops by clock tree
+# Each tree is walked as a serpentine of horizontal stripes, 20 rows high.
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  set clock [[pin_net $inst CLK] getName]
+  lassign [centre $inst] x y
+  set stripe [expr {int($y / $stripe_height)}]
+  set key [expr {$stripe % 2 ? -$x : $x}]
+  dict lappend flops $clock [list $stripe $key $inst]
+}
+
+set clock_order [lsort -command {apply {{a b} {
+  expr {[llength [dict get $::flops $b]] - [llength [dict get $::flops $a]]}
+}}} [dict keys $flops]]
+
+# A synchronizer's second stage follows its first stage in the chain, so the
+# first stage drives nothing but its own partner and never ends a chain.
+set partner [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(.*/u_sync_[^/]+)/meta(.*)$} $name -> prefix suffix]} {
+    set second [$block findInst $prefix/q$suffix]
+    if {$second eq "NULL"} {
+      error "scan: no second stage for $name"
+    }
+    dict set partner $name $second
+  }
+}
+set followers [lmap second [dict values $partner] {$second getName}]
+
+set order {}
+foreach clock $clock_order {
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $flops $clock]]] {
+    set inst [lindex $entry 2]
+    set name [$inst getName]
+    if {$name in $followers} continue
+    lappend order $inst
+    if {[dict exists $partner $name]} {
+      lappend order [dict get $partner $name]
+    }
+  }
+}
+
+# chain cuts
+set total [llength $order]
+set cuts {0}
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+  set cut [expr {($total * $chain) / $chain_count}]
+  if {[dict exists $partner [[lindex $order [expr {$cut - 1}]] getName]]} {
+    incr cut
+  }
+  lappend cuts $cut
+}
+lappend cuts $total
+
+# stitching
+set lockups 0
+set report [open $reports_dir/3_4_scan_chains.txt w]
+puts $report [format "%-6s %7s %8s  %s" chain flops lockups clocks]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous_clock ""
+  set previous_inst ""
+  set chain_lockups 0
+  set chain_clocks {}
+
+  foreach inst $members {
+    set clock_net [pin_net $inst CLK]
+    set si [$inst findITerm SI]
+    $si disconnect
+
+    # lockup latch, transparent while the launching clock is low
+    if {$previous_clock ne "" && $previous_clock ne $clock_net} {
+      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+      set latch_net [odb::dbNet_create $block scan_lockup_${lockups}_q]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm CLK] connect $previous_clock
+      [$latch findITerm Q] connect $latch_net
+      lassign [centre $previous_inst] x0 y0
+      lassign [centre $inst] x1 y1
+      place_at $latch [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      set previous_net $latch_net
+      incr lockups
+      incr chain_lockups
+    }
+
+    $si connect $previous_net
+    set previous_net [pin_net $inst QN]
+    set previous_clock $clock_net
+    set previous_inst $inst
+    set label [clock_label $clock_net]
+    if {$label ni $chain_clocks} {
+      lappend chain_clocks $label
+    }
+  }
+
+  # The scan_out port buffer was tied low in synthesis; it now takes the
+  # last flop of the chain.
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne [$port_buffer_master getName]} {
+    error "scan: scan_out\[$chain\] has no port buffer"
+  }
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $previous_net
+  puts $report [format "%-6d %7d %8d  %s" $chain [llength $members] $chain_lockups [join $chain_clocks " "]]
+}
+puts $report "lockup latches: $lockups"
+
+# Each synchronizer's first stage must hand its scan data to its own second
+# stage and to nothing else of a chain: no other scan input, lockup latch or
+# scan output.
+proc check_synchronizers {partner} {
+  set faults {}
+  dict for {name second} $partner {
+    set first [$::block findInst $name]
+    set successors {}
+    foreach iterm [[pin_net $first QN] getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || [string match scan_lockup_* [$inst getName]]} {
+        lappend successors [$inst getName]
+      } elseif {[$inst findITerm Y] ne "NULL" && [[[$inst findITerm Y] getNet] getBTerms] ne ""} {
+        lappend successors [$inst getName]
+      }
+    }
+    if {$successors ne [list [$second getName]]} {
+      lappend faults "$name hands scan data to {$successors}"
+    }
+  }
+  if {[llength $faults]} {
+    error "scan: synchronizer first stages out of place:\n[join $faults \n]"
+  }
+}
+check_synchronizers $partner
+puts $report "synchronizers: [dict size $partner] first stages, each followed by its second stage"
+
+# The tie cell that held the scan outputs low now drives nothing.
+foreach inst [$block getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]]} continue
+  set net [pin_net $inst L]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# scan_en buffer tree
+# Timing-driven placement already buffers scan_en, with inverter pairs, as it
+# does any net of this fanout. We walk that tree from the port and stop if it
+# is missing, leaves a scan flop off it or drives over enable_fanout loads.
+set enable_fanout 48
+set level_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+set depth 0
+set tree_cells 0
+set widest 0
+set reached 0
+while {[llength $level_nets]} {
+  set next {}
+  foreach net $level_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SE"} {
+        incr reached
+      } elseif {[[$inst getMaster] getName] ne "" && [$inst findITerm Y] ne "NULL"} {
+        incr tree_cells
+        lappend next [[$inst findITerm Y] getNet]
+      } else {
+        error "scan: scan_en reaches [$inst getName] ([[$iterm getMTerm] getName])"
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set level_nets $next
+  if {[llength $next]} {
+    incr depth
+  }
+}
+set scan_flops [llength $order]
+if {$reached != $scan_flops || $widest > $enable_fanout} {
+  error "scan: scan_en tree reaches $reached of $scan_flops scan flops, widest fanout $widest"
+}
+puts $report "scan_en tree: $tree_cells cells in $depth levels, widest fanout $widest, $reached scan flops"
+close $report
+
+global_connect
+
+# incremental placement
+global_placement -incremental -timing_driven -density 0.60
+detailed_placement
+check_placement
+
+read_constraints
+save_stage 3_4_scan_chains
