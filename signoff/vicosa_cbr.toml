@@ -3,9 +3,13 @@ include = "signoff/vicosa_cbr.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+results = "build/vicosa_cbr/results"
+
 [files]
-synth = "build/vicosa_cbr/results/1_synth.v"
-def = "build/vicosa_cbr/results/3_1_place.def"
+synth = "$results/1_synth.v"
+def = "$results/5_3_fill.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
