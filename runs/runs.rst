@@ -40,3 +40,13 @@ are not measured yet.
      - not run
      - 101,285 cells, 59.2% of 39,255 um2
      - ``place-first.rst``
+   * - first route
+     - ``887c833``
+     - detailed route, fill, GDS
+     - +39.7
+     - 0
+     - +26.5 SS, +7.2 FF
+     - 3 tracks
+     - 0
+     - 108,515 cells
+     - ``route-first.rst``
