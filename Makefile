@@ -143,8 +143,10 @@ $(REPORTS)/3_4_equiv.json: $(STAMPS)/3_4_equiv
 	cp $(EQUIV_DIR)/report.json $@
 
 # early sign-off of the placed design
-early: $(RESULTS)/3_1_place.odb
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_1_place.def --out build/signoff_early
+# It reads the database with the scan chains stitched, because the SDC bounds
+# the scan ports in functional mode and those bounds must match paths.
+early: $(RESULTS)/3_4_scan_chains.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_4_scan_chains.def --out build/signoff_early
 
 # landing checks
 # Each step runs in its own make call, in order, and the first failure ends
@@ -156,7 +158,7 @@ SIGNOFF_JOBS ?= 8
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci
 
-CI_STEPS := ci-signoff place equiv early check
+CI_STEPS := ci-signoff place equiv scan_chains early check
 
 ci:
 	@for step in $(CI_STEPS); do \
