@@ -36,10 +36,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
-# The macros carry their supply pins on M4 across their width. The core M5
-# straps run over them, and every crossing gets a via.
+# The macros carry their supply pins on M4 across their width. Over them the
+# M5 straps stand twice as dense as in the core, because the 8.36 um wide
+# descriptor stores got only one or two core straps and their drop reached
+# the 3% limit.
 define_pdn_grid -name macros -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.65
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
