@@ -32,7 +32,7 @@ export SYNTH_STAGES := $(RESULTS)/1_synth_stages
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: all synth floorplan place check equiv early ci ci-signoff picture model clean FORCE
+.PHONY: all synth floorplan place check equiv early ci ci-signoff picture model signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check
@@ -189,3 +189,7 @@ model:
 
 # scan chains, clock trees, repair, routing, fill and GDS
 include flow/route.mk
+
+# full sign-off of the routed design, with the project's own clock report
+signoff: gds clock_report_route
+	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out build/signoff

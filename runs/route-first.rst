@@ -86,6 +86,4 @@ still open: the divider registers hang on the clk_root port net with no tree
 between, the div_sync capture register is clocked about 280 ps before the
 mean of the clk_root registers (sign-off's port skew), and clk_root has no
 port buffer. A buffer there delays clk_d2 by about 15 ps more than clk_root
-can follow under its 350 ps limit. Not run here: KLayout DRC, LVS, IR drop
-and power; the full sign-off run follows in ``signoff-first.rst`` when it has
-finished.
+can follow under its 350 ps limit. The full sign-off of this layout is recorded in ``signoff-first.rst``.

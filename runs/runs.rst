@@ -50,3 +50,23 @@ are not measured yet.
      - 0
      - 108,515 cells
      - ``route-first.rst``
+   * - first full sign-off
+     - ``887c833``
+     - sign-off, 23 of 29 checks pass
+     - +43.9 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 3 tracks
+     - 0
+     - 17,324 um2 of cells
+     - ``signoff-first.rst``
+   * - macro grid for IR drop
+     - ``bd73d07``
+     - GDS, sign-off power and ir
+     - +22.6
+     - 0
+     - +25.9 SS, +7.6 FF
+     - not recorded
+     - 0
+     - IR drop 2.08%
+     - ``signoff-first.rst``
