@@ -102,8 +102,9 @@ Plan review
      - A delay line matching the divider path on the ``scan_clk`` input of
        the ``clk_d2`` and ``clk_d4`` muxes. Lockup latches where chains
        cross trees.
-     - The skew script at SS and FF in both modes, and the scan shift
-       simulation, once the clock trees are built.
+     - The clock report at SS and FF in both modes passes on the routed
+       design (``runs/route-first.rst``). The scan shift simulation through
+       every chain is not written yet.
 
 Second review
 -------------
