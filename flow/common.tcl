@@ -42,6 +42,17 @@ proc read_constraints {} {
   }
 }
 
+# Cells kept out of repair, and the signal layers, for every stage that adds cells
+proc set_layout_rules {} {
+  foreach pattern $::dont_use {
+    set cells [get_lib_cells -quiet $pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+  set_routing_layers -signal $::signal_layers
+}
+
 proc save_stage {name} {
   write_db $::results_dir/$name.odb
   write_def $::results_dir/$name.def

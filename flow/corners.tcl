@@ -79,6 +79,15 @@ proc leave_scan_ports_to_shift {} {
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
+# Setup at SS and hold at SS and FF, the tables that every stage reports
+proc slack_summary {} {
+  set tables {}
+  foreach {corner delay} {ss max ss min ff min} {
+    lappend tables [clock_slack_table $corner $delay]
+  }
+  return [join $tables \n]
+}
+
 # Worst and total negative slack of each clock at one corner, as a table
 proc clock_slack_table {corner delay} {
   set lines [list [format "%-10s %-6s %-5s %12s %10s %12s %8s" clock corner check "worst (ps)" "WNS (ps)" "TNS (ps)" failing]]

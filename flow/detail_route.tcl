@@ -28,9 +28,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $results_dir/5_2_route.spef
 }
 set summary [open $reports_dir/5_2_route.txt w]
-foreach {corner delay} {ss max ss min ff min} {
-  puts $summary [clock_slack_table $corner $delay]
-}
+puts $summary [slack_summary]
 close $summary
 report_design_area >> $reports_dir/5_2_route.txt
 report_wire_length -summary -detailed_route >> $reports_dir/5_2_route.txt

@@ -17,9 +17,7 @@ estimate_parasitics -global_routing
 set report $reports_dir/5_1_grt.txt
 set summary [open $report w]
 puts $summary "on global routes, before repair"
-foreach {corner delay} {ss max ss min ff min} {
-  puts $summary [clock_slack_table $corner $delay]
-}
+puts $summary [slack_summary]
 
 # repair on global routes
 # Setup repair keeps every buffer, because this session sees functional mode
@@ -35,9 +33,7 @@ global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestio
 estimate_parasitics -global_routing
 
 puts $summary "\non global routes, after repair"
-foreach {corner delay} {ss max ss min ff min} {
-  puts $summary [clock_slack_table $corner $delay]
-}
+puts $summary [slack_summary]
 close $summary
 report_design_area >> $report
 save_stage 5_1_grt

@@ -9,9 +9,7 @@ estimate_parasitics -placement
 set report $reports_dir/4_2_repair.txt
 set summary [open $report w]
 puts $summary "before repair"
-foreach {corner delay} {ss max ss min ff min} {
-  puts $summary [clock_slack_table $corner $delay]
-}
+puts $summary [slack_summary]
 
 repair_design
 repair_timing -setup -setup_margin 0
@@ -21,9 +19,7 @@ check_placement
 estimate_parasitics -placement
 
 puts $summary "\nafter repair"
-foreach {corner delay} {ss max ss min ff min} {
-  puts $summary [clock_slack_table $corner $delay]
-}
+puts $summary [slack_summary]
 close $summary
 report_design_area >> $report
 save_stage 4_2_repair

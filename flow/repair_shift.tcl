@@ -8,9 +8,7 @@ estimate_parasitics -placement
 set report $reports_dir/4_3_repair_shift.txt
 set summary [open $report w]
 puts $summary "before repair"
-foreach {corner delay} {ss max ss min ff min} {
-  puts $summary [clock_slack_table $corner $delay]
-}
+puts $summary [slack_summary]
 
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -18,9 +16,7 @@ check_placement
 estimate_parasitics -placement
 
 puts $summary "\nafter repair"
-foreach {corner delay} {ss max ss min ff min} {
-  puts $summary [clock_slack_table $corner $delay]
-}
+puts $summary [slack_summary]
 close $summary
 report_design_area >> $report
 save_stage 4_3_repair_shift

@@ -5,13 +5,7 @@ read_db $results_dir/3_1_place.odb
 read_constraints
 source $platform_dir/setRC.tcl
 
-foreach pattern $dont_use {
-  set cells [get_lib_cells -quiet $pattern]
-  if {[llength $cells]} {
-    set_dont_use $cells
-  }
-}
-set_routing_layers -signal $signal_layers
+set_layout_rules
 
 set db [ord::get_db]
 set block [ord::get_db_block]
