@@ -23,6 +23,7 @@
   "rtl/cbr_sram_256x32.sv",
   "rtl/cbr_sram_256x64.sv",
   "rtl/cbr_sync.sv",
+  "rtl/cbr_test_select.sv",
   "rtl/cbr_writer.sv",
   "rtl/vicosa_cbr.sv"
  ],

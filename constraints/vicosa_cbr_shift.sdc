@@ -14,26 +14,12 @@ source /opt/signoff/sdc.tcl
 # In shift every register behind a clock mux runs on scan_clk, so the ports
 # that those registers read or drive take 30% of scan_clk for the tester.
 set scan_clk_outside [at_mean_arrival scan_clk]
-set shift_in [get_ports -filter "direction == input" {ch0_* ch1_* eg_* ahb_* scan_en scan_mode scan_in[*]}]
+set shift_in [get_ports -filter "direction == input" {ch0_* ch1_* eg_* ahb_* div_sync scan_en scan_mode scan_in[*]}]
 set shift_out [get_ports -filter "direction == output" {eg_* ahb_* scan_out[*]}]
 set_input_delay {*}$scan_clk_outside -max 3000 $shift_in
 set_input_delay {*}$scan_clk_outside -min 0 $shift_in
 set_output_delay {*}$scan_clk_outside -max 3000 $shift_out
 set_output_delay {*}$scan_clk_outside -min 0 $shift_out
-
-# divider phase, clk_root
-# The divider keeps running on clk_root in shift, so div_sync stays on its
-# functional clock at 30% of the period.
-set clk_root_outside [at_mean_arrival clk_root]
-set_input_delay {*}$clk_root_outside -max 266.67 [get_ports div_sync]
-set_input_delay {*}$clk_root_outside -min 0 [get_ports div_sync]
-
-# div_sync into the phase register
-# The datapath copy of the phase register is on scan_clk in shift, which has
-# no fixed phase to clk_root. Its value is not used while shifting, so we
-# bound the path by one clk_root period and leave out hold.
-set_max_delay 888.89 -ignore_clock_latency -from [get_ports div_sync] -to [get_clocks scan_clk]
-set_false_path -hold -from [get_ports div_sync] -to [get_clocks scan_clk]
 
 # asynchronous resets
 # With the synchronizers bypassed, rst_n and hresetn reach every register of

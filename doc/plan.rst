@@ -73,8 +73,12 @@ Clocks
 
 The divider registers run on the raw ``clk_root`` and have no reset, because
 the divided clocks must run while the datapath is in reset. ``div_sync`` is
-registered on ``clk_root``. In the cycle after the registered ``div_sync`` is
-1, both divided clocks rise together, so the neighbour drives a one-cycle
+registered once, on the ``clk_root`` tree, where its port budget is timed.
+That register restarts both the divider and the datapath's copy of the
+divider phase. It is launched a tree delay after the raw edge and taken by
+the divider at the next raw edge, so both restart in the same cycle. In the
+cycle after the registered ``div_sync`` is 1, both divided clocks rise
+together, so the neighbour drives a one-cycle
 ``div_sync`` pulse aligned with its own divided clock, once after power-up and
 whenever it wants to check the phase. A pulse that agrees with the running
 phase changes nothing. Until the first pulse the divided clocks have no
@@ -116,7 +120,11 @@ its three domains. ``hresetn`` is an AHB reset, which the fabric releases on
 an ``hclk`` edge, so the slave takes it directly as a synchronous reset and
 can serve a transfer in the first cycle after it. Its copy in ``clk_root``
 goes through a synchronizer. In ``scan_mode`` the synchronizers are bypassed,
-so that the reset port controls every register directly.
+so that the reset port controls every register directly. The bypass selects
+are kit cells (an AO22 and an inverter) rather than logic for synthesis to
+map. A mapped mux took a consensus term, through which the timer still saw
+``rst_n`` reach the datapath in functional mode with ``scan_mode`` at 0. In
+scan mode the divider runs free, because ``div_sync`` no longer restarts it.
 
 ``rst_n`` alone empties the datapath and clears the expected-sequence table
 (every Port-ID becomes invalid, see below), the counters and the buffer. It

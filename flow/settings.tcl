@@ -66,7 +66,6 @@ set scan_twins {
 }
 set plain_flops {
   u_clock_reset/u_reset_*
-  u_clock_reset/sync_q*
   u_clock_reset/count*
   u_clock_reset/clk_d2_q*
   u_clock_reset/clk_d4_q*

@@ -1,9 +1,11 @@
 // Clock and reset unit.
 // clk_root is divided by registers on the raw port clock, which have no reset
-// so that the divided clocks keep running through rst_n. A registered div_sync
-// restarts the count, and both divided clocks rise at the next clk_root edge.
-// Every functional clock then passes a scan mux, and every reset is released
-// through a synchronizer in each domain that it reaches, except hresetn in hclk.
+// so that the divided clocks keep running through rst_n. div_sync is captured
+// on the clk_root tree, and that register restarts both the divider and the
+// datapath's phase count, so both divided clocks rise at the next clk_root
+// edge. Every functional clock then passes a scan mux, and every reset is
+// released through a synchronizer in each domain that it reaches, except
+// hresetn in hclk.
 
 module cbr_clock_reset (
   input  logic       clk_root,
@@ -31,16 +33,21 @@ module cbr_clock_reset (
 );
 
   // divider on the raw clk_root
-  logic       sync_q;
+  // The restart comes from the phase register on the tree, which the port
+  // budget of div_sync is timed against. It is launched a tree delay after
+  // the raw edge and taken at the next raw edge, so the count restarts in the
+  // same cycle as root_phase. In scan mode the divider runs free.
+  logic       phase_sync_q;
+  logic       divider_restart;
   logic [1:0] count;
   logic [1:0] count_next;
   logic       clk_d2_q;
   logic       clk_d4_q;
 
-  assign count_next = sync_q ? 2'd0 : count + 2'd1;
+  assign divider_restart = phase_sync_q & ~scan_mode;
+  assign count_next = divider_restart ? 2'd0 : count + 2'd1;
 
   always_ff @(posedge clk_root) begin
-    sync_q   <= div_sync;
     count    <= count_next;
     clk_d2_q <= ~count_next[0];
     clk_d4_q <= ~count_next[1];
@@ -97,10 +104,6 @@ module cbr_clock_reset (
   );
 
   // divider phase seen by the datapath
-  // This copy follows the same rule as count but sits on clk_root_g, so the
-  // crossing enables are timed on the datapath tree.
-  logic phase_sync_q;
-
   always_ff @(posedge clk_root_g) begin
     phase_sync_q <= div_sync;
     root_phase   <= phase_sync_q ? 2'd0 : root_phase + 2'd1;
@@ -154,6 +157,15 @@ module cbr_clock_reset (
     .q     (datapath_reset_sync)
   );
 
-  assign rst_dp_h = scan_mode ? ~rst_n : datapath_reset_sync;
+  logic datapath_reset;
+
+  assign datapath_reset = ~rst_n;
+
+  cbr_test_select u_datapath_bypass (
+    .func_in   (datapath_reset_sync),
+    .test_in   (datapath_reset),
+    .test_mode (scan_mode),
+    .out       (rst_dp_h)
+  );
 
 endmodule

@@ -18,6 +18,11 @@ module cbr_reset_sync (
   end
 
   // scan bypass, so the reset port reaches every register directly
-  assign rst_out_n = scan_mode ? rst_in_n : stage[1];
+  cbr_test_select u_bypass (
+    .func_in   (stage[1]),
+    .test_in   (rst_in_n),
+    .test_mode (scan_mode),
+    .out       (rst_out_n)
+  );
 
 endmodule
