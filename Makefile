@@ -193,3 +193,6 @@ include flow/route.mk
 # full sign-off of the routed design, with the project's own clock report
 signoff: gds clock_report_route
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out build/signoff
+
+# unknown-value check after reset
+include tools/xcheck.mk
