@@ -8,11 +8,8 @@ set block [ord::get_db_block]
 # Sign-off wants a buffer at every input that switches. Placement leaves some
 # inputs on logic gates, and the ports under case analysis (scan_en,
 # scan_mode) on many loads. An input gets a buffer at its pin unless it
-# drives exactly one buffer, inverter or register. Clock ports are left to
-# the trees. A buffer on clk_root ahead of the divider would also give the
-# divider the tree that sign-off asks for, but it delays clk_d2 by about
-# 15 ps more than clk_root can follow under its 350 ps limit, which takes the
-# clk_d2 crossings over 80 ps.
+# drives exactly one buffer, inverter or register. The other clock ports
+# each meet one clock mux and are left to the trees.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -40,12 +37,53 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "port buffers: $port_buffers"
+
+# clk_root port buffer
+# clk_root meets its scan mux and the divider registers. One buffer at the
+# pin drives all of them, so the divider has a tree stage of its own and the
+# divided clocks keep their offset to clk_root.
+set clk_root_pin [[$block findBTerm clk_root] getBBox]
+set clk_root_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net clk_root \
+  -location [list [expr {([$clk_root_pin xMin] + [$clk_root_pin xMax]) / (2.0 * $dbu)}] \
+                  [expr {([$clk_root_pin yMin] + [$clk_root_pin yMax]) / (2.0 * $dbu)}]] \
+  -buffer_name clkbuf_port -net_name clknet_port]
+set clk_root_buffer [$block findInst [get_full_name $clk_root_buffer]]
+set divider_net [[$clk_root_buffer findITerm Y] getNet]
+$divider_net setSigType CLOCK
+lappend port_buffer_names [$clk_root_buffer getName]
 detailed_placement
 
 # Repair would otherwise take the port buffers out again where they cost
 # setup time, so they are kept as placed.
 if {[llength $port_buffer_names]} {
   set_dont_touch [get_cells $port_buffer_names]
+}
+
+# SLVT at the clock roots
+# Every register clock passes the port buffer and a scan mux, and the
+# divided ones the divider register and its buffer too. Those cells are
+# swapped to their SLVT twins, which takes about 25 ps off every tree and
+# 15 ps more off the divided ones, so clk_root stays under its insertion
+# limit with the port buffer in front. The scan clock's delay line matches
+# the divider in shift, so it is swapped with it.
+set root_cells [concat [list $clk_root_buffer] \
+  [lmap name {u_clock_reset/u_mux_root/u_cell u_clock_reset/u_mux_d2/u_cell u_clock_reset/u_mux_d4/u_cell
+              u_clock_reset/u_mux_h/u_cell u_clock_reset/u_buffer_d2/u_cell u_clock_reset/u_buffer_d4/u_cell
+              u_clock_reset/clk_d2_q$_DFF_P_ u_clock_reset/clk_d4_q$_DFF_P_} {$block findInst $name}] \
+  [lmap cell [get_cells u_clock_reset/u_scan_delay/*] {$block findInst [get_full_name $cell]}]]
+set db [ord::get_db]
+foreach inst $root_cells {
+  if {$inst eq "NULL"} {
+    error "cts: a clock root cell is missing"
+  }
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL twin
+  set master [$db findMaster $twin]
+  if {$master eq "NULL"} {
+    error "cts: no SLVT twin $twin"
+  }
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch 1
 }
 
 keep_clock_cells
@@ -83,7 +121,6 @@ puts "macro clock pins taken off: [llength $macro_pins]"
 # because the builder would otherwise spend it on the data paths. The slew
 # aim of 70 ps at SS keeps the register clock pins near 50 ps at typical.
 set_max_transition -clock_path 70 [all_clocks]
-set divider_net [[$block findBTerm clk_root] getNet]
 set tree_nets [lsearch -all -inline -not -exact [dict keys $clock_nets] [$divider_net getName]]
 puts "tree nets: $tree_nets"
 clock_tree_synthesis \
@@ -131,7 +168,6 @@ proc leaf_drivers {net} {
   return $leaves
 }
 
-set db [ord::get_db]
 set leaves_of [dict create]
 set macro_buffers 0
 foreach entry $macro_pins {

@@ -4,7 +4,7 @@
 FAST_LIBERTY_FILES := $(subst _SS_,_FF_,$(LIBERTY_FILES))
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl $(FAST_LIBERTY_FILES)
 
-.PHONY: scan_chains cts repair route_global route_detail route_timing fill gds clock_report clock_report_route
+.PHONY: scan_chains cts repair route_global route_detail route_timing fill gds netlist_final clock_report clock_report_route
 
 scan_chains: $(RESULTS)/3_4_scan_chains.odb
 cts: $(RESULTS)/4_1_cts.odb
@@ -14,6 +14,7 @@ route_detail: $(RESULTS)/5_2_route.odb
 route_timing: $(REPORTS)/5_5_timing_func.rpt $(REPORTS)/5_5_timing_shift.rpt
 fill: $(RESULTS)/5_3_fill.odb
 gds: $(RESULTS)/6_final.gds
+netlist_final: $(RESULTS)/6_final.v
 clock_report: $(REPORTS)/4_4_clock_func.rpt $(REPORTS)/4_4_clock_shift.rpt
 clock_report_route: $(REPORTS)/5_4_clock_func.rpt $(REPORTS)/5_4_clock_shift.rpt
 
@@ -95,6 +96,13 @@ $(STAMPS)/5_3_fill: FORCE $(RESULTS)/5_2_route.odb
 
 $(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill
 	$(PNR) -log $(LOGS)/5_3_fill.log flow/fill.tcl
+
+# netlist of the filled design, for gate-level simulation
+$(STAMPS)/6_netlist: FORCE $(RESULTS)/5_3_fill.odb
+	@$(STAMP) $@ $(RESULTS)/5_3_fill.odb flow/netlist.tcl flow/settings.tcl
+
+$(RESULTS)/6_final.v: $(STAMPS)/6_netlist
+	NETLIST_STAGE=5_3_fill NETLIST_OUT=$@ $(PNR) -log $(LOGS)/6_netlist.log flow/netlist.tcl
 
 # GDS merge
 $(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb flow/merge_gds.py
