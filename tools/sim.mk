@@ -53,3 +53,7 @@ xcheck_fault: | $(REPORTS) $(LOGS)
 	grep -q 'XCHECK FAIL' $(REPORTS)/xcheck_fault.txt
 	grep -q 'unknown (' $(REPORTS)/xcheck_fault.txt
 	echo "xcheck_fault: the run without reset failed as it must"
+
+# scan shift simulation (scripts/scan_flush.mk), built by the simulator's
+# Verilator-compatible front end
+SCAN_FLUSH_SIM = poppy verilate
