@@ -194,5 +194,6 @@ include flow/route.mk
 signoff: gds clock_report_route
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out build/signoff
 
-# unknown-value check after reset
-include tools/xcheck.mk
+# gate-level checks: unknown values after reset, scan shift
+include tools/sim.mk
+include scripts/scan_flush.mk
