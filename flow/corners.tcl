@@ -123,3 +123,15 @@ proc keep_clock_cells {} {
     set_dont_touch [get_cells $pattern]
   }
 }
+
+# Slew, capacitance and fanout repair
+# The scan_en tree is constant under case analysis in both modes, so the
+# timer gives its nets no slew, and repair left an INVx1 on 23 fF that
+# sign-off read at 337 ps against 320. Repair sees it with the case taken off
+# and keeps some margin for extraction.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports $::scan_enable_port]
+  repair_design -slew_margin 15 -cap_margin 10
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+}
+

@@ -24,10 +24,7 @@ puts $summary [slack_summary]
 # alone and would take out the hold buffers that the shift stage put on
 # paths with setup slack to spare here (div_sync into the divider, say).
 global_route -start_incremental
-# Sign-off extracts a few percent more on long nets than the estimate, which
-# took 13 pins of the scan_en tree 4% over the slew limit, so repair keeps a
-# margin.
-repair_design -slew_margin 15 -cap_margin 10
+repair_electrical
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 detailed_placement

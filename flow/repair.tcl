@@ -11,10 +11,7 @@ set summary [open $report w]
 puts $summary "before repair"
 puts $summary [slack_summary]
 
-# Sign-off extracts a few percent more on long nets than the estimate, which
-# took 13 pins of the scan_en tree 4% over the slew limit, so repair keeps a
-# margin.
-repair_design -slew_margin 15 -cap_margin 10
+repair_electrical
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
