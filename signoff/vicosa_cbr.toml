@@ -80,6 +80,7 @@ reason = "the datapath reset state, synchronized into hclk for STATUS bit 0 and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.copy_ch_enable", "u_ahb.copy_port_base", "u_ahb.copy_loss_timeout", "u_ahb.copy_align_timeout", "u_ahb.copy_lead_free", "u_ahb.copy_payload_timeout", "u_ahb.copy_max_sdu", "u_ahb.access_cmd", "u_ahb.access_index", "u_ahb.access_all", "u_ahb.access_port", "u_csr.access_rdata"]
+to = ["u_csr.*", "u_ahb.*"]
 reason = "transfer registers held still from the request until the acknowledge returns; the far side loads them only on its synchronized request or acknowledge"
 
 [[crossing]]
