@@ -1,0 +1,28 @@
+# Equivalence fault of scripts/faults.mk, checked with eqcheck
+
+# The job of make equiv runs twice on one reference: on the placed netlist
+# as it is, which must pass, and on a copy in which one AND2 has become an
+# OR2 of the same drive. The copy is only checked once the netlist itself
+# passes, so a reference that no longer matches the netlist is not taken
+# for a catch. Only exit 1 with the verdict NOT-EQUIVALENT counts.
+# The gate is the AND2 nearest the next-state input of eg_valid, the egress
+# word handshake, whose difference eqcheck traced to eg_valid in about 250 s
+# on an idle machine. Swaps deeper in the datapath (gearbox, AHB read decode)
+# ran out of the 300 s wall with no answer (exit 2), and so did this one
+# beside a sign-off run, so the faulty copy gets 900 s.
+FAULT_NETLIST ?= $(FAULT_RESULTS)/3_1_place.v
+FAULT_GATE := u_egress/eg_valid$$_DFF_P_
+FAULT_EQUIV_WALL := 900
+EQUIV_FAULT = $(FAULTS)/equivalence
+
+$(FAULTS)/equivalence.verdict: FORCE
+	$(call catch,equivalence,mkdir -p $(EQUIV_FAULT)/netlist $(EQUIV_FAULT)/swapped \
+	  && cp $(FAULT_NETLIST) $(EQUIV_FAULT)/netlist/3_1_place.v \
+	  && python3 tests/faults/gate_swap.py $(FAULT_NETLIST) $(EQUIV_FAULT)/swapped/3_1_place.v '$(FAULT_GATE)' >&2 \
+	  && printf '%s\n' '"verdict":"NOT-EQUIVALENT"',\
+	  $(let RESULTS EQUIV_DIR,$(EQUIV_FAULT)/netlist $(EQUIV_FAULT)/netlist/equiv,\
+	    mkdir -p $(EQUIV_DIR)/in && $(EQUIV_REF) && $(EQUIV_JOB) && $(EQUIV_RUN)) \
+	  && $(let RESULTS EQUIV_DIR,$(EQUIV_FAULT)/swapped $(EQUIV_FAULT)/swapped/equiv,\
+	    mkdir -p $(EQUIV_DIR)/in && cp $(EQUIV_FAULT)/netlist/equiv/in/ref.v $(EQUIV_FAULT)/netlist/equiv/in/ref.v.boxes $(EQUIV_DIR)/in \
+	    && $(EQUIV_JOB) --wall $(FAULT_EQUIV_WALL) && $(EQUIV_RUN)),\
+	  $(EQUIV_FAULT)/swapped/equiv/report.json,"exit_code": ?1[^0-9])
