@@ -156,9 +156,9 @@ early: $(RESULTS)/3_4_scan_chains.odb
 SIGNOFF_JOBS ?= 8
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
-CI_STEPS := ci-signoff place equiv scan_chains early check
+CI_STEPS := ci-signoff xcheck_rtl xcheck_fault place equiv scan_chains early check
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -190,10 +190,16 @@ model:
 # scan chains, clock trees, repair, routing, fill and GDS
 include flow/route.mk
 
-# full sign-off of the routed design, with the project's own clock report
-signoff: gds clock_report_route
-	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(THREADS) --out build/signoff
+# full sign-off of the routed design, after the project's own checks of the
+# final layout and netlist (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
+signoff: gds route_timing clock_report_route check_final netlist_final scan_flush xcheck_netlist
+	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff
 
 # gate-level checks: unknown values after reset, scan shift
 include tools/sim.mk
 include scripts/scan_flush.mk
+
+# own checks seen to fail on planted faults
+include scripts/faults.mk

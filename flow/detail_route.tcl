@@ -10,6 +10,11 @@ detailed_route -output_drc $reports_dir/5_2_route_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
   -verbose 1
 
+# The router lists what it could not mend, and any entry stops the stage.
+if {[file size $reports_dir/5_2_route_drc.rpt] > 0} {
+  error "route: router violations left, see $reports_dir/5_2_route_drc.rpt"
+}
+
 # ASAP7's technology LEF states no antenna rules, so the check is expected
 # to find nothing. A count above zero stops the stage.
 set antennas [check_antennas -report_file $reports_dir/5_2_antennas.rpt]

@@ -4,7 +4,7 @@
 FAST_LIBERTY_FILES := $(subst _SS_,_FF_,$(LIBERTY_FILES))
 ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl $(FAST_LIBERTY_FILES)
 
-.PHONY: scan_chains cts repair route_global route_detail route_timing fill gds netlist_final clock_report clock_report_route
+.PHONY: scan_chains cts repair route_global route_detail route_timing fill gds netlist_final check_final clock_report clock_report_route
 
 scan_chains: $(RESULTS)/3_4_scan_chains.odb
 cts: $(RESULTS)/4_1_cts.odb
@@ -15,6 +15,7 @@ route_timing: $(REPORTS)/5_5_timing_func.rpt $(REPORTS)/5_5_timing_shift.rpt
 fill: $(RESULTS)/5_3_fill.odb
 gds: $(RESULTS)/6_final.gds
 netlist_final: $(RESULTS)/6_final.v
+check_final: $(REPORTS)/5_6_check.txt
 clock_report: $(REPORTS)/4_4_clock_func.rpt $(REPORTS)/4_4_clock_shift.rpt
 clock_report_route: $(REPORTS)/5_4_clock_func.rpt $(REPORTS)/5_4_clock_shift.rpt
 
@@ -96,6 +97,13 @@ $(STAMPS)/5_3_fill: FORCE $(RESULTS)/5_2_route.odb
 
 $(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill
 	$(PNR) -log $(LOGS)/5_3_fill.log flow/fill.tcl
+
+# threshold mix, utilization and size of the final layout
+$(STAMPS)/5_6_check: FORCE $(RESULTS)/5_3_fill.odb
+	@$(STAMP) $@ $(RESULTS)/5_3_fill.def scripts/check_final.tcl $(LAYOUT_COMMON)
+
+$(REPORTS)/5_6_check.txt: $(STAMPS)/5_6_check
+	CHECK_DEF=$(RESULTS)/5_3_fill.def CHECK_REPORT=$@ $(PNR) -log $(LOGS)/5_6_check.log scripts/check_final.tcl
 
 # netlist of the filled design, for gate-level simulation
 $(STAMPS)/6_netlist: FORCE $(RESULTS)/5_3_fill.odb

@@ -1,0 +1,101 @@
+# Vicosa-CBR own checks, each seen to fail on one planted fault. Included
+# by the Makefile, whose variables it uses.
+
+# Every fault is planted in a copy under FAULTS, and the results it is made
+# from are only read. They are not prerequisites either, so that a kept set
+# of results is never rebuilt: run the flow up to fill and equiv first, and
+# set FAULTS outside BUILD when BUILD holds a kept set.
+FAULTS ?= $(BUILD)/faults
+FAULT_RESULTS := $(RESULTS)
+FAULT_NAMES := macro_orientation pin_pitch macro_halo slvt_share utilization clock_insertion equivalence
+SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
+
+.PHONY: check_faults $(addprefix fault_,$(FAULT_NAMES))
+
+# The faults run one after another, since each check takes THREADS.
+.NOTPARALLEL: check_faults
+
+check_faults: $(foreach name,$(FAULT_NAMES),$(FAULTS)/$(name).verdict)
+	@echo "faults:"
+	@cat $^
+	@! grep -q 'NOT CAUGHT' $^
+
+$(addprefix fault_,$(FAULT_NAMES)): fault_%: $(FAULTS)/%.verdict
+	@grep -q ': caught' $<
+
+# A fault counts as caught only when the check exits 1, writes its verdict
+# and names the planted fault in it. A crash or a missing tool leaves no
+# verdict, and a fault that could not be planted is not caught either.
+# Arguments: fault, planting commands (they print the expected words),
+# check commands, report, verdict pattern.
+define catch
+@rm -rf $(FAULTS)/$(1) && mkdir -p $(FAULTS)/$(1)
+@if ! { $(2); } > $(FAULTS)/$(1)/expected.txt 2> $(FAULTS)/$(1)/plant.log; then \
+  echo "$(1): NOT CAUGHT, not planted (see $(FAULTS)/$(1)/plant.log)" > $@; \
+else \
+  status=0; { $(3); } > $(FAULTS)/$(1)/check.out 2>&1 || status=$$?; \
+  if [ $$status -eq 1 ] && grep -qE '$(5)' $(4) 2>/dev/null \
+     && grep -F -f $(FAULTS)/$(1)/expected.txt $(4) > $(FAULTS)/$(1)/caught.txt; then \
+    echo "$(1): caught: $$(head -c 300 $(FAULTS)/$(1)/caught.txt | head -1)" > $@; \
+  else \
+    echo "$(1): NOT CAUGHT, exit $$status (see $(4))" > $@; \
+  fi; \
+fi
+@cat $@
+endef
+
+floorplan_check = CHECK_DEF=$(FAULTS)/$(1)/3_1_place.def CHECK_REPORT=$(FAULTS)/$(1)/check.txt \
+  $(PNR) -log $(FAULTS)/$(1)/check.log scripts/check_floorplan.tcl
+final_check = CHECK_DEF=$(FAULTS)/$(1)/5_3_fill.def CHECK_REPORT=$(FAULTS)/$(1)/check.txt \
+  $(PNR) -log $(FAULTS)/$(1)/check.log scripts/check_final.tcl
+
+# floorplan check
+FAULT_MACRO := u_buffer/g_bank[0].u_high/u_ram
+FAULT_HALO_MACRO := u_aligner/g_channel[1].u_store/u_regfile
+
+$(FAULTS)/macro_orientation.verdict: FORCE
+	$(call catch,macro_orientation,python3 tests/faults/macro_orientation.py $(FAULT_RESULTS)/3_1_place.def \
+	  $(FAULTS)/macro_orientation/3_1_place.def '$(FAULT_MACRO)',$(call floorplan_check,macro_orientation),\
+	  $(FAULTS)/macro_orientation/check.txt,^FAILED)
+
+$(FAULTS)/pin_pitch.verdict: FORCE
+	$(call catch,pin_pitch,python3 tests/faults/pin_pitch.py $(FAULT_RESULTS)/3_1_place.def \
+	  $(FAULTS)/pin_pitch/3_1_place.def 'ch0_data[5]' 24,$(call floorplan_check,pin_pitch),\
+	  $(FAULTS)/pin_pitch/check.txt,^FAILED)
+
+$(FAULTS)/macro_halo.verdict: FORCE
+	$(call catch,macro_halo,python3 tests/faults/halo_cell.py $(FAULT_RESULTS)/3_1_place.def \
+	  $(FAULTS)/macro_halo/3_1_place.def '$(FAULT_HALO_MACRO)',$(call floorplan_check,macro_halo),\
+	  $(FAULTS)/macro_halo/check.txt,^FAILED)
+
+# final layout check
+$(FAULTS)/slvt_share.verdict: FORCE
+	$(call catch,slvt_share,python3 tests/faults/slvt_swap.py $(FAULT_RESULTS)/5_3_fill.def \
+	  $(FAULTS)/slvt_share/5_3_fill.def $(SLVT_LEF),$(call final_check,slvt_share),\
+	  $(FAULTS)/slvt_share/check.txt,^FAILED)
+
+$(FAULTS)/utilization.verdict: FORCE
+	$(call catch,utilization,python3 tests/faults/decap_fill.py $(FAULT_RESULTS)/5_3_fill.def \
+	  $(FAULTS)/utilization/5_3_fill.def,$(call final_check,utilization),\
+	  $(FAULTS)/utilization/check.txt,^FAILED)
+
+# clock report
+# Two delay cells of about 65 ps each at the slow corner go after the clk_d2
+# scan mux in a copy of the routed database, and the report reads the routed
+# SPEF. The two new nets have no parasitics in it, and the old root net keeps
+# its own without the mux pin, which the timer warns about. Insertion delay
+# is judged in mode func alone.
+FAULT_CLOCK_STAGES := 2
+FAULT_CLOCK_MASTER := HB4xp67_ASAP7_75t_L
+
+$(FAULTS)/clock_insertion.verdict: FORCE
+	$(call catch,clock_insertion,FAULT_SOURCE=$(FAULT_RESULTS)/5_2_route.odb FAULT_DB=$(FAULTS)/clock_insertion/5_2_route.odb \
+	  FAULT_STAGES=$(FAULT_CLOCK_STAGES) FAULT_MASTER=$(FAULT_CLOCK_MASTER) \
+	  $(PNR) -log $(FAULTS)/clock_insertion/plant.txt tests/faults/clock_delay_chain.tcl > /dev/null \
+	  && printf '%s\n' 'clk_d2 ss: insertion' 'clk_d2 -> clk_root ss: skew',\
+	  MODE=func CLOCK_DB=$(FAULTS)/clock_insertion/5_2_route.odb CLOCK_REPORT=$(FAULTS)/clock_insertion/clock_func.txt \
+	  CLOCK_PARASITICS=$(FAULT_RESULTS)/5_2_route.spef $(PNR) -log $(FAULTS)/clock_insertion/check.log scripts/clock_report.tcl,\
+	  $(FAULTS)/clock_insertion/clock_func.txt,^FAILED)
+
+# equivalence, whose commands stand with the tools
+include tools/faults.mk
