@@ -1,9 +1,9 @@
 Vicosa-CBR design review
 ========================
 
-The plan was reviewed twice before the RTL was written, each time by readers
-who had only the requirements and the plan and worked concrete cases through
-it. The first review gave R1 to R10, the second S1 to S6. Each finding below
+The plan was reviewed twice before the RTL was written, each time by working
+concrete cases through the requirements and the plan alone. The first review
+gave R1 to R10, the second S1 to S6. Each finding below
 has the case that failed, its severity, the fix or the reason for none, and
 the testbench run (``+test=NAME``) or flow run that covers it.
 
@@ -103,8 +103,8 @@ Plan review
        the ``clk_d2`` and ``clk_d4`` muxes. Lockup latches where chains
        cross trees.
      - The clock report at SS and FF in both modes passes on the routed
-       design (``runs/route-first.rst``). The scan shift simulation through
-       every chain is not written yet.
+       design (``runs/signoff-second.rst``), and ``make scan_flush`` shifts
+       a stream through every chain of the final netlist.
 
 Second review
 -------------

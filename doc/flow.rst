@@ -94,8 +94,8 @@ die adds 2.16 um on every side (8 rows, 40 sites), which holds the pins.
    core height = core area / core width, in whole rows of 0.27 um
 
 The die is also never narrower than the south pins need, 212.6 um. Should the
-pins set the width, the core loses rows to keep 53%. At the first synthesis
-of the released RTL the numbers were:
+pins set the width, the core loses rows to keep 53%. For the RTL frozen at
+commit ``e086834`` the numbers are:
 
 .. list-table::
    :header-rows: 1
@@ -103,13 +103,13 @@ of the released RTL the numbers were:
    * - item
      - value
    * - cell area
-     - 14,367.9 um2 (94,579 cells, 24,374 flops)
+     - 14,390.7 um2 (94,502 cells, 24,373 flops)
    * - macro area
      - 6,437.2 um2 (8 x 702.24, 2 x 234.08, 1 x 351.12)
    * - core
-     - 250.668 x 156.600 um (4,642 sites x 580 rows)
+     - 250.776 x 156.600 um (4,644 sites x 580 rows)
    * - die
-     - 255.000 x 160.920 um
+     - 255.096 x 160.920 um
    * - utilization
      - 53.0% before the scan swap
 
@@ -159,15 +159,15 @@ pitch is a whole number of 48 nm M5 tracks.
    * - ``ch0_*``, ``ch1_*``
      - 294
      - 0.336
-     - 27.036 to 125.484
+     - 27.084 to 125.532
    * - ``clk_root``, ``div_sync``
      - 2
      - 0.336
-     - 127.500, 127.836 (die centre 127.500)
+     - 127.548, 127.884 (die centre 127.548)
    * - ``eg_*``
      - 538
      - 0.192
-     - 129.516 to 232.620
+     - 129.564 to 232.668
 
 The west edge carries 124 pins on M4 at 0.48 um, from north to south: the
 AHB inputs and outputs, ``scan_en``, ``scan_mode``, ``scan_in``,
@@ -225,7 +225,7 @@ After the grid, each plain flop is rebuilt as its scan twin under the same
 name (``DFFHQNx1`` to ``SDFHx1`` and so on), with ``scan_en`` on SE. Until the
 chains are stitched, SI joins the flop's own QN. Synthesis uses only flops
 that have a twin, so the only plain flops left are the asynchronous flops
-of the reset synchronizers (eight), which have none, and the five divider
+of the reset synchronizers (eight), which have none, and the four divider
 registers on the raw ``clk_root``, which never move to ``scan_clk``.
 
 Timing after placement
@@ -236,3 +236,111 @@ the slow corner with ideal clocks, so the reports show the logic and wires
 but no clock tree. Each report begins with the worst and total negative
 slack of each clock, then the worst paths and the 50 worst ``clk_root``
 endpoints.
+
+Stages after placement
+----------------------
+
+.. code-block:: text
+
+   make THREADS=8 scan_chains cts repair route_global route_detail fill gds
+   make clock_report_route route_timing netlist_final
+   make signoff      # all of the above, the own checks and the sign-off run
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - result
+   * - scan chains
+     - ``flow/scan_chains.tcl``
+     - ``3_4_scan_chains``, ``reports/3_4_scan_chains.txt``
+   * - clock trees
+     - ``flow/cts.tcl``
+     - ``4_1_cts``
+   * - setup and hold repair, then hold in shift
+     - ``flow/repair.tcl``, ``flow/repair_shift.tcl``
+     - ``4_2_repair``, ``4_3_repair_shift``
+   * - clock report on the placement estimate
+     - ``scripts/clock_report.tcl``
+     - ``reports/4_4_clock_*.txt``
+   * - global route and repair on its wires
+     - ``flow/global_route.tcl``
+     - ``5_1_grt``
+   * - detailed route, antenna check, extraction
+     - ``flow/detail_route.tcl``
+     - ``5_2_route``, ``5_2_route.spef``
+   * - clock report and timing on the extracted wires
+     - ``scripts/clock_report.tcl``, ``flow/route_timing.tcl``
+     - ``reports/5_4_clock_*.txt``, ``reports/5_5_timing_*.rpt``
+   * - fillers
+     - ``flow/fill.tcl``
+     - ``5_3_fill``
+   * - final netlist, GDS merge
+     - ``flow/netlist.tcl``, ``flow/merge_gds.py``
+     - ``6_final.v``, ``6_final.gds``
+
+The 16 chains are stitched after global placement, each walking the flops
+of one clock tree as a serpentine of 20-row stripes, with a lockup latch
+(``DLLx1``) where a chain passes to another tree. A synchronizer's second
+stage always follows its first, so no chain ends on a first stage.
+Placement has already buffered ``scan_en``, and the stage fails if that tree
+misses a scan flop or drives more than 48 loads from one cell.
+
+Clock trees
+~~~~~~~~~~~
+
+A ``BUFx8`` at the ``clk_root`` pin drives the ``clk_root`` scan mux and the
+divider registers. That buffer, the four scan muxes, the two divider
+registers of the clocks and their buffers, and the delay line on
+``scan_clk`` are swapped to SLVT before the trees are built. They are shared
+by every register clock, and the SLVT cells take about 25 ps off each tree.
+The trees are built behind the scan muxes with LVT buffers, a 70 ps slew aim
+at SS and 40 ps of skew at most. The eleven SRAM clock pins are taken off
+before the build and each gets a copy of the nearest leaf buffer afterwards,
+because the builder would otherwise clock them on a tree of their own, well
+ahead of the registers.
+
+The divided clocks reach their muxes a divider register later than
+``clk_root``. The root of ``clk_root`` is lengthened by ``BUFx12`` stages
+until its mean register arrival comes within 35 ps of the later divided
+tree, as long as its latest register stays 10 ps under its 350 ps limit.
+The divided trees are then lengthened to come within 35 ps of ``clk_root``.
+
+The clock report measures, at SS and FF in each mode, the insertion delay
+from the ``clk_root`` port, the skew within each tree and the skew at the
+crossing registers (parser output into writer capture, gearbox into egress,
+egress back into ``clk_root``, and the descriptor stores). It fails where a
+target is over, and writes the register pairs of each crossing to
+``*_crossings.txt``, the file that goes to the neighbours.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Setup and hold are repaired in functional mode at SS and FF behind the
+trees, hold again in shift, and both once more on the global routes. Both
+modes hold ``scan_en`` by case analysis, which leaves the timer no slew on
+its tree, so slew and capacitance repair lifts that case while it runs and
+keeps 15% of slew margin. Clock nets route on M4 to M7 and signals on M2 to
+M7. Global routing must end with no overflow before detailed routing starts,
+and the detailed route stage stops on any router violation or antenna
+violation. Only plain fillers are placed, because decap cells carry M1
+shapes that can break spacing to the wires beside them.
+
+Checks of the final layout
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - checks
+   * - ``make clock_report_route``
+     - insertion delay, skew in each tree and at the crossings, both modes, SS and FF
+   * - ``make scan_flush``
+     - every chain traced in ``6_final.v`` and shifted through in simulation, bit for bit
+   * - ``make xcheck_rtl``, ``make xcheck_netlist``
+     - no control output unknown after reset, in four states from unknown registers
+   * - ``make scan_flush_fault``, ``make xcheck_fault``
+     - the same checks on planted faults, which they must catch
+

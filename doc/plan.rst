@@ -486,8 +486,39 @@ early only while the window has more than ``LEAD_FREE`` (8) free entries.
 Floorplan
 ---------
 
-The outline is 1.6:1, fixed at RTL freeze from 53% starting utilization. The
-south edge carries channel 0 at its west end, then channel 1, ``clk_root`` and
+The outline is 1.6:1, fixed at RTL freeze from 53% starting utilization.
+The RTL is frozen at commit ``e086834``, and the outline below comes from the
+cell area of that RTL's synthesized netlist (94,502 cells, 24,373 registers,
+before the scan swap) and the eleven macros. A later RTL change needs a
+reason from a report, a review finding or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - standard cells
+     -
+     -
+     - 14,390.7
+   * - macros
+     -
+     -
+     - 6,437.2
+   * - core
+     - 250.776
+     - 156.600
+     - 39,271.5
+   * - die
+     - 255.096
+     - 160.920
+     - 41,050.0
+
+The core is (14,390.7 + 6,437.2) / 0.53, made a whole number of sites and
+rows, and the die adds 2.16 um on every side for the pins. The south
+edge carries channel 0 at its west end, then channel 1, ``clk_root`` and
 ``div_sync`` at the centre, and the egress to the east. Ingress pins stand at
 0.336 um and egress pins at 0.192 um, both whole multiples of the 48 nm M5
 track. The west edge carries AHB, scan and reset. The eight bank SRAMs stand

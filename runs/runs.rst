@@ -70,3 +70,14 @@ are not measured yet.
      - 0
      - IR drop 2.08%
      - ``signoff-first.rst``
+   * - second full sign-off
+     - ``5e7da05``
+     - sign-off, 28 of 29 checks pass, record open
+     - +18.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 1 track over the derated capacity on one edge
+     - 0
+     - 108,548 cells, 17,442 um2
+     - ``signoff-second.rst``
+
