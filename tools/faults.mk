@@ -5,13 +5,13 @@
 # OR2 of the same drive. The copy is only checked once the netlist itself
 # passes, so a reference that no longer matches the netlist is not taken
 # for a catch. Only exit 1 with the verdict NOT-EQUIVALENT counts.
-# The gate is the AND2 nearest the next-state input of eg_valid, the egress
-# word handshake, whose difference eqcheck traced to eg_valid in about 250 s
-# on an idle machine. Swaps deeper in the datapath (gearbox, AHB read decode)
-# ran out of the 300 s wall with no answer (exit 2), and so did this one
-# beside a sign-off run, so the faulty copy gets 900 s.
+# The gate is the AND2 nearest the next-state input of ahb_hreadyout, which
+# eqcheck traced to that port in frame 293. The same swap beside eg_valid was
+# caught on an earlier netlist but ended with no answer (exit 2) on the
+# frozen one after 801 s, as did swaps deeper in the datapath (gearbox, AHB
+# read decode) at 300 s, so the faulty copy gets a wall of 900 s.
 FAULT_NETLIST ?= $(FAULT_RESULTS)/3_1_place.v
-FAULT_GATE := u_egress/eg_valid$$_DFF_P_
+FAULT_GATE := u_ahb/ahb_hreadyout$$_SDFFE_PP1P_
 FAULT_EQUIV_WALL := 900
 EQUIV_FAULT = $(FAULTS)/equivalence
 
