@@ -5,7 +5,10 @@ The plan was reviewed twice before the RTL was written, each time by working
 concrete cases through the requirements and the plan alone. The first review
 gave R1 to R10, the second S1 to S6. Each finding below
 has the case that failed, its severity, the fix or the reason for none, and
-the testbench run (``+test=NAME``) or flow run that covers it.
+the testbench run (``+test=NAME``) or flow run that covers it. Every bench
+run passes on the RTL in sign-off's ``bench`` check and on the synthesized
+and the final netlist in its ``gatesim`` check, so the named cases of R1 to
+R6 hold on the routed design too (``runs/signoff-second.rst``).
 
 Plan review
 -----------

@@ -80,4 +80,14 @@ are not measured yet.
      - 0
      - 108,548 cells, 17,442 um2
      - ``signoff-second.rst``
+   * - release sign-off, fresh clone
+     - ``e2fb29b``
+     - ``make signoff``, SIGNOFF PASS, figures recorded in ``signoff.csv``
+     - +18.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 1 track over the derated capacity on one edge
+     - 0
+     - 108,548 cells, 17,442 um2
+     - ``signoff-release.rst``
 

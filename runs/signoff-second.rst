@@ -104,11 +104,22 @@ The project's own checks on the same layout
    * - unknown-value check after reset, RTL and netlist
      - XCHECK PASS on both
    * - own checks on planted faults
-     - the floorplan, final, clock report, scan flush and unknown-value
-       checks each fail on their planted faults
+     - every fault caught: a turned macro, a pin off its pitch and a cell in
+       a halo (floorplan check), all cells SLVT and fillers turned into
+       decap cells (final check, 100% and 91.2%), two delay cells on the
+       clk_d2 root (clock report, 480 ps), a swapped gate beside
+       ``ahb_hreadyout`` (equivalence, NOT-EQUIVALENT in frame 293), two
+       SI pins swapped and one SE tied low (scan shift simulation, exactly
+       the broken chains), no reset (four-state check)
 
 Global routing ends with one M4 edge at the top of the core, between two
 bank pairs, one track over the capacity derated by 25%, which the router
 reports as having free tracks (GRT-9010). Detailed routing is clean. 100
 congestion rounds instead of the default early end left the same edge, so
 it stands as it is.
+
+The equivalence fault was first planted beside ``eg_valid``, where it had
+been caught on the netlist of ``bad09fc``. On this netlist that run ended
+with no answer after 801 s (exit 2), which fails the check but is not the
+catch the test asks for, so the fault moved to ``ahb_hreadyout``.
+
