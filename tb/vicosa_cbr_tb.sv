@@ -1385,6 +1385,25 @@ module vicosa_cbr_tb;
     end
     cycles(600);
     drain("short fragments");
+
+    // An SDU's two fragments wait behind a long fragment of another Port-ID,
+    // with the first fragments of two new Port-IDs between them. The SDU's
+    // state is read ahead while the long fragment is read, and is stale once
+    // its first fragment has gone through.
+    $display("[%0t] case: SDU around two new Port-IDs behind a long fragment", $time);
+    frame = make_frame(small_port, 1000, 1);
+    frame.new_frame = 1;
+    frame.mark = 1;
+    mark_capture[1] = -1;
+    source[1].pending.push_back(frame);
+    while (mark_capture[1] < 0)
+      cycles(1);
+    cycles(16);
+    void'(send(0, port_id, 20, 0));
+    void'(send(0, 16'h0040, 8, 1));
+    void'(send(0, 16'h0041, 8, 1));
+    void'(send(0, port_id, 20, 1));
+    drain("SDU around new Port-IDs");
     check_counters("striped");
   endtask
 
@@ -1409,7 +1428,17 @@ module vicosa_cbr_tb;
     prime(codeword_port, 0);
     prime(timeout_port, 1);
     prime(cut_port, 0);
+    prime(16'h005A, 0);
+    prime(16'h005B, 1);
     cycles(300);
+
+    // The pool hands out its lowest free blocks, so a fragment held out of
+    // order on channel 0 takes the lowest ones, and the next fragment on
+    // channel 1 leaves its writer with a tag just above them. The aborted
+    // fragment after it then has that tag.
+    for (int blocks = 20; blocks < 24; blocks++)
+      abort_after_held(blocks, 16'h005A, 16'h005B);
+    check_counters("aborts after held blocks");
 
     // HEC failure in the PLI, in the check bits and in the parity bit
     flips = '{40, 5, 0};
@@ -1524,6 +1553,29 @@ module vicosa_cbr_tb;
     check_counters("long aborts");
     check_buffer_free(16'h005D);
     check_counters("errors");
+  endtask
+
+  task automatic abort_after_held(int blocks, bit [15:0] held_port, bit [15:0] abort_port);
+    XgemFrame missing;
+    XgemFrame held;
+    XgemFrame frame;
+    $display("[%0t] case: fragment aborted on channel 1 after %0d blocks held on channel 0", $time, blocks);
+    drain("before held blocks");
+    missing = make_frame(held_port, 40, 0);
+    held = make_frame(held_port, 64 * blocks - 8, 1);
+    source[0].pending.push_back(held);
+    wait_sent();
+    cycles(40);
+    void'(send(1, abort_port, 30, 1));
+    frame = make_frame(abort_port, 200, 1);
+    frame.cw_payload_at = 100;
+    frame.fill_after = 1;
+    source[1].pending.push_back(frame);
+    void'(send(1, abort_port, 30, 1));
+    wait_sent();
+    cycles(100);
+    source[0].pending.push_back(missing);
+    drain("fragment aborted after held blocks");
   endtask
 
   task automatic aborts_beside_held(int held_ch, bit [15:0] held_port, bit [15:0] abort_port);
@@ -1813,8 +1865,40 @@ module vicosa_cbr_tb;
     end
     drain("loss under load");
     check_counters("loss under load");
+    last_blocks(16'h00F4, 16'h00F5);
     check_buffer_free(16'h00FA);
     check_counters("full");
+  endtask
+
+  // With the egress stalled, a fragment waits at the reader, and the long one
+  // behind it takes every block left, up to the highest numbers, where it is
+  // aborted. Its walk must free every block that it linked, which the free
+  // buffer check after it sees.
+  task automatic last_blocks(bit [15:0] first_port, bit [15:0] long_port);
+    XgemFrame first;
+    XgemFrame long_frame;
+    frame_shape(1100, 1180, 0);
+    prime(first_port, 0);
+    prime(long_port, 0);
+    drain("priming for the last blocks");
+    $display("[%0t] case: fragment aborted at the last free block behind a stalled one", $time);
+    ready_mode = READY_LOW;
+    first = make_frame(first_port, 1000, 1);
+    first.new_frame = 1;
+    first.mark = 1;
+    mark_capture[0] = -1;
+    long_frame = make_frame(long_port, 16383, 1);
+    source[0].pending.push_back(first);
+    source[0].pending.push_back(long_frame);
+    while (mark_capture[0] < 0)
+      cycles(1);
+    model.optional_next = OPTIONAL_FLOOD;
+    wait_sent();
+    model.optional_next = OPTIONAL_NONE;
+    cycles(200);
+    ready_mode = READY_HIGH;
+    drain("last blocks");
+    check_counters("last blocks");
   endtask
 
   // registers, access sizes, reads and writes under traffic
@@ -1989,7 +2073,11 @@ module vicosa_cbr_tb;
     void'(send(0, port_id, 40, 1));
     drain("after invalidate");
 
-    // PORT_BASE selects the served Port-IDs
+    // PORT_BASE selects the served Port-IDs. It is written while the copy of
+    // the write before it is still under way, and must reach clk_root as well.
+    ahb_write_then_status(ADDR_MAX_SDU, config_value[ADDR_MAX_SDU], data);
+    if (!data[1])
+      fail($sformatf("STATUS reads %08h in the cycle after a configuration write, bit 1 not set", data));
     config_write(ADDR_PORT_BASE, 32'h5A);
     for (int i = 0; i < 10; i++) begin
       prime(16'h5A40 + i, i % 2);
@@ -2169,7 +2257,52 @@ module vicosa_cbr_tb;
         void'(send(1, 16'h00A0 + round, 3000, 1));
       drain("after hresetn");
       check_counters("after hresetn");
+      if (round == 0)
+        align_default(16'h0090, 16'h00A0);
     end
+  endtask
+
+  // Each channel carries a fragment of a superframe that the other has not
+  // reached, 32 apart, and then both stop sending frame starts. Neither store
+  // is empty, so only ALIGN_TIMEOUT can release them, and after hresetn it is
+  // back at 281,250 in clk_root whatever was written before.
+  task automatic align_default(bit [15:0] port0, bit [15:0] port1);
+    XgemFrame frame;
+    longint egress_before;
+    longint quiet_from;
+    int gap_percent;
+    int limit;
+    limit = 12000;
+    $display("[%0t] case: channels 32 superframes apart after hresetn, ALIGN_TIMEOUT at its default", $time);
+    egress_before = last_egress_edge;
+
+    // A gap after one header word would delay that fragment, and the other
+    // one would then leave by the lead rule before it arrives.
+    gap_percent = source[0].gap_percent;
+    frame_shape(source[0].frame_words, source[0].period, 0);
+    source[1].sfc_base += 32;
+    for (int ch = 0; ch < 2; ch++) begin
+      frame = make_frame(ch == 0 ? port0 : port1, $urandom_range(60, 20), 1);
+      frame.new_frame = 1;
+      frame.mark = 1;
+      mark_capture[ch] = -1;
+      source[ch].pending.push_back(frame);
+    end
+    while (mark_capture[0] < 0 || mark_capture[1] < 0)
+      cycles(1);
+    if (mark_capture[0] != mark_capture[1])
+      model.bench_fault("fragments of the superframe skew case not in the same clk_d2 cycle");
+    source[0].skip_starts = 1000;
+    source[1].skip_starts = 1000;
+    quiet_from = start_capture[0] > start_capture[1] ? start_capture[0] : start_capture[1];
+    cycles(limit - int'(root_edges - quiet_from));
+    if (last_egress_edge != egress_before)
+      fail($sformatf("fragment held by the superframe skew left within %0d cycles of the last frame start", limit));
+
+    // frame starts of one superframe on both channels release both
+    start_sources(0);
+    drain("superframe skew");
+    frame_shape(source[0].frame_words, source[0].period, gap_percent);
   endtask
 
   // both resets at their minimum lengths, at every clk_root phase of a clk_d4 cycle
