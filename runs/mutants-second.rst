@@ -52,6 +52,6 @@ With the new cases, ``signoff run ... --only lock,design,bench,coverage,
 mutants,gatesim,goals`` on the layout of ``build/r2`` gave 27 of 30 mutants
 (90%) and 17 of 20 in control logic (85%), with 97.7% of lines and 97.6% of
 branches covered and every run passing on the RTL and on both netlists.
-The sign-off draws its mutants afresh for each bench, so the survivors of
-that run are 1, 12, 19, 93, 96 and 106 from the table. The 12 runs take
-3.4 s on the RTL, against 3.1 s before.
+The survivors of that run are 1, 12, 19, 93, 96 and 106 from the table.
+The bench check gave 3.77 s of RTL simulation for the 12 runs, against
+3.57 s before.
