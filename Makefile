@@ -109,7 +109,7 @@ $(REPORTS)/3_2_timing_%.rpt: $(STAMPS)/3_2_timing_%
 
 # floorplan check of the placed design
 $(STAMPS)/3_3_check: FORCE $(RESULTS)/3_1_place.odb
-	@$(STAMP) $@ $(RESULTS)/3_1_place.def scripts/check_floorplan.tcl $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(RESULTS)/3_1_place.def scripts/check_floorplan.tcl scripts/check_common.tcl $(LAYOUT_COMMON)
 
 $(REPORTS)/3_3_check.txt: $(STAMPS)/3_3_check
 	CHECK_DEF=$(RESULTS)/3_1_place.def CHECK_REPORT=$@ $(PNR) -log $(LOGS)/3_3_check.log scripts/check_floorplan.tcl

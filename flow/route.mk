@@ -100,7 +100,7 @@ $(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill
 
 # threshold mix, utilization and size of the final layout
 $(STAMPS)/5_6_check: FORCE $(RESULTS)/5_3_fill.odb
-	@$(STAMP) $@ $(RESULTS)/5_3_fill.def scripts/check_final.tcl $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(RESULTS)/5_3_fill.def scripts/check_final.tcl scripts/check_common.tcl $(LAYOUT_COMMON)
 
 $(REPORTS)/5_6_check.txt: $(STAMPS)/5_6_check
 	CHECK_DEF=$(RESULTS)/5_3_fill.def CHECK_REPORT=$@ $(PNR) -log $(LOGS)/5_6_check.log scripts/check_final.tcl

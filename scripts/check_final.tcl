@@ -1,35 +1,6 @@
 # Check a final Vicosa-CBR DEF for threshold mix, utilization and size
 
-source flow/settings.tcl
-
-set def_file $::env(CHECK_DEF)
-set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : ""}]
-
-read_lef $tech_lef
-foreach lef $cell_lefs {
-  read_lef $lef
-}
-read_def $def_file
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set results {}
-set failed 0
-
-proc result {name faults detail} {
-  global results failed
-  if {[llength $faults]} {
-    incr failed
-    lappend results "FAIL $name: [join [lrange $faults 0 9] {; }][expr {[llength $faults] > 10 ? " ([llength $faults] in all)" : ""}]"
-  } else {
-    lappend results "pass $name: $detail"
-  }
-}
-
-proc um {value} {
-  expr {double($value) / $::dbu}
-}
+source scripts/check_common.tcl
 
 proc percent {part whole} {
   format %.1f%% [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]
@@ -114,12 +85,4 @@ set labels {logic "logic cells" tap taps endcap "end caps" filler fillers decap 
 set parts [lmap kind $kinds {format "%d %s" [dict get $count $kind] [dict get $labels $kind]}]
 result "cell count" $faults "[llength [$block getInsts]] instances: [join $parts {, }]"
 
-# verdict
-lappend results [expr {$failed ? "FAILED: $failed of the checks" : "PASSED: every check"}]
-puts [join $results \n]
-if {$report_file ne ""} {
-  set out [open $report_file w]
-  puts $out [join $results \n]
-  close $out
-}
-exit [expr {$failed ? 1 : 0}]
+finish_checks
