@@ -70,6 +70,26 @@ are not measured yet.
      - 0
      - IR drop 2.08%
      - ``signoff-first.rst``
+   * - ``clk_root`` port buffer, no SLVT at the roots
+     - ``c24c82a`` (before the swap)
+     - clock tree, clock report failed
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - clk_root insertion 352.2 ps at SS, limit 350
+     - ``signoff-second.rst``
+   * - SLVT roots, ``scan_clk`` delay line left RVT
+     - ``c24c82a`` (before the swap)
+     - clock tree, clock report failed in shift
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - clk_d2 into clk_root 81.4 ps at SS in shift, limit 80
+     - ``signoff-second.rst``
    * - second full sign-off
      - ``5e7da05``
      - sign-off, 28 of 29 checks pass, record open
@@ -90,4 +110,14 @@ are not measured yet.
      - 0
      - 108,548 cells, 17,442 um2
      - ``signoff-release.rst``
+   * - bench with cases for surviving mutants
+     - ``e31ebab``
+     - sign-off lock, design, bench, coverage, mutants, gatesim, goals
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 90% and 85%, coverage 97.7% and 97.6%
+     - ``mutants-second.rst``
 
