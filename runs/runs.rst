@@ -71,7 +71,7 @@ are not measured yet.
      - IR drop 2.08%
      - ``signoff-first.rst``
    * - ``clk_root`` port buffer, no SLVT at the roots
-     - ``c24c82a`` (before the swap)
+     - uncommitted, before ``c24c82a``
      - clock tree, clock report failed
      - not measured
      - not measured
@@ -81,7 +81,7 @@ are not measured yet.
      - clk_root insertion 352.2 ps at SS, limit 350
      - ``signoff-second.rst``
    * - SLVT roots, ``scan_clk`` delay line left RVT
-     - ``c24c82a`` (before the swap)
+     - uncommitted, before ``c24c82a``
      - clock tree, clock report failed in shift
      - not measured
      - not measured
