@@ -194,7 +194,7 @@ include flow/route.mk
 # final layout and netlist (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: gds route_timing clock_report_route check_final netlist_final scan_flush xcheck_netlist
+signoff: gds route_timing clock_report_route check_final netlist_final check_views scan_flush xcheck_netlist
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff
 
 # gate-level checks: unknown values after reset, scan shift

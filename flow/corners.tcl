@@ -1,15 +1,24 @@
 # Slow and fast corners for the stages after placement
 
 source flow/settings.tcl
-define_corners ss ff
 
-# common.tcl reads each slow view. We put that into the slow corner and its
-# fast twin into the fast one, so that it stays the only place that reads the
-# libraries. The memories have only a typical view, which serves both.
+# A timing view is written with its own corner alone (VIEW_CORNER), because
+# with several corners loaded every view takes the slow clock-to-output.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER)]
+} else {
+  set corners {ss ff}
+}
+define_corners {*}$corners
+
+# common.tcl reads each slow view. We put the matching view of each corner
+# into that corner, so that common.tcl stays the only place that reads the
+# libraries. The memories have only a typical view, which serves them all.
 rename read_liberty read_liberty_corner
 proc read_liberty {file} {
-  read_liberty_corner -corner ss $file
-  read_liberty_corner -corner ff [string map {_SS_ _FF_} $file]
+  foreach corner $::corners {
+    read_liberty_corner -corner $corner [string map [list _SS_ _[string toupper $corner]_] $file]
+  }
 }
 source flow/common.tcl
 rename read_liberty {}

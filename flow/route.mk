@@ -116,3 +116,62 @@ $(RESULTS)/6_final.v: $(STAMPS)/6_netlist
 $(RESULTS)/6_final.gds: $(RESULTS)/5_3_fill.odb flow/merge_gds.py
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(RESULTS)/5_3_fill.def -rd out=$@ \
 	  -rd platform=/opt/orfs/flow/platforms/asap7 2>&1 | tee $(LOGS)/6_gds.log
+
+# hand-off views
+# Liberty for each mode at SS, TT and FF, each written in a run of its own
+# with only that corner loaded, the abstract and pin table, the constraints
+# of each mode as timed, and copies of the GDS, netlist, SPEF and the skew
+# report at the crossing registers.
+VIEWS := $(BUILD)/views
+VIEW_COMMON := $(ROUTE_COMMON) $(subst _SS_,_TT_,$(LIBERTY_FILES))
+VIEW_NAMES := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef \
+  $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(DESIGN)_$(name).lib) \
+  $(foreach mode,func shift,$(VIEWS)/$(DESIGN)_$(mode).sdc $(VIEWS)/$(DESIGN)_clock_$(mode).rpt) \
+  $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef
+
+.PHONY: views check_views
+.SECONDARY: $(foreach name,$(VIEW_NAMES),$(STAMPS)/7_lib_$(name)) $(foreach mode,func shift,$(STAMPS)/7_sdc_$(mode))
+
+views: $(VIEW_FILES)
+check_views: $(REPORTS)/7_views.rpt
+
+$(VIEWS):
+	mkdir -p $@
+
+$(STAMPS)/7_lib_%: FORCE $(RESULTS)/5_3_fill.odb | $(VIEWS)
+	@$(STAMP) $@ $(RESULTS)/5_3_fill.odb $(RESULTS)/5_2_route.spef flow/views.tcl $(VIEW_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/7_lib_%
+	MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEWS_DIR=$(VIEWS) \
+	  $(PNR) -log $(LOGS)/7_lib_$*.log flow/views.tcl
+
+$(STAMPS)/7_sdc_%: FORCE $(RESULTS)/5_3_fill.odb | $(VIEWS)
+	@$(STAMP) $@ $(RESULTS)/5_3_fill.odb flow/view_sdc.tcl $(ROUTE_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/7_sdc_%
+	MODE=$* VIEW_CORNER=ss VIEWS_DIR=$(VIEWS) $(PNR) -log $(LOGS)/7_sdc_$*.log flow/view_sdc.tcl
+
+$(STAMPS)/7_abstract: FORCE $(RESULTS)/5_3_fill.odb | $(VIEWS)
+	@$(STAMP) $@ $(RESULTS)/5_3_fill.odb flow/abstract.tcl flow/settings.tcl
+
+$(VIEWS)/$(DESIGN).lef: $(STAMPS)/7_abstract
+	VIEWS_DIR=$(VIEWS) $(PNR) -log $(LOGS)/7_abstract.log flow/abstract.tcl
+
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(RESULTS)/6_final.v | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).spef: $(RESULTS)/5_3_fill.odb | $(VIEWS)
+	cp $(RESULTS)/5_2_route.spef $@
+
+$(VIEWS)/$(DESIGN)_clock_%.rpt: $(REPORTS)/5_4_clock_%.rpt | $(VIEWS)
+	cp $< $@
+
+# views against the final layout and each other; the report is copied to
+# the target only when every check passes
+$(REPORTS)/7_views.rpt: $(VIEW_FILES) scripts/check_views.py
+	python3 scripts/check_views.py $(VIEWS) $(RESULTS) $(REPORTS)/7_views.txt
+	cp $(REPORTS)/7_views.txt $@
