@@ -7,7 +7,7 @@
 # set FAULTS outside BUILD when BUILD holds a kept set.
 FAULTS ?= $(BUILD)/faults
 FAULT_RESULTS := $(RESULTS)
-FAULT_NAMES := macro_orientation pin_pitch macro_halo slvt_share utilization clock_insertion equivalence
+FAULT_NAMES := macro_orientation pin_pitch macro_halo slvt_share utilization clock_insertion view_corners equivalence
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: check_faults $(addprefix fault_,$(FAULT_NAMES))
@@ -96,6 +96,20 @@ $(FAULTS)/clock_insertion.verdict: FORCE
 	  MODE=func CLOCK_DB=$(FAULTS)/clock_insertion/5_2_route.odb CLOCK_REPORT=$(FAULTS)/clock_insertion/clock_func.txt \
 	  CLOCK_PARASITICS=$(FAULT_RESULTS)/5_2_route.spef $(PNR) -log $(FAULTS)/clock_insertion/check.log scripts/clock_report.tcl,\
 	  $(FAULTS)/clock_insertion/clock_func.txt,^FAILED)
+
+# hand-off views
+# The fast functional view is written again with the slow corner loaded
+# beside it, and stands among links to the views of make views.
+FAULT_VIEWS := $(VIEWS)
+
+$(FAULTS)/view_corners.verdict: FORCE
+	$(call catch,view_corners,mkdir -p $(FAULTS)/view_corners/views \
+	  && ln -s $(abspath $(filter-out %_func_ff.lib,$(wildcard $(FAULT_VIEWS)/*))) $(FAULTS)/view_corners/views \
+	  && MODE=func RESULTS_DIR=$(FAULT_RESULTS) FAULT_VIEW=$(FAULTS)/view_corners/views/$(DESIGN)_func_ff.lib \
+	  $(PNR) -log $(FAULTS)/view_corners/plant.txt tests/faults/view_two_corners.tcl > /dev/null \
+	  && echo 'FAIL corner order func',\
+	  python3 scripts/check_views.py $(FAULTS)/view_corners/views $(FAULT_RESULTS) $(FAULTS)/view_corners/check.txt,\
+	  $(FAULTS)/view_corners/check.txt,^FAILED)
 
 # equivalence, whose commands stand with the tools
 include tools/faults.mk
