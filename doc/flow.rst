@@ -341,6 +341,22 @@ Checks of the final layout
      - every chain traced in ``6_final.v`` and shifted through in simulation, bit for bit
    * - ``make xcheck_rtl``, ``make xcheck_netlist``
      - no control output unknown after reset, in four states from unknown registers
-   * - ``make scan_flush_fault``, ``make xcheck_fault``
+   * - ``make check_views``
+     - the hand-off views against the final layout and each other, see
+       ``integration.rst``
+   * - ``make scan_flush_fault``, ``make xcheck_fault``,
+       ``make fault_view_corners``
      - the same checks on planted faults, which they must catch
+
+Hand-off views
+--------------
+
+``make views`` writes the abstract, the pin table, a Liberty view for each
+mode at SS, TT and FF, each mode's constraints as timed, and copies of the
+GDS, the final netlist, the SPEF and the clock report into
+``build/vicosa_cbr/views``. Each Liberty view is written in a run of its
+own with only its corner's libraries loaded (``VIEW_CORNER``) and without
+the SDC's port drivers. The abstract blocks every used layer over the whole
+die, so the chip routes around the block and reaches the pins from the
+edges.
 

@@ -1,0 +1,260 @@
+Vicosa-CBR integration notes
+============================
+
+Vicosa-CBR is hardened once and placed eight times on the chip, one copy per
+OLT port. Each copy is a 255.096 x 160.920 um block with its supplies on M9
+straps. The two FEC-decoded streams, the divider phase and the egress stream
+connect on the south edge, and the AHB fabric, scan and resets on the west
+edge. This note gives what the chip needs to place, connect,
+clock and time the block. Ports and their behaviour are specified in
+``interface.rst``.
+
+Views
+-----
+
+``make views`` writes every view from the final layout into
+``build/vicosa_cbr/views``, and ``make check_views`` checks them against the
+layout and against each other. Nothing in this folder is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``vicosa_cbr.gds``
+     - the merged layout, cells and macros included
+   * - ``vicosa_cbr.lef``
+     - abstract: outline, pins, and every used layer from M1 to M9 blocked
+       over the die
+   * - ``vicosa_cbr_func_ss.lib`` and five more
+     - timing views for the modes ``func`` and ``shift`` at SS, TT and FF
+   * - ``vicosa_cbr.v``
+     - the final netlist, without taps, fill and decap
+   * - ``vicosa_cbr.spef``
+     - parasitics of the routed signal nets
+   * - ``vicosa_cbr_func.sdc``, ``vicosa_cbr_shift.sdc``
+     - each mode's constraints as the timer holds them after the clock tree,
+       with the port budgets at their reference pins
+   * - ``vicosa_cbr_pins.csv``
+     - the pin order, edge by edge, with layer and position
+   * - ``vicosa_cbr_clock_func.rpt``, ``vicosa_cbr_clock_shift.rpt``
+     - insertion delay, skew, and skew at the crossing registers, at SS and FF
+
+Each timing view is written in its own run with only its corner's libraries
+loaded, because a view written with the slow corner loaded beside its own
+keeps the slow minimum period. The views are written without the SDC's port
+drivers, since the chip's own cells drive the ports and would otherwise be
+counted twice. The timer leaves exceptions that name ``-to`` or
+``-through`` out of the views, so those paths are timed at full strength at
+the chip. At the block's ports this affects only ``scan_out`` in ``func``,
+whose one-period bound the view replaces by an ordinary clock-to-output arc.
+
+The check compares the abstract's outline and pins with the die and the
+netlist's ports, the pin table with the abstract, each Liberty cell's pins
+with the ports, and the copies with the final results. It also requires
+every output's clock-to-output, the ``clk_root`` tree delay and each minimum
+period to fall from SS to TT to FF. ``make fault_view_corners`` writes the
+fast functional view again with the slow corner loaded beside it, which the
+check must fail.
+
+On the layout of ``build/r2`` (``runs/signoff-second.rst``) the check
+passed with these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst clock-to-output (ps)
+     - ``clk_root`` tree delay (ps)
+     - ``clk_root`` minimum period (ps)
+   * - func
+     - SS
+     - 693.5
+     - 344.8
+     - 874.3
+   * - func
+     - TT
+     - 489.0
+     - 254.8
+     - 664.5
+   * - func
+     - FF
+     - 371.7
+     - 205.9
+     - 577.3
+   * - shift
+     - SS
+     - 682.3
+     - 24.8
+     - 223.6
+
+In ``shift`` the ``clk_root`` port drives only the divider, since every
+other register runs on ``scan_clk``.
+
+Pins
+----
+
+Pins are 24 nm wide and 84 nm deep, on M5 along the south edge and on M4
+along the west edge. Buses run from their highest bit down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - group, in order
+     - x or y (um)
+     - pitch (um)
+   * - south
+     - ``ch0_data``, ``ch0_valid``, ``ch0_frame_start``, ``ch0_sfc``,
+       ``ch0_cw_fail``
+     - x 27.084 to 76.140
+     - 0.336
+   * - south
+     - ``ch1_data``, ``ch1_valid``, ``ch1_frame_start``, ``ch1_sfc``,
+       ``ch1_cw_fail``
+     - x 76.476 to 125.532
+     - 0.336
+   * - south
+     - ``clk_root``, ``div_sync``
+     - x 127.548 (the centre), 127.884
+     - 0.336
+   * - south
+     - ``eg_data``, ``eg_valid``, ``eg_start``, ``eg_end``, ``eg_empty``,
+       ``eg_port_id``, ``eg_ready``
+     - x 129.564 to 232.668
+     - 0.192
+   * - west
+     - AHB (``ahb_hsel`` at the top to ``ahb_hresp``), ``scan_en``,
+       ``scan_mode``, ``scan_in``, ``scan_out``, ``hclk``, ``hresetn``,
+       ``rst_n``, ``scan_clk``
+     - y 87.996 down to 28.956
+     - 0.480
+
+The neighbours' pins should face these in the same order, so that the
+ingress and egress buses reach the block without crossing. The west group
+stays below the bank SRAMs, whose M4 obstructions cover the upper west edge.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, alternating at
+21.6 um per net and running the full core height (y 2.151 to 158.769 um).
+The chip feeds them from above. Sign-off took the block's static drop with
+the straps fed over their whole length, at 2.088% on the workload
+(``runs/signoff-release.rst``), so the chip's own drop down to M9 adds to
+that. There is no second supply and no power switch.
+
+Clocks
+------
+
+``clk_root`` enters at the centre of the south edge. The block divides it
+into ``clk_d2`` and ``clk_d4`` itself, and its trees are balanced from the
+``clk_root`` port. The chip only has to give the block's ``clk_root`` pin
+the same arrival as the neighbours' clocks, less the block's insertion
+delay.
+
+.. list-table:: Clock trees of ``build/r2`` in ``func`` (``make clock_report_route``), from the port
+   :header-rows: 1
+
+   * - tree
+     - mean arrival SS (ps)
+     - mean arrival FF (ps)
+     - skew SS (ps)
+   * - ``clk_root``
+     - 279.4
+     - 172.8
+     - 33.1
+   * - ``clk_d2``
+     - 328.7
+     - 199.5
+     - 15.3
+   * - ``clk_d4``
+     - 271.1
+     - 163.5
+     - 11.7
+   * - ``hclk``
+     - 151.2
+     - 93.6
+     - 1.8
+
+The neighbour drives ``div_sync`` as a one-cycle pulse aligned with its own
+divided clock, once after power-up and whenever it wants to check the phase
+(``plan.rst``, Clocks). Until the first pulse the divided clocks have no
+defined phase, so the ingress and egress are not in step with the
+neighbours. ``div_sync`` is taken by one register on the ``clk_root`` tree.
+Its hold requirement in the SS view is about 190 ps from the ``clk_root``
+pin, which a driver clocked by the same chip tree meets by its own tree
+delay.
+
+Port budgets
+------------
+
+Each budget counts from the mean arrival of the block's registers on that
+clock, so it is the time the neighbour's path may take from its own clock
+edge, when the chip balances that edge to the block's registers. Inputs are
+driven by a ``BUFx2_ASAP7_75t_L`` (clocks by a ``BUFx4_ASAP7_75t_L``) and
+every port sees 5 fF.
+
+.. list-table:: ``func``
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input or output delay, max (ps)
+     - min (ps)
+   * - ``ch0_*``, ``ch1_*``
+     - ``clk_d2`` (1,777.8 ps)
+     - 700
+     - 0
+   * - ``eg_ready``, and the ``eg_*`` outputs
+     - ``clk_d4`` (3,555.6 ps)
+     - 1,600
+     - 0
+   * - ``div_sync``
+     - ``clk_root`` (888.9 ps)
+     - 450
+     - 0
+   * - ``ahb_*``
+     - ``hclk`` (4,000 ps)
+     - 2,000
+     - 0
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - ``scan_clk`` (10,000 ps)
+     - 3,000
+     - 0
+   * - ``rst_n``, ``hresetn``
+     - none
+     - 888.9 to any register, no hold check
+     -
+
+In ``shift`` every data port is timed against ``scan_clk`` with 3,000 ps
+either way, and the resets get 7,000 ps.
+
+Resets and scan
+---------------
+
+``rst_n`` and ``hresetn`` may be asserted at any time, alone or together.
+Their minimum lengths are 16 ns and 8 ns (``plan.rst``, Resets).
+``hresetn`` is taken as a synchronous reset by the AHB slave, so the fabric
+must release it on an ``hclk`` edge, as AHB-Lite requires.
+
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
+lockup latches where a chain passes from one clock tree to the next. In test,
+``scan_mode`` at 1 puts every register but the divider on ``scan_clk``, and
+``scan_en`` selects the scan inputs. The scan flops have only an inverted
+output, so a chain with an odd number of flops returns its data inverted.
+On ``build/r2`` the shift simulation of ``make scan_flush`` found chains of
+1,522 flops (even, chains 0, 2, 4, 6, 9, 11 and 13) and 1,523 flops (odd,
+the rest), with three lockup latches in all. In functional use
+``scan_mode`` and ``scan_en`` must be tied to 0.
+
+Timing at the chip
+------------------
+
+Hold inside the block was signed off at +4.3 ps, its worst over both modes
+and all three corners, with a ``BUFx4_ASAP7_75t_L`` model on each clock
+port. The views carry only the port arcs, so timing through them does not
+see the internal paths again. A flat run at the chip, with the chip's own
+cells driving ``clk_root``, times those paths afresh and can read their hold
+a few picoseconds apart from the block's run.
