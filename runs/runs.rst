@@ -120,4 +120,23 @@ are not measured yet.
      - not run
      - mutants 90% and 85%, coverage 97.7% and 97.6%
      - ``mutants-second.rst``
-
+   * - sign-off of ``build/r2`` again, corrected sign-off command
+     - ``dfa1e99``
+     - sign-off, SIGNOFF PASS, 29 checks, record within 2%
+     - +18.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 1 track over the derated capacity on one edge
+     - 0
+     - 108,548 cells, 17,442 um2
+     - ``signoff-handoff.rst``
+   * - release sign-off with the hand-off views, fresh clone
+     - ``9d9bfad``
+     - ``make signoff`` with views, SIGNOFF PASS, ``signoff.csv`` unchanged
+     - +18.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 1 track over the derated capacity on one edge
+     - 0
+     - 108,548 cells, 17,442 um2
+     - ``signoff-handoff.rst``
