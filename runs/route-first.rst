@@ -4,10 +4,10 @@ First routed database
 The whole flow ran from synthesis to GDS on commit ``887c833`` with
 ``make BUILD=build/final2 THREADS=8 place scan_chains cts repair route_global
 route_detail route_timing clock_report clock_report_route gds`` in 7 minutes.
-Before it, detailed routing stopped at once on the first try (DRT-0073):
-the floorplan had put the two descriptor stores 36 nm and the context SRAM
-12 nm off the M4 track grid, so 475 of their pins had no access point. The
-macro stage now moves each of them up to the lowest row that puts its pins on
+Before it, detailed routing stopped at once on the first try. The
+floorplan had put the two descriptor stores 36 nm and the context SRAM 12 nm
+off the M4 track grid, so 475 of their pins had no access point. The macro
+stage now moves each of them up to the lowest row that puts its pins on
 tracks, which gave the run below.
 
 Timing is from the flow's own report on the extracted routes, one corner at a

@@ -114,7 +114,7 @@ The project's own checks on the same layout
 
 Global routing ends with one M4 edge at the top of the core, between two
 bank pairs, one track over the capacity derated by 25%, which the router
-reports as having free tracks (GRT-9010). Detailed routing is clean. 100
+reports as having free tracks. Detailed routing is clean. 100
 congestion rounds instead of the default early end left the same edge, so
 it stands as it is.
 
