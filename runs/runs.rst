@@ -140,3 +140,13 @@ are not measured yet.
      - 0
      - 108,548 cells, 17,442 um2
      - ``signoff-handoff.rst``
+   * - bank registers held near their banks, three tries
+     - ``9d0444a`` with uncommitted placement regions
+     - global route and its repair
+     - +27.7, +42.1, +24.3 (global routes)
+     - 0
+     - +8.4, +8.7, +8.7 at FF (global routes)
+     - 5, 4 and 4 edges over the derated capacity, against 1
+     - not run
+     - 61% utilization
+     - ``route-overflow.rst``
