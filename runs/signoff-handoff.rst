@@ -36,6 +36,12 @@ filled DEF and the final netlist still came out identical to those of
 ``build/r2``, and the six timing views to those written from ``build/r2``
 by the same scripts before the commit.
 
+With the project's own row for the global-route edge in
+``signoff/pending`` (commit ``9d0444a``), the whole command ran once more in
+the project's folder on the clone's results, and gave SIGNOFF PASS with 29
+checks passed, ``lock`` and ``record`` included. The row names no check of
+the command, so the verdict stays a pass.
+
 Views
 -----
 
