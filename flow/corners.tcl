@@ -3,7 +3,8 @@
 source flow/settings.tcl
 
 # A timing view is written with its own corner alone (VIEW_CORNER), because
-# with several corners loaded every view takes the slow clock-to-output.
+# with the slow corner loaded beside it the fast view kept the slow minimum
+# periods.
 if {[info exists ::env(VIEW_CORNER)]} {
   set corners [list $::env(VIEW_CORNER)]
 } else {

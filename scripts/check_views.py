@@ -132,10 +132,10 @@ def liberty_view(path):
             # A bus has its arcs in a pin group for each bit, or for all.
             low, high = sorted(widths[node[2]["bus_type"]])
             bits = {pin[1][0]: pin for pin in subgroups(node, "pin")}
-            pins = [(f"{node[1][0]}[{bit}]", [node] + [bits[name] for name in bits if name == f"{node[1][0]}[{bit}]"])
-                    for bit in range(low, high + 1)]
-            if set(bits) - {name for name, _ in pins}:
+            names = [f"{node[1][0]}[{bit}]" for bit in range(low, high + 1)]
+            if set(bits) - set(names):
                 raise ViewError(f"{path.name}: bit groups outside bus {node[1][0]}")
+            pins = [(name, [node] + ([bits[name]] if name in bits else [])) for name in names]
         else:
             continue
         for name, groups in pins:
