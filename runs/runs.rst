@@ -140,6 +140,16 @@ are not measured yet.
      - 0
      - 108,548 cells, 17,442 um2
      - ``signoff-handoff.rst``
+   * - sign-off of the release layout with the own pending row
+     - ``9d0444a``
+     - sign-off, SIGNOFF PASS, 29 checks, record within 2%
+     - +18.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 1 track over the derated capacity on one edge, listed as pending
+     - 0
+     - 108,548 cells, 17,442 um2
+     - ``signoff-handoff.rst``
    * - bank registers held near their banks, three tries
      - ``9d0444a`` with uncommitted placement regions
      - global route and its repair
