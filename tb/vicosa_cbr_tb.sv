@@ -867,6 +867,17 @@ module vicosa_cbr_tb;
     return frame;
   endfunction
 
+  // a fragment with cw_fail on the word that holds payload byte at, and
+  // filler after it up to the next frame start
+  function automatic XgemFrame send_cw_payload(int ch, bit [15:0] port_id, int pli, bit lf, int at);
+    XgemFrame frame;
+    frame = make_frame(port_id, pli, lf);
+    frame.cw_payload_at = at;
+    frame.fill_after = 1;
+    source[ch].pending.push_back(frame);
+    return frame;
+  endfunction
+
   function automatic int queued_bytes(int ch);
     int total;
     total = source[ch].line.size();
@@ -1469,10 +1480,7 @@ module vicosa_cbr_tb;
 
     // codeword failure on a payload word inside an open SDU
     void'(send(0, codeword_port, 100, 0));
-    frame = make_frame(codeword_port, 120, 0);
-    frame.cw_payload_at = 60;
-    frame.fill_after = 1;
-    source[0].pending.push_back(frame);
+    void'(send_cw_payload(0, codeword_port, 120, 0, 60));
     void'(send(0, codeword_port, 50, 1));
     void'(send(0, codeword_port, 70, 1));
     drain("payload codeword failure");
@@ -1517,10 +1525,7 @@ module vicosa_cbr_tb;
     // the next SDU instead of being dropped.
     $display("[%0t] case: aborted LF fragments end their SDU", $time);
     void'(send(0, codeword_port, 100, 0));
-    frame = make_frame(codeword_port, 120, 1);
-    frame.cw_payload_at = 60;
-    frame.fill_after = 1;
-    source[0].pending.push_back(frame);
+    void'(send_cw_payload(0, codeword_port, 120, 1, 60));
     void'(send(0, codeword_port, 50, 1));
     void'(send(0, codeword_port, 70, 0));
     void'(send(0, codeword_port, 30, 1));
@@ -1558,7 +1563,6 @@ module vicosa_cbr_tb;
   task automatic abort_after_held(int blocks, bit [15:0] held_port, bit [15:0] abort_port);
     XgemFrame missing;
     XgemFrame held;
-    XgemFrame frame;
     $display("[%0t] case: fragment aborted on channel 1 after %0d blocks held on channel 0", $time, blocks);
     drain("before held blocks");
     missing = make_frame(held_port, 40, 0);
@@ -1567,10 +1571,7 @@ module vicosa_cbr_tb;
     wait_sent();
     cycles(40);
     void'(send(1, abort_port, 30, 1));
-    frame = make_frame(abort_port, 200, 1);
-    frame.cw_payload_at = 100;
-    frame.fill_after = 1;
-    source[1].pending.push_back(frame);
+    void'(send_cw_payload(1, abort_port, 200, 1, 100));
     void'(send(1, abort_port, 30, 1));
     wait_sent();
     cycles(100);
@@ -1595,10 +1596,7 @@ module vicosa_cbr_tb;
 
     // codeword failure, frame start and payload timeout, each several blocks in
     void'(send(aborting, abort_port, 300, 0));
-    frame = make_frame(abort_port, 900, 0);
-    frame.cw_payload_at = 650;
-    frame.fill_after = 1;
-    source[aborting].pending.push_back(frame);
+    void'(send_cw_payload(aborting, abort_port, 900, 0, 650));
     void'(send(aborting, abort_port, 200, 1));
     frame = make_frame(abort_port, 1000, 1);
     frame.cut = 1;
