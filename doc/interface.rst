@@ -99,8 +99,8 @@ Ports
    * - ``hresetn``
      - in
      - 1
-     - async
-     - AHB and configuration reset, active low
+     - ``hclk``
+     - AHB and configuration reset, active low, released on an ``hclk`` edge
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
      -
@@ -253,6 +253,12 @@ time. The block then fills and drops new fragments at their headers (counted
 in ``NO_ROOM``), and a fragment that is arriving when the last block is taken
 is aborted. ``eg_valid`` is 0 from the first ``clk_d4`` edge after ``rst_n``
 asserts.
+
+From the same edge ``eg_start``, ``eg_end``, ``eg_empty`` and ``eg_port_id``
+read 0 until the first word after the reset. After that, while ``eg_valid``
+is 0, they and ``eg_data`` keep the last word's values. ``eg_data`` has no
+reset and is unknown until the first word after power-up, so a chip-level
+simulation must qualify it by ``eg_valid``.
 
 Throughput and latency
 ----------------------

@@ -33,26 +33,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-
-# die
-# The die is widened, if need be, until the south pins fit at their pitches
-# with clearance at the centre and the corners, and the core then gets fewer
-# rows to keep its utilization. The die width is kept at 0.024 + n * 0.096 um
-# so that the centre lies on an M5 track.
-set ingress_pins [llength [get_ports {ch0_* ch1_*}]]
-set egress_pins [llength [get_ports eg_*]]
-set half_span [expr {max(($ingress_pins - 1) * $ingress_pitch, ($egress_pins - 1) * $egress_pitch)}]
-set pin_width [expr {2 * ($centre_clearance + $half_span + $corner_clearance)}]
-set die_width [expr {max($core_width + 2 * $core_margin, $pin_width)}]
-set die_width [format %.3f [expr {0.024 + ceil(($die_width - 0.024) / 0.096) * 0.096}]]
-set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width))}]
+# outline
+# The die was sized once, at RTL freeze, from the synthesized areas at the
+# target utilization and aspect ratio, and widened until the south pins fit
+# (doc/plan.rst, Floorplan). It is kept fixed since, so the core gets whole
+# sites and rows inside the margin, and the area figures below only report.
+lassign $die_size die_width die_height
+set sites [expr {int(floor(($die_width - 2 * $core_margin) / $site_width + 1e-6))}]
+set rows [expr {int(floor(($die_height - 2 * $core_margin) / $row_height + 1e-6))}]
 set core_width [expr {$sites * $site_width}]
-set rows [expr {round($core_area / $core_width / $row_height)}]
 set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -79,6 +79,15 @@ module cbr_egress (
     if (xfer_valid && (skid_valid || !out_free)) begin
       skid_word <= incoming;
     end
+
+    // The framing fields are reset so that they read 0, never unknown, until
+    // the first word. The data field has no reset.
+    if (!rst_n) begin
+      out_word.start   <= 1'b0;
+      out_word.finish  <= 1'b0;
+      out_word.empty   <= '0;
+      out_word.port_id <= '0;
+    end
   end
 
   // checks
