@@ -30,8 +30,10 @@ set_input_delay {*}$clk_root_outside -max 450 [get_ports div_sync]
 set_input_delay {*}$clk_root_outside -min 0 [get_ports div_sync]
 
 # AHB-Lite, hclk
+# hresetn is the slave's synchronous reset, released by the fabric on an hclk
+# edge, so it takes the AHB inputs' budget with setup and hold checked.
 set hclk_outside [at_mean_arrival hclk]
-set ahb_in [get_ports -filter "direction == input" ahb_*]
+set ahb_in [get_ports -filter "direction == input" {ahb_* hresetn}]
 set ahb_out [get_ports -filter "direction == output" ahb_*]
 set_input_delay {*}$hclk_outside -max 2000 $ahb_in
 set_input_delay {*}$hclk_outside -min 0 $ahb_in
@@ -46,14 +48,21 @@ set_input_delay {*}$scan_clk_outside -min 0 $scan_in
 set_output_delay {*}$scan_clk_outside -max 3000 [get_ports scan_out[*]]
 set_output_delay {*}$scan_clk_outside -min 0 [get_ports scan_out[*]]
 
-# asynchronous resets
-# rst_n and hresetn may assert in any cycle. rst_n reaches only the reset
-# synchronizers and the datapath reset state in hclk, and hresetn also
-# resets the AHB slave directly. We bound both by one clk_root period, the
-# fastest domain they reach, and leave out hold, as for any input that is
-# not in step with a clock.
-set_max_delay 888.89 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# asynchronous reset
+# rst_n may assert in any cycle and reaches only the reset synchronizers and
+# the datapath reset state in hclk. We bound it by one clk_root period, the
+# fastest domain it reaches, and leave out hold, as for any input that is not
+# in step with a clock.
+set_max_delay 888.89 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# hresetn into clk_root
+# hresetn also clears the configuration's reset synchronizer on clk_root,
+# which is asynchronous to hclk. The path starts at the fabric's hclk edge, so
+# the bound is the AHB input budget plus one clk_root period. Hold is left out
+# by the hclk to clk_root entry below.
+set_max_delay 2888.89 -ignore_clock_latency -from [get_ports hresetn] \
+  -to [get_pins u_clock_reset/u_reset_cfg/stage*/RESETN]
 
 # hclk into clk_root
 # The AHB request and the configuration transfer register are taken through

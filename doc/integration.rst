@@ -215,7 +215,7 @@ every port sees 5 fF.
      - ``clk_root`` (888.9 ps)
      - 450
      - 0
-   * - ``ahb_*``
+   * - ``ahb_*``, ``hresetn``
      - ``hclk`` (4,000 ps)
      - 2,000
      - 0
@@ -223,7 +223,7 @@ every port sees 5 fF.
      - ``scan_clk`` (10,000 ps)
      - 3,000
      - 0
-   * - ``rst_n``, ``hresetn``
+   * - ``rst_n``
      - none
      - 888.9 to any register, no hold check
      -
@@ -237,7 +237,11 @@ Resets and scan
 ``rst_n`` and ``hresetn`` may be asserted at any time, alone or together.
 Their minimum lengths are 16 ns and 8 ns (``plan.rst``, Resets).
 ``hresetn`` is taken as a synchronous reset by the AHB slave, so the fabric
-must release it on an ``hclk`` edge, as AHB-Lite requires.
+must release it on an ``hclk`` edge, as AHB-Lite requires, within the AHB
+input budget of 2,000 ps. Its setup and hold are checked at the slave's
+registers. Its path into the configuration's reset synchronizer on
+``clk_root`` is bounded by 2,888.9 ps from the fabric's edge (the budget plus
+one ``clk_root`` period) without a hold check.
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, with
 lockup latches where a chain passes from one clock tree to the next. In test,

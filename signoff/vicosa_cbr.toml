@@ -85,13 +85,6 @@ reason = "transfer registers held still from the request until the acknowledge r
 
 [[crossing]]
 scheme = "other"
-from = ["hresetn"]
-to = ["u_ahb.*"]
-modes = ["func"]
-reason = "AHB-Lite's HRESETn is released by the fabric on an hclk edge, so the slave takes it directly as its synchronous reset"
-
-[[crossing]]
-scheme = "other"
 from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
