@@ -119,13 +119,21 @@ so the placed design sits at 59%. The check allows 53% to 65%.
 Macros
 ------
 
-The banks stand in a row along the north edge of the core, top aligned to
-the last whole row. Each bank is a pair: the high half (bits 127:64) is
+The banks stand in a row along the north edge of the core, 4.32 um (16 rows)
+below it. Each bank is a pair: the high half (bits 127:64) is
 mirrored (``MY``) so that its pins face east, the low half stays upright
 (``R0``) with its pins facing west, and the 14.06 um channel between them
 holds the bank's address, write data and read registers and the hold buffers
 that the SRAM inputs need. The four pairs spread evenly from the west edge
 of the core to the east edge.
+
+Each SRAM has its address, enable and write pins at the top of its pin
+column. With the row against the core edge every channel was closed at the
+top, so each wire to those pins, and each wire that ran from one bank to
+another along the top, had to turn into M4 beside the pins. The strip above
+the row opens the channels there. It is sized to carry the 80 address and
+control wires of all four banks twice over on M2 and M4 at the router's 75%
+(``runs/route-overflow.rst``).
 
 The descriptor stores sit at 30% of the core height, each centred over the
 ingress pins of its channel, store 0 mirrored and store 1 upright so that

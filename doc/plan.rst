@@ -118,8 +118,10 @@ Resets
 asynchronously and released through a two-register synchronizer in each of
 its three domains. ``hresetn`` is an AHB reset, which the fabric releases on
 an ``hclk`` edge, so the slave takes it directly as a synchronous reset and
-can serve a transfer in the first cycle after it. Its copy in ``clk_root``
-goes through a synchronizer. In ``scan_mode`` the synchronizers are bypassed,
+can serve a transfer in the first cycle after it. At the port it has the
+budget of the AHB inputs, 2.0 ns after the fabric's ``hclk`` edge, and its
+setup and hold are checked at the slave's registers like theirs. Its copy in
+``clk_root`` goes through a synchronizer. In ``scan_mode`` the synchronizers are bypassed,
 so that the reset port controls every register directly. The bypass selects
 are kit cells (an AO22 and an inverter) rather than logic for synthesis to
 map. A mapped mux took a consensus term, through which the timer still saw
@@ -490,7 +492,10 @@ The outline is 1.6:1, fixed at RTL freeze from 53% starting utilization.
 The RTL is frozen at commit ``e086834``, and the outline below comes from the
 cell area of that RTL's synthesized netlist (94,502 cells, 24,373 registers,
 before the scan swap) and the eleven macros. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+reason from a report, a review finding or a failing test. The outline stays
+as it is after such a change, and the flow takes it from the settings rather
+than from the netlist. The one change so far, the reset of the egress
+framing fields (finding C3 of the design review), added 69 um2 of cells.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +527,7 @@ edge carries channel 0 at its west end, then channel 1, ``clk_root`` and
 ``div_sync`` at the centre, and the egress to the east. Ingress pins stand at
 0.336 um and egress pins at 0.192 um, both whole multiples of the 48 nm M5
 track. The west edge carries AHB, scan and reset. The eight bank SRAMs stand
-along the north edge in four mirrored pairs, the descriptor stores above their
+along the north edge in four mirrored pairs, 4.32 um below the core edge so
+that wires can pass above them, the descriptor stores above their
 parsers, and the context SRAM at the east edge above the gearbox. Signals
 route on M1 to M7, and M8 and M9 carry the power mesh with the block pins.

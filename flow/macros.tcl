@@ -79,13 +79,16 @@ proc put_macro {inst x y orientation} {
 # Each bank is a pair: the high half mirrored so that its pins face east,
 # the low half upright with its pins facing west, and the bank logic in the
 # channel between them. The four pairs spread over the full core width.
+# The address and control pins lie at the top of each pin column, so the row
+# stands bank_top_gap below the core edge. The strip above it opens every
+# channel at its top, and carries the wires that run between banks there.
 set bank_master [[ord::get_db] findMaster fakeram_256x64]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set low_offset [expr {ceil(($bank_width + $bank_channel) / $site_width - 1e-6) * $site_width}]
 set pair_width [expr {$low_offset + $bank_width}]
 set pair_step [expr {($right - $left - $pair_width) / 3}]
-set bank_y [on_grid [expr {$top - $bank_height}] $bottom $row_height]
+set bank_y [on_grid [expr {$top - $bank_top_gap - $bank_height}] $bottom $row_height]
 foreach index [lsort -integer [dict keys $banks]] {
   set x [on_grid [expr {$left + $index * $pair_step}] $left $site_width]
   put_macro [dict get $banks $index high] $x $bank_y MY

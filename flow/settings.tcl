@@ -80,17 +80,22 @@ set clock_cells {
 }
 
 # outline
+# die_size is fixed at RTL freeze from the two figures above it.
 set target_utilization 0.53
 set aspect_ratio 1.6
+set die_size {255.096 160.920}
 set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
 
 # macros
 # Channels are the gaps between the pin edges of a bank pair. A gap narrower
-# than narrow_gap that no pin edge faces gets a soft blockage.
+# than narrow_gap that no pin edge faces gets a soft blockage. The strip of
+# bank_top_gap (16 rows) above the banks holds the 80 address and control
+# wires of all four banks twice over on M2 and M4 at the router's 75%.
 set macro_halo 2.0
 set bank_channel 14.04
+set bank_top_gap 4.32
 set narrow_gap 15.0
 set store_bottom_share 0.30
 set context_bottom_share 0.28

@@ -113,8 +113,9 @@ foreach macro $macros {
   switch $master {
     fakeram_256x64 {
       set expected [expr {[string match *high* $name] ? "MY" : "R0"}]
-      if {[$core yMax] - [[$macro getBBox] yMax] >= round($row_height * $dbu)} {
-        lappend faults "$name is off the north edge"
+      set gap [expr {[$core yMax] - [[$macro getBBox] yMax] - round($bank_top_gap * $dbu)}]
+      if {$gap < 0 || $gap >= round($row_height * $dbu)} {
+        lappend faults "$name is not $bank_top_gap um below the north edge"
       }
     }
     fakeregfile_64x64 {
