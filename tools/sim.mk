@@ -1,4 +1,4 @@
-# unknown-value check of the control outputs after reset, RTL and routed netlist
+# unknown-value check of every output after reset, RTL and routed netlist
 XCHECK_DIR     := $(BUILD)/xcheck
 XCHECK_TB      := tb/$(DESIGN)_xcheck_tb.sv
 XCHECK_NETLIST ?= $(RESULTS)/6_final.v
@@ -41,8 +41,9 @@ xcheck_netlist: | $(REPORTS) $(LOGS)
 	grep -x 'XCHECK PASS' $(LOGS)/xcheck_netlist.log
 	grep -E '^(xcheck|XCHECK)' $(LOGS)/xcheck_netlist.log > $(REPORTS)/xcheck_netlist.txt
 
-# The check must fail on the RTL that never sees a reset, and for an unknown
-# output, not for a compile error.
+# Two planted faults on the RTL. The run that never sees a reset must fail
+# for an unknown output, and the run without ingress frames must fail because
+# eg_data was never checked, not for a compile error in either case.
 xcheck_fault: | $(REPORTS) $(LOGS)
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(XCHECK_RTL_FILES) > $(XCHECK_DIR)/rtl.f
@@ -53,6 +54,15 @@ xcheck_fault: | $(REPORTS) $(LOGS)
 	grep -q 'XCHECK FAIL' $(REPORTS)/xcheck_fault.txt
 	grep -q 'unknown (' $(REPORTS)/xcheck_fault.txt
 	echo "xcheck_fault: the run without reset failed as it must"
+	if $(XCHECK_SIM) -f $(XCHECK_DIR)/rtl.f +no_traffic > $(LOGS)/xcheck_fault_traffic.log 2>&1; then \
+	  echo "xcheck_fault: the run without traffic passed"; exit 1; \
+	fi
+	grep -E '^(xcheck|XCHECK)|not exercised|XCHECK FAIL' $(LOGS)/xcheck_fault_traffic.log | grep -v '^ ' \
+	  > $(REPORTS)/xcheck_fault_traffic.txt
+	grep -q 'XCHECK FAIL' $(REPORTS)/xcheck_fault_traffic.txt
+	grep -q 'eg_data not exercised' $(REPORTS)/xcheck_fault_traffic.txt
+	! grep -q 'unknown (' $(LOGS)/xcheck_fault_traffic.log
+	echo "xcheck_fault: the run without traffic failed as it must"
 
 # scan shift simulation (scripts/scan_flush.mk), built by the simulator's
 # Verilator-compatible front end
