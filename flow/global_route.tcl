@@ -10,7 +10,11 @@ set_routing_layers -signal $signal_layers -clock M4-$top_signal_layer
 set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
 
 # Without -allow_congestion the router stops on overflow beyond the real
-# tracks, which is the gate for detailed routing.
+# tracks. Overflow beyond the derated capacity only shows in the congestion
+# reports, which the router writes only when there is some, so old ones go
+# first and the stage fails below on any edge over.
+set congestion_reports [list $reports_dir/5_1_congestion.rpt $reports_dir/5_1_congestion_repair.rpt]
+file delete -force {*}$congestion_reports
 global_route -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -34,6 +38,39 @@ estimate_parasitics -global_routing
 
 puts $summary "\non global routes, after repair"
 puts $summary [slack_summary]
+
+# gcell edges over the derated capacity
+# Only the routes after repair are judged. An entry that the pattern misses
+# stops the stage as well.
+proc edges_over {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set entries [regexp -all -inline {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = ([^\n]*) on} $text]
+  if {[llength $entries] / 4 != [regexp -all {violation type} $text]} {
+    error "global route: unread entries in $file"
+  }
+  set over {}
+  foreach {- capacity usage box} $entries {
+    if {$usage > $capacity} {
+      lappend over "$usage on $capacity at $box"
+    }
+  }
+  return $over
+}
+
+set before [edges_over [lindex $congestion_reports 0]]
+set over [edges_over [lindex $congestion_reports 1]]
+puts $summary "\ngcell edges over the derated capacity: [llength $before] before repair, [llength $over] after"
+foreach line $over {
+  puts $summary "  $line"
+}
 close $summary
 report_design_area >> $report
+if {[llength $over]} {
+  error "global route: [llength $over] gcell edges over the derated capacity after repair\n[join $over \n]"
+}
 save_stage 5_1_grt
