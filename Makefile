@@ -190,11 +190,14 @@ model:
 # scan chains, clock trees, repair, routing, fill and GDS
 include flow/route.mk
 
+# timing views read at the chip, against the routed block
+include chip/chip.mk
+
 # full sign-off of the routed design, after the project's own checks of the
 # final layout and netlist (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: gds route_timing clock_report_route check_final netlist_final check_views scan_flush xcheck_netlist
+signoff: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush xcheck_netlist
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff
 
 # gate-level checks: unknown values after reset, scan shift

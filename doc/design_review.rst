@@ -3,7 +3,9 @@ Vicosa-CBR design review
 
 The plan was reviewed twice before the RTL was written, each time by working
 concrete cases through the requirements and the plan alone. The first review
-gave R1 to R10, the second S1 to S6. Each finding below
+gave R1 to R10, the second S1 to S6. A third review read the constraints,
+records and README of the first full pass against the requirements and gave
+C1 to C6. Each finding below
 has the case that failed, its severity, the fix or the reason for none, and
 the testbench run (``+test=NAME``) or flow run that covers it. Every bench
 run passes on the RTL in sign-off's ``bench`` check and on the synthesized
@@ -172,3 +174,75 @@ Second review
      - The next header lies 8 + max(8, PLI rounded up to 4) bytes on, so a
        non-idle frame is at least 16 bytes.
      - ``striped``: PLI 1 to 8 at every 4-byte offset.
+
+Sign-off review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Global routing of the first pass ended with one M4 gcell edge one
+       track over its capacity derated by 25%, beside the address pins of
+       bank 1's low SRAM. Bank 0's row register sat about 135 um from its bank,
+       near its drivers, and its address ran along the top of the bank row
+       into a channel that the core edge closed.
+     - minor
+     - The bank row stands 4.32 um below the core edge, which opens every
+       channel at the top of its pin columns. The global-route stage fails
+       on any edge over the derated capacity after repair.
+     - ``make route_global`` (``5_1_grt.txt``: 0 edges before and after
+       repair), ``runs/route-overflow.rst``
+   * - C2
+     - ``hresetn`` was bounded like an asynchronous input with its hold check
+       cut, although the AHB slave takes it as a synchronous reset, so its
+       release into the slave's registers was not timed for hold.
+     - moderate
+     - ``hresetn`` has the AHB inputs' 2.0 ns budget on ``hclk`` with setup
+       and hold checked. Only its path into the configuration's reset
+       synchronizer on ``clk_root`` keeps a bound without hold.
+     - sign-off ``slack`` in both modes and ``crossings``
+       (``runs/signoff-closure.rst``)
+   * - C3
+     - ``eg_start``, ``eg_end``, ``eg_empty`` and ``eg_port_id`` were unknown
+       from power-up until the first egress word, and the four-state check
+       saw no word, so a chip-level simulation could read X on them while
+       ``eg_valid`` was 0.
+     - moderate
+     - The framing fields reset to 0 with ``rst_n`` (``cbr_egress``). The
+       four-state check covers every output port: the control and framing
+       outputs from reset, ``eg_data`` from the first word of a short burst
+       of traffic, ``scan_out`` after a scan shift.
+     - ``make xcheck_rtl``, ``make xcheck_netlist``, ``make xcheck_fault``
+   * - C4
+     - Six mutants survived the bench, five of them read as equivalent or not
+       observable without an argument that names the logic.
+     - minor
+     - A directed case for each mutant that a port, counter or status
+       register can show, a written argument for each equivalent one, and a
+       long test for the aligner's quiet counter.
+     - sign-off ``mutants``, ``make quiet_test`` and
+       ``make quiet_test_fault`` (``runs/mutants-third.rst``)
+   * - C5
+     - Setup and hold through the SRAMs rest on typical-only views with a
+       doubled derate, and IR drop and power rest on estimated macro power,
+       but the README and integration notes did not say so.
+     - minor
+     - Those figures are marked as estimates in the README's targets table
+       and in ``integration.rst``.
+     - none (documents)
+   * - C6
+     - The release margins (hold +4.3 ps, setup +18.5 ps) lie within the
+       record's 2% band, so a layout change could pass unseen.
+     - minor
+     - The layout of this review's changes was signed off with ``--record``,
+       and every figure names its run.
+     - sign-off ``record`` in the clean-clone run
+       (``runs/signoff-closure.rst``)
+

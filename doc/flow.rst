@@ -348,12 +348,17 @@ Checks of the final layout
    * - ``make scan_flush``
      - every chain traced in ``6_final.v`` and shifted through in simulation, bit for bit
    * - ``make xcheck_rtl``, ``make xcheck_netlist``
-     - no control output unknown after reset, in four states from unknown registers
+     - no output unknown after reset, in four states from unknown registers:
+       control and framing outputs from reset, ``eg_data`` from the first
+       word of a short burst of traffic, ``scan_out`` after a scan shift
    * - ``make check_views``
      - the hand-off views against the final layout and each other, see
        ``integration.rst``
+   * - ``make chip_views``
+     - each view timed between outside registers at the port budgets,
+       against a flat run of the routed block, see ``integration.rst``
    * - ``make scan_flush_fault``, ``make xcheck_fault``,
-       ``make fault_view_corners``
+       ``make fault_view_corners``, ``make chip_views_fault``
      - the same checks on planted faults, which they must catch
 
 Hand-off views

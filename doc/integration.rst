@@ -256,9 +256,91 @@ the rest), with three lockup latches in all. In functional use
 Timing at the chip
 ------------------
 
-Hold inside the block was signed off at +4.3 ps, its worst over both modes
-and all three corners, with a ``BUFx4_ASAP7_75t_L`` model on each clock
-port. The views carry only the port arcs, so timing through them does not
-see the internal paths again. A flat run at the chip, with the chip's own
-cells driving ``clk_root``, times those paths afresh and can read their hold
-a few picoseconds apart from the block's run.
+The chip times the block through its Liberty view of each mode and corner,
+with three settings of its own:
+
+* The chip's 5% OCV derate goes on the block's delay arcs as on any cell
+  (``set_timing_derate -early 0.95`` and ``-late 1.05 -cell_delay`` on the
+  instance). The timer writes the views' setup and hold arcs with the
+  block's own derates, but their clock-to-output arcs without them, so the
+  chip's derate is what makes the outputs as slow as the block's run.
+* Every arc of a view is related to the block's ``clk_root`` pin, also for
+  ports whose registers run on ``clk_d2`` or ``clk_d4``. Paths from the
+  neighbours' ``clk_d2`` into the block take a multicycle of 2 at the end
+  (hold 1), those from ``clk_d4`` 4 (hold 3), and those out to ``clk_d4``
+  4 at the start (hold 3), each with the setup uncertainty of its own clock
+  (53 and 107 ps).
+* The budgets count from the late edge of the block's reference register
+  for setup and its early edge for hold (``clk_d2`` at SS: 290.3 and
+  336.5 ps from the bare pin on ``build/r2``). The clock reports' arrivals
+  include a ``BUFx4_ASAP7_75t_L`` at the port, about 15 ps at SS.
+
+With a budget of 0 and no driver, ingress and ``scan_in`` hold is met only
+by the neighbour's own clock-to-output, which the chip must keep above
+17 ps at FF.
+
+Exceptions left out of the views
+--------------------------------
+
+The timer leaves out of the views every exception that names ``-to`` or
+``-through``. All of them are in ``vicosa_cbr_func.sdc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - at the chip
+   * - ``set_max_delay 888.89 -ignore_clock_latency -from [get_clocks hclk]
+       -to [get_clocks clk_root]``, with ``set_false_path -hold`` on the same
+       clocks
+     - Safe to leave out. Both cover synchronizer paths inside the block,
+       which the views do not contain. No AHB input reaches a ``clk_root``
+       register without an ``hclk`` register first, and every AHB input bit
+       gives the same slack through the view as in the block.
+   * - ``set_max_delay 888.89 -ignore_clock_latency -from [get_clocks
+       clk_root] -to [get_clocks hclk]``, with ``set_false_path -hold``
+     - Safe to leave out, for the same reason. No AHB output is driven from
+       a ``clk_root`` register.
+   * - ``set_max_delay 10000 -ignore_clock_latency -to [get_ports
+       scan_out[*]]``, with ``set_false_path -hold``
+     - The chip must add them for ``func``: in that mode the view gives
+       ``scan_out`` an ordinary clock-to-output arc, while the tester reads
+       it in shift alone. The chip bounds paths through the block's
+       ``scan_out`` pins by 10,000 ps, ignoring latency, without hold.
+   * - ``set_max_delay 2888.89 -ignore_clock_latency -from [get_ports
+       hresetn] -to`` the configuration's reset synchronizer
+     - The chip cuts paths through ``hresetn`` into ``clk_root``
+       (``set_false_path -through`` the pin ``-to [get_clocks clk_root]``).
+       The bound ignores clock latency, which the view's arc has netted out,
+       so through the view it would read about 440 ps too easy at SS. The
+       part inside the block is signed off with the block, and the part
+       outside is the AHB budget, which the ``hclk`` arcs of ``hresetn``
+       check with setup and hold.
+
+Chip-level check of the views
+-----------------------------
+
+``make chip_views`` times each view between registers of the neighbours
+and compares every port bit with a flat run of the routed block at the same
+mode and corner, each corner in a session of its own. The wrapper
+(``chip/make_wrapper.py``) is generated from the view's pins, with a
+``DFFHQNx1_ASAP7_75t_L`` launching every data input and capturing every
+data output. A launching register's clock-to-output is set to the input
+budget (0 for hold), and a capturing register's setup to the output budget
+(hold 0), so the arrival at each pin is the block's own. The neighbours'
+clocks are generated from ``clk_root``, ``hclk`` or ``scan_clk`` with the
+block's divider phase, and their latency is the early and late arrival of
+the register that the budgets refer to. The chip constraints
+(``chip/vicosa_cbr_chip.sdc``) hold the three settings and the two added
+exceptions above. The check fails where a view's slack is more than 5 ps
+above the block's, or where a bit has no path through the view. A view
+that is more pessimistic than the block is reported but passes.
+``make chip_views_fault`` removes the arcs of ``ch0_valid`` from a copy of
+the functional SS view, which the check must fail. ``make signoff`` runs
+the check.
+
+Hold inside the block was signed off with a ``BUFx4_ASAP7_75t_L`` model on
+each clock port. The views carry only the port arcs, so timing through them
+does not see the internal paths again. A flat run at the chip, with the
+chip's own cells driving ``clk_root``, times those paths afresh and can read
+their hold a few picoseconds apart from the block's run.
