@@ -101,9 +101,8 @@ middle of bank 2's write data pins (x 149.9 um, y 141.4 um) and the top of
 bank 1's low SRAM. Try T opens every channel at its top: the wires to the
 address and control pins, and those that run from bank to bank, now reach
 the pins from above as well as from below, and the router's tightest area
-moved to the foot of bank 2's high SRAM, beside its channel's mouth, at 93% of
-what detailed routing can
-fill. The strip is sized to carry the 80 address and control wires of all
+moved to the foot of bank 2's high SRAM, beside its channel's mouth, at
+93% of what detailed routing can fill. The strip is sized to carry the 80 address and control wires of all
 four banks twice over on M2 and M4 at 75% of their tracks. Its part over each
 SRAM is blocked for cells by the floorplan's narrow-gap rule, and its part
 over the channels holds cells.
