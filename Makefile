@@ -197,11 +197,13 @@ include chip/chip.mk
 # final layout and netlist (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush xcheck_netlist
+signoff: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush xcheck_netlist \
+  quiet_test
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff
 
 # gate-level checks: unknown values after reset, scan shift
 include tools/sim.mk
+include tools/long_sim.mk
 include scripts/scan_flush.mk
 
 # own checks seen to fail on planted faults

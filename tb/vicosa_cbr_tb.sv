@@ -411,6 +411,7 @@ module vicosa_cbr_tb;
   ChannelSource source[2];
   string test_name;
   int seed;
+  int watchdog_us;
   real period_ns;
   int root_high_ps;
   int root_low_ps;
@@ -1290,6 +1291,85 @@ module vicosa_cbr_tb;
                      held, limit, limit + 40));
     while (start_capture[quiet] == silent_from)
       cycles(16);
+  endtask
+
+  // A channel that has sent no frame start for longer than its 20-bit quiet
+  // counter reaches must still count as quiet. A fragment of a newer
+  // superframe on the other channel, captured after 1,048,576 quiet cycles,
+  // must then leave within the lone-fragment latency.
+  task automatic quiet_past_range(int quiet, bit [15:0] port_id);
+    int sender;
+    int last_index;
+    int latency;
+    longint silent_from;
+    longint range_end;
+    XgemFrame frame;
+    sender = 1 - quiet;
+    $display("[%0t] case: channel %0d quiet past the range of its counter", $time, quiet);
+    silent_from = start_capture[quiet];
+    while (start_capture[quiet] == silent_from)
+      cycles(1);
+    silent_from = start_capture[quiet];
+    last_index = source[quiet].frame_index - 1;
+    source[quiet].skip_starts = 1 << 30;
+    range_end = silent_from + (64'd1 << 20);
+    while (root_edges < range_end + 200)
+      cycles(1000);
+
+    // Superframes are compared by their low 6 bits, so the fragment goes 8
+    // superframes ahead of the quiet channel's last one, not a multiple of 64.
+    while (((source[sender].frame_index - last_index) & 63) != 8)
+      cycles(16);
+    frame = make_frame(port_id, 64, 1);
+    frame.new_frame = 1;
+    frame.mark = 1;
+    mark_capture[sender] = -1;
+    latency_port = port_id;
+    latency_armed = 1;
+    source[sender].pending.push_back(frame);
+    fork
+      begin
+        fork
+          cycles(3000);
+          wait (!latency_armed);
+        join_any
+        disable fork;
+      end
+    join
+    if (latency_armed || mark_capture[sender] < 0) begin
+      fail($sformatf("fragment on channel %0d held with channel %0d quiet for %0d cycles", sender, quiet,
+                     root_edges - silent_from));
+      latency_armed = 0;
+    end else if (mark_capture[sender] < range_end) begin
+      model.bench_fault("fragment for the quiet channel case captured inside the counter's range");
+    end else begin
+      latency = latency_present - mark_capture[sender];
+      $display("[%0t] released after %0d quiet cycles, latency %0d cycles", $time,
+               mark_capture[sender] - silent_from, latency);
+      if (latency > 40)
+        fail($sformatf("fragment beside a channel quiet past its counter's range took %0d cycles", latency));
+    end
+    source[quiet].skip_starts = 0;
+    while (start_capture[quiet] == silent_from)
+      cycles(16);
+  endtask
+
+  // quiet channels past the counter's range, run outside the sign-off bench
+  task automatic test_quiet();
+    power_up();
+    frame_shape(64, 80, 0);
+    start_sources(0);
+    prime(16'h00E0, 1);
+    prime(16'h00E1, 0);
+    drain("priming");
+    config_write(ADDR_LEAD_FREE, 63);
+    config_write(ADDR_ALIGN_TIMEOUT, 20'hF_FFFF);
+    quiet_past_range(0, 16'h00E0);
+    quiet_past_range(1, 16'h00E1);
+    config_write(ADDR_ALIGN_TIMEOUT, 281250);
+    config_write(ADDR_LEAD_FREE, 8);
+    drain("quiet");
+    check_counters("quiet");
   endtask
 
   // mixed sizes and Port-IDs, largest fragments, split SDUs
@@ -2257,6 +2337,8 @@ module vicosa_cbr_tb;
       check_counters("after hresetn");
       if (round == 0)
         align_default(16'h0090, 16'h00A0);
+      else
+        align_default(16'h0091, 16'h00A1, 1500);
     end
   endtask
 
@@ -2264,14 +2346,22 @@ module vicosa_cbr_tb;
   // reached, 32 apart, and then both stop sending frame starts. Neither store
   // is empty, so only ALIGN_TIMEOUT can release them, and after hresetn it is
   // back at 281,250 in clk_root whatever was written before.
-  task automatic align_default(bit [15:0] port0, bit [15:0] port1);
+  // With a written value, hresetn asserts while the fragments wait on it and
+  // is released once the quiet time has passed it. The value that clk_root
+  // had before the reset must not come back after the release.
+  task automatic align_default(bit [15:0] port0, bit [15:0] port1, int written = 0);
     XgemFrame frame;
     longint egress_before;
     longint quiet_from;
     int gap_percent;
     int limit;
     limit = 12000;
-    $display("[%0t] case: channels 32 superframes apart after hresetn, ALIGN_TIMEOUT at its default", $time);
+    if (written > 0) begin
+      config_write(ADDR_ALIGN_TIMEOUT, written);
+      $display("[%0t] case: channels 32 superframes apart, hresetn across ALIGN_TIMEOUT %0d", $time, written);
+    end else begin
+      $display("[%0t] case: channels 32 superframes apart after hresetn, ALIGN_TIMEOUT at its default", $time);
+    end
     egress_before = last_egress_edge;
 
     // A gap after one header word would delay that fragment, and the other
@@ -2293,6 +2383,17 @@ module vicosa_cbr_tb;
     source[0].skip_starts = 1000;
     source[1].skip_starts = 1000;
     quiet_from = start_capture[0] > start_capture[1] ? start_capture[0] : start_capture[1];
+
+    // hresetn from half the written value to one and a half times it
+    if (written > 0) begin
+      cycles(written / 2 - int'(root_edges - quiet_from));
+      hresetn = 0;
+      config_defaults();
+      cycles(written);
+      @(posedge hclk);
+      #($urandom_range(1900, 100) / 1000.0);
+      hresetn = 1;
+    end
     cycles(limit - int'(root_edges - quiet_from));
     if (last_egress_edge != egress_before)
       fail($sformatf("fragment held by the superframe skew left within %0d cycles of the last frame start", limit));
@@ -2551,10 +2652,11 @@ module vicosa_cbr_tb;
     run_clocks();
 
     // watchdog
+    watchdog_us = test_name == "quiet" ? 2500 : 400;
     fork
       begin
-        #400_000.0;
-        fail("watchdog: run not finished after 400 us");
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run not finished after %0d us", watchdog_us));
         finish_run();
       end
     join_none
@@ -2572,6 +2674,7 @@ module vicosa_cbr_tb;
       "reset_ahb": test_reset_ahb();
       "reset_min": test_reset_min();
       "backpressure": test_backpressure();
+      "quiet": test_quiet();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     $display("run %s ended at %0t, %0d clk_root cycles", test_name, $time, root_edges);
