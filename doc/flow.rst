@@ -65,15 +65,16 @@ skipped too.
      - ``reports/3_3_check.txt``
 
 Each database stage also writes a ``.def`` beside its ``.odb``, because
-other tools can't read the router's database.
+other tools cannot read the router's database.
 
-A stage stops with a non-zero exit when the constraints don't read cleanly
+A stage stops with a non-zero exit when the constraints do not read cleanly
 (any warning, such as a name that matches nothing), when an endpoint or a
 register is left untimed, when a macro leaves the core, overlaps another or
 is off the site and row grid, and when a supply pin is not on its net or the
-grid doesn't reach it (``check_power_grid``, and a via onto the M4 pins of
-every macro). The flow reads the constraints of ``func`` everywhere, and the
-timing stage reads each mode once. An endpoint that only an asynchronous
+grid does not reach it (``check_power_grid``, and a via onto the M4 pins of
+every macro). The stages read the constraints of ``func``, except the shift
+repair stage, which reads those of ``shift``, and the timing, clock and view
+stages, which read each mode in turn. An endpoint that only an asynchronous
 reset reaches and a ``set_max_delay`` bounds counts as timed. Shift mode has
 two of these (the datapath reset state in the AHB slave and its synchronizer),
 because the reset synchronizers are bypassed there.
@@ -81,10 +82,12 @@ because the reset synchronizers are bypassed there.
 Outline
 -------
 
-The core is sized from the synthesized netlist, at 53% utilization for cell
-and macro area together, with a width to height ratio of 1.6. Cell area is
-the sum of the LEF outlines of the standard cells before the scan swap. The
-die adds 2.16 um on every side (8 rows, 40 sites), which holds the pins.
+The outline was sized once, at RTL freeze, from the synthesized netlist, at
+53% utilization for cell and macro area together, with a width to height
+ratio of 1.6. Cell area is the sum of the LEF outlines of the standard cells
+before the scan swap. The die adds 2.16 um on every side (8 rows, 40 sites),
+which holds the pins. The floorplan now takes the die from ``die_size`` in
+``flow/settings.tcl``, so a later RTL change keeps the outline.
 
 .. code-block:: text
 
@@ -113,16 +116,18 @@ commit ``e086834`` the numbers are:
    * - utilization
      - 53.0% before the scan swap
 
-The scan swap adds about 0.07 um2 per flop, and placement repair some more,
-so the placed design sits at 59%. The check allows 53% to 65%.
+The scan swap and placement repair raise this to 59.2% placed
+(``runs/signoff-closure.rst``). The check allows 52% to 65%.
 
 Macros
 ------
 
-The banks stand in a row along the north edge of the core, 4.32 um (16 rows)
-below it. Each bank is a pair: the high half (bits 127:64) is
-mirrored (``MY``) so that its pins face east, the low half stays upright
-(``R0``) with its pins facing west, and the 14.06 um channel between them
+The banks stand in a row along the north edge of the core, at least 4.32 um
+(16 rows) below it. The row grid puts their top 4.44 um below the core edge.
+Each bank is a pair: the high half (bits 127:64) is mirrored (``MY``) so
+that its pins face east, the low half stays upright (``R0``) with its pins
+facing west, and the channel between them (14.04 um, 14.06 um on the site
+grid)
 holds the bank's address, write data and read registers and the hold buffers
 that the SRAM inputs need. The four pairs spread evenly from the west edge
 of the core to the east edge.
@@ -144,9 +149,10 @@ registers.
 Every macro has a 2 um halo in which the rows are cut, so no cell lies next
 to a macro edge. A gap under 15 um between two macros (or a macro and the
 core edge) that no pair of pin edges faces gets a soft blockage, since logic
-there would have nowhere to route. With the present outline no gap is that
-narrow: the pairs are 20.2 um apart and the context SRAM is 28.7 um below
-the banks. All macro corners are on the site and row grid.
+there would have nowhere to route. In the present floorplan only the strip
+above each bank SRAM is that narrow. The pairs are 20.2 um apart, and the
+context SRAM is 22.8 um below the banks. All macro corners are on the site
+and row grid.
 
 Pins
 ----
@@ -179,9 +185,9 @@ pitch is a whole number of 48 nm M5 tracks.
 
 The west edge carries 124 pins on M4 at 0.48 um, from north to south: the
 AHB inputs and outputs, ``scan_en``, ``scan_mode``, ``scan_in``,
-``scan_out``, ``hclk``, ``hresetn``, ``rst_n`` and ``scan_clk``. They are
-centred between the core bottom and the bank row, from y = 87.996 um down to
-28.956 um, because the banks block M4 beside them. The numbers above are
+``scan_out``, ``hclk``, ``hresetn``, ``rst_n`` and ``scan_clk``. They run
+from y = 87.996 um down to 28.956 um, below the bank row, because the banks
+block M4 beside them. The numbers above are
 for the outline of the table in the last section and move with it.
 
 Power grid
@@ -199,9 +205,13 @@ Power grid
      - 0.018
      - 0.54
    * - M5
-     - straps, also over the macros
+     - straps
      - 0.12
      - 5.4
+   * - M5
+     - straps over the macros
+     - 0.12
+     - 2.7
    * - M6
      - straps
      - 0.288
@@ -219,8 +229,10 @@ Power grid
      - 1.6
      - 21.6
 
-Signals use M1 to M7, so the straps below M8 are kept narrow. The M5 straps
-cross the M4 supply pins of every macro, where the macro grid drops vias.
+Signals use M2 to M7, so the straps below M8 are kept narrow. Over the
+macros the M5 straps stand twice as dense, because the narrow descriptor
+stores got only one or two core straps, and they cross the M4 supply pins of
+every macro, where the macro grid drops vias.
 The V6 cuts between M6 and M7 are set 78 nm apart and the V8 cuts 114 nm
 apart, because the default via arrays break the kit's cut spacing there.
 Taps (``TAPCELL_ASAP7_75t_L``) stand every 25 um along each row and at both
@@ -252,7 +264,7 @@ Stages after placement
 
    make THREADS=8 scan_chains cts repair route_global route_detail fill gds
    make clock_report_route route_timing netlist_final
-   make signoff      # all of the above, the own checks and the sign-off run
+   make signoff      # all of the above, the project's checks and the sign-off run
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +329,9 @@ The divided trees are then lengthened to come within 35 ps of ``clk_root``.
 
 The clock report measures, at SS and FF in each mode, the insertion delay
 from the ``clk_root`` port, the skew within each tree and the skew at the
-crossing registers (parser output into writer capture, gearbox into egress,
-egress back into ``clk_root``, and the descriptor stores). It fails where a
+crossing registers (parser output into writer capture, the configuration
+into the parsers' ``clk_d2`` registers, gearbox into egress, egress back
+into ``clk_root``, and the descriptor stores). It fails where a
 target is over, and writes the register pairs of each crossing to
 ``*_crossings.txt``, the file that goes to the neighbours.
 
@@ -330,7 +343,9 @@ trees, hold again in shift, and both once more on the global routes. Both
 modes hold ``scan_en`` by case analysis, which leaves the timer no slew on
 its tree, so slew and capacitance repair lifts that case while it runs and
 keeps 15% of slew margin. Clock nets route on M4 to M7 and signals on M2 to
-M7. Global routing must end with no overflow before detailed routing starts,
+M7. Global routing must end with no edge over its capacity derated by 25%,
+which the stage checks in the router's congestion report after repair,
+before detailed routing starts,
 and the detailed route stage stops on any router violation or antenna
 violation. Only plain fillers are placed, because decap cells carry M1
 shapes that can break spacing to the wires beside them.
@@ -347,6 +362,12 @@ Checks of the final layout
      - insertion delay, skew in each tree and at the crossings, both modes, SS and FF
    * - ``make scan_flush``
      - every chain traced in ``6_final.v`` and shifted through in simulation, bit for bit
+   * - ``make check_final``
+     - utilization, SLVT share and cell counts of the filled layout
+       (``5_6_check.txt``)
+   * - ``make quiet_test``
+     - the bench's long run of the aligner's quiet counter, past its 20-bit
+       range on each channel (about 2.1 million ``clk_root`` cycles)
    * - ``make xcheck_rtl``, ``make xcheck_netlist``
      - no output unknown after reset, in four states from unknown registers:
        control and framing outputs from reset, ``eg_data`` from the first
@@ -358,7 +379,8 @@ Checks of the final layout
      - each view timed between outside registers at the port budgets,
        against a flat run of the routed block, see ``integration.rst``
    * - ``make scan_flush_fault``, ``make xcheck_fault``,
-       ``make fault_view_corners``, ``make chip_views_fault``
+       ``make fault_view_corners``, ``make chip_views_fault``,
+       ``make quiet_test_fault``, ``make check_faults``
      - the same checks on planted faults, which they must catch
 
 Hand-off views

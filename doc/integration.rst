@@ -46,8 +46,8 @@ keeps the slow minimum period. The views are written without the SDC's port
 drivers, since the chip's own cells drive the ports and would otherwise be
 counted twice. The timer leaves exceptions that name ``-to`` or
 ``-through`` out of the views, so those paths are timed at full strength at
-the chip. At the block's ports this affects only ``scan_out`` in ``func``,
-whose one-period bound the view replaces by an ordinary clock-to-output arc.
+the chip. At the block's ports this affects ``scan_out`` and ``hresetn`` in
+``func`` (see Exceptions left out of the views).
 
 The check compares the abstract's outline and pins with the die and the
 netlist's ports, the pin table with the abstract, each Liberty cell's pins

@@ -527,7 +527,7 @@ edge carries channel 0 at its west end, then channel 1, ``clk_root`` and
 ``div_sync`` at the centre, and the egress to the east. Ingress pins stand at
 0.336 um and egress pins at 0.192 um, both whole multiples of the 48 nm M5
 track. The west edge carries AHB, scan and reset. The eight bank SRAMs stand
-along the north edge in four mirrored pairs, 4.32 um below the core edge so
-that wires can pass above them, the descriptor stores above their
+along the north edge in four mirrored pairs, at least 4.32 um below the core
+edge so that wires can pass above them, the descriptor stores above their
 parsers, and the context SRAM at the east edge above the gearbox. Signals
-route on M1 to M7, and M8 and M9 carry the power mesh with the block pins.
+route on M2 to M7, and M8 and M9 carry the power mesh with the block pins.

@@ -15,7 +15,7 @@ positions, nets with their pins) gave the picture below. Each fakeram_256x64
 has its pins on one edge: read data in the lower 18 um, write data in the
 middle, and the eight address pins, enable, write and clock at the top, from
 38.2 to 41.7 um of its 42 um height. The bank row stood against the core
-edge, 0.16 um below it, so every channel was closed at the top.
+edge, 0.12 um below it, so every channel was closed at the top.
 
 The row register of bank 0, ``u_buffer/bank_row[0][5]``, stood at
 x 162 um, in bank 2's channel. Its fan-in and fan-out:
