@@ -57,8 +57,8 @@ period to fall from SS to TT to FF. ``make fault_view_corners`` writes the
 fast functional view again with the slow corner loaded beside it, which the
 check must fail.
 
-On the layout of ``build/r2`` (``runs/signoff-second.rst``) the check
-passed with these figures:
+On the release layout (``runs/signoff-closure.rst``) the check passed with
+these figures:
 
 .. list-table::
    :header-rows: 1
@@ -70,24 +70,24 @@ passed with these figures:
      - ``clk_root`` minimum period (ps)
    * - func
      - SS
-     - 693.5
-     - 344.8
-     - 874.3
+     - 707.9
+     - 331.6
+     - 839.5
    * - func
      - TT
-     - 489.0
-     - 254.8
-     - 664.5
+     - 499.7
+     - 246.6
+     - 638.5
    * - func
      - FF
-     - 371.7
-     - 205.9
-     - 577.3
+     - 378.5
+     - 200.3
+     - 557.8
    * - shift
      - SS
-     - 682.3
-     - 24.8
-     - 223.6
+     - 702.5
+     - 22.1
+     - 195.2
 
 In ``shift`` the ``clk_root`` port drives only the divider, since every
 other register runs on ``scan_clk``.
@@ -141,9 +141,10 @@ Supplies
 ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, alternating at
 21.6 um per net and running the full core height (y 2.151 to 158.769 um).
 The chip feeds them from above. Sign-off took the block's static drop with
-the straps fed over their whole length, at 2.088% on the workload
-(``runs/signoff-release.rst``), so the chip's own drop down to M9 adds to
-that. There is no second supply and no power switch.
+the straps fed over their whole length, at 2.089% on the workload
+(``runs/signoff-closure.rst``, an estimate from the specification's macro
+power), so the chip's own drop down to M9 adds to that. Of the 3% budget
+that leaves the chip 0.9% down to the block's M9 straps. There is no second supply and no power switch.
 
 Clocks
 ------
@@ -154,7 +155,7 @@ into ``clk_d2`` and ``clk_d4`` itself, and its trees are balanced from the
 the same arrival as the neighbours' clocks, less the block's insertion
 delay.
 
-.. list-table:: Clock trees of ``build/r2`` in ``func`` (``make clock_report_route``), from the port
+.. list-table:: Clock trees of the release layout in ``func`` (``make clock_report_route``), from the port
    :header-rows: 1
 
    * - tree
@@ -162,30 +163,30 @@ delay.
      - mean arrival FF (ps)
      - skew SS (ps)
    * - ``clk_root``
-     - 279.4
-     - 172.8
-     - 33.1
+     - 287.5
+     - 177.6
+     - 30.1
    * - ``clk_d2``
-     - 328.7
-     - 199.5
-     - 15.3
+     - 315.4
+     - 192.3
+     - 14.9
    * - ``clk_d4``
-     - 271.1
-     - 163.5
-     - 11.7
+     - 262.4
+     - 157.6
+     - 9.5
    * - ``hclk``
-     - 151.2
-     - 93.6
-     - 1.8
+     - 158.7
+     - 96.8
+     - 3.9
 
 The neighbour drives ``div_sync`` as a one-cycle pulse aligned with its own
 divided clock, once after power-up and whenever it wants to check the phase
 (``plan.rst``, Clocks). Until the first pulse the divided clocks have no
 defined phase, so the ingress and egress are not in step with the
 neighbours. ``div_sync`` is taken by one register on the ``clk_root`` tree.
-Its hold requirement in the SS view is about 190 ps from the ``clk_root``
-pin, which a driver clocked by the same chip tree meets by its own tree
-delay.
+Its hold requirement in the SS view of the release layout is 136 to 211 ps
+from the ``clk_root`` pin, depending on the input slew, which a driver
+clocked by the same chip tree meets by its own tree delay.
 
 Port budgets
 ------------
@@ -248,9 +249,9 @@ lockup latches where a chain passes from one clock tree to the next. In test,
 ``scan_mode`` at 1 puts every register but the divider on ``scan_clk``, and
 ``scan_en`` selects the scan inputs. The scan flops have only an inverted
 output, so a chain with an odd number of flops returns its data inverted.
-On ``build/r2`` the shift simulation of ``make scan_flush`` found chains of
-1,522 flops (even, chains 0, 2, 4, 6, 9, 11 and 13) and 1,523 flops (odd,
-the rest), with three lockup latches in all. In functional use
+On the release layout the shift simulation of ``make scan_flush`` found
+chains of 1,522 flops (even, chains 0, 2, 4, 6, 9, 11 and 13) and 1,523
+flops (odd, the rest), with three lockup latches in all. In functional use
 ``scan_mode`` and ``scan_en`` must be tied to 0.
 
 Timing at the chip
@@ -271,13 +272,13 @@ with three settings of its own:
   4 at the start (hold 3), each with the setup uncertainty of its own clock
   (53 and 107 ps).
 * The budgets count from the late edge of the block's reference register
-  for setup and its early edge for hold (``clk_d2`` at SS: 290.3 and
-  336.5 ps from the bare pin on ``build/r2``). The clock reports' arrivals
-  include a ``BUFx4_ASAP7_75t_L`` at the port, about 15 ps at SS.
+  for setup and its early edge for hold (``clk_d2`` at SS on the release
+  layout: 323.2 ps late and 277.0 ps early from the bare pin). The clock
+  reports' arrivals include a ``BUFx4_ASAP7_75t_L`` at the port.
 
 With a budget of 0 and no driver, ingress and ``scan_in`` hold is met only
 by the neighbour's own clock-to-output, which the chip must keep above
-17 ps at FF.
+17.0 ps at SS and 13.6 ps at FF (``runs/chip-views.rst``).
 
 Exceptions left out of the views
 --------------------------------
@@ -312,7 +313,7 @@ The timer leaves out of the views every exception that names ``-to`` or
      - The chip cuts paths through ``hresetn`` into ``clk_root``
        (``set_false_path -through`` the pin ``-to [get_clocks clk_root]``).
        The bound ignores clock latency, which the view's arc has netted out,
-       so through the view it would read about 440 ps too easy at SS. The
+       so through the view it would read 436 ps too easy at SS. The
        part inside the block is signed off with the block, and the part
        outside is the AHB budget, which the ``hclk`` arcs of ``hresetn``
        check with setup and hold.

@@ -160,3 +160,64 @@ are not measured yet.
      - not run
      - 61% utilization
      - ``route-overflow.rst``
+   * - egress reset and ``hresetn`` on ``hclk``, bank row against the core
+       edge
+     - ``f661351``
+     - global route and its repair
+     - +46.1 (global routes)
+     - 0
+     - +8.3 at FF (global routes)
+     - 4 edges over the derated capacity before repair, 2 after
+     - not run
+     - 97,175 synthesized cells
+     - ``route-overflow.rst``
+   * - try W, bank channel 20.04 um
+     - ``f661351`` with an uncommitted setting
+     - global route and its repair
+     - +26.5 (global routes)
+     - 0
+     - not recorded
+     - 5 edges before repair, 3 after
+     - not run
+     - 61% utilization
+     - ``route-overflow.rst``
+   * - try T, bank row 4.32 um below the core edge
+     - ``f1c28d2``
+     - detailed route, fill, GDS, views
+     - +39.9 (global routes), +49.4 (route timing)
+     - 0
+     - +8.4 at FF (global routes)
+     - 0 before and after repair
+     - 0
+     - 111,144 cells, 61.2% routed
+     - ``route-overflow.rst``
+   * - sign-off of try T without the bench checks
+     - ``a04a973``
+     - sign-off, 22 checks pass, ``sdc`` fails on ``hresetn``
+     - +57.3 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - 111,144 cells, 17,433 um2
+     - ``signoff-closure.rst``
+   * - chip-level view check
+     - ``9a2da16``
+     - ``make chip_views`` on the views of try T
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3,691 bit checks failed before the chip derate, none after
+     - ``chip-views.rst``
+   * - mutants on the third-round bench
+     - ``4055f48``
+     - sign-off bench, coverage and mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 90% and 90%, coverage 97.7% and 97.6%
+     - ``mutants-third.rst``
