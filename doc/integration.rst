@@ -179,6 +179,36 @@ delay.
      - 96.8
      - 3.9
 
+The port budgets count from each clock's mean register arrival. Measured
+from the bare ``clk_root`` pin, without the port buffer, these are the
+arrivals that the chip balances the neighbours' clocks against: the FEC
+neighbour's ``clk_d2`` against the ingress registers, and the egress
+neighbour's ``clk_d4`` against the egress registers.
+
+.. list-table:: Mean register arrival from the bare pin in ``func`` (``make chip_views``, release layout)
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_root``
+     - 271.9
+     - 207.0
+     - 170.4
+   * - ``clk_d2``, ingress registers
+     - 299.7
+     - 226.3
+     - 185.1
+   * - ``clk_d4``, egress registers
+     - 246.8
+     - 184.9
+     - 150.4
+   * - ``hclk``, from the ``hclk`` pin
+     - 146.5
+     - 111.3
+     - 91.3
+
 The neighbour drives ``div_sync`` as a one-cycle pulse aligned with its own
 divided clock, once after power-up and whenever it wants to check the phase
 (``plan.rst``, Clocks). Until the first pulse the divided clocks have no
