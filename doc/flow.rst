@@ -116,8 +116,8 @@ commit ``e086834`` the numbers are:
    * - utilization
      - 53.0% before the scan swap
 
-The scan swap and placement repair raise this to 59.2% placed
-(``runs/signoff-closure.rst``). The check allows 52% to 65%.
+The scan swap and placement repair raise this to 59.5% placed (``make
+check`` on the release layout, ``runs/signoff-closure.rst``). The check allows 52% to 65%.
 
 Macros
 ------
