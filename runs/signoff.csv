@@ -1,16 +1,16 @@
 name,figure,value
 vicosa_cbr,bench_commits_per_cycle,1
 vicosa_cbr,bench_latency_cycles,28
-vicosa_cbr,cell_area_um2,17442.3
+vicosa_cbr,cell_area_um2,17433
 vicosa_cbr,core_area_um2,39271.5
 vicosa_cbr,die_area_um2,41050
-vicosa_cbr,excepted_endpoints,6444
-vicosa_cbr,exceptions,16
-vicosa_cbr,hold_slack_ns,0.004275
-vicosa_cbr,max_delays_ns,17.8889
+vicosa_cbr,excepted_endpoints,6216
+vicosa_cbr,exceptions,17
+vicosa_cbr,hold_slack_ns,0.006764
+vicosa_cbr,max_delays_ns,20.7778
 vicosa_cbr,period_ns,0.88889
-vicosa_cbr,power_mw,119.391
-vicosa_cbr,setup_slack_ns,0.018468
-vicosa_cbr,synth_cells,94502
-vicosa_cbr,timed_endpoints,100189
-vicosa_cbr,wire_length_um,750185
+vicosa_cbr,power_mw,119.001
+vicosa_cbr,setup_slack_ns,0.057312
+vicosa_cbr,synth_cells,97175
+vicosa_cbr,timed_endpoints,100188
+vicosa_cbr,wire_length_um,738354
