@@ -221,3 +221,14 @@ are not measured yet.
      - not run
      - mutants 90% and 90%, coverage 97.7% and 97.6%
      - ``mutants-third.rst``
+   * - release 1.0, clean clone
+     - ``bb2e463``
+     - ``make signoff`` with ``--record``, SIGNOFF PASS, 28 checks with the
+       lock; then ``--release``
+     - +57.3 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0 before and after repair
+     - 0
+     - 111,144 cells, 17,433 um2, 61.2% routed
+     - ``signoff-closure.rst``
