@@ -178,4 +178,24 @@ equiv, lvs, parasitics, electrical, corners, power, macros, rtl,
 exceptions, constrained, clocks). The 15 figures went into
 ``runs/signoff.csv``.
 
-RELEASE_LINES
+Then ``signoff run signoff/vicosa_cbr.toml -D
+results=build/vicosa_cbr/results --release`` ran on the same results, with
+its own output folder, in 39 minutes. Every check passed again, the record
+now compared with the figures just written, and nothing was open::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1677 s
+   PASS  sdc          22 of 22 items passed, 2089 s
+   PASS  routing      6 of 6 items passed, 2322 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vicosa_cbr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run in the release run: ``make check`` (the floorplan check of the
+placed design, run by ``make ci`` and on the same placement in the project
+folder, 59.5%), the planted faults, and the protocol models. The faults
+were run apart on the same layout and RTL, and each was caught:
+``make check_faults`` (all eight, 3.7 minutes with ``make equiv``),
+``make scan_flush_fault`` (chains 0 and 8, and 8), ``make xcheck_fault``
+(in ``make ci``), ``make chip_views_fault`` and ``make quiet_test_fault``.
+The protocol models were not run this round, since nothing they model
+changed.
