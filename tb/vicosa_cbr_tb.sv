@@ -1167,11 +1167,34 @@ module vicosa_cbr_tb;
     check_counters("workload");
   endtask
 
+  // One marked 64-byte fragment that starts a frame on a channel, timed from
+  // its capture to its first egress word. Returns once it has left or after
+  // the given cycles, with latency_armed still 1 in that case.
+  task automatic send_marked(int channel, bit [15:0] port_id, int timeout);
+    XgemFrame frame;
+    frame = make_frame(port_id, 64, 1);
+    frame.new_frame = 1;
+    frame.mark = 1;
+    mark_capture[channel] = -1;
+    latency_port = port_id;
+    latency_armed = 1;
+    source[channel].pending.push_back(frame);
+    // the inner fork keeps disable fork away from the clock processes
+    fork
+      begin
+        fork
+          cycles(timeout);
+          wait (!latency_armed);
+        join_any
+        disable fork;
+      end
+    join
+  endtask
+
   // latency of a lone in-order fragment, channels aligned and then skewed
   task automatic test_latency();
     int worst;
     int latency;
-    XgemFrame frame;
     bit [15:0] port_id;
     power_up();
     frame_shape(64, 80, 0);
@@ -1190,23 +1213,7 @@ module vicosa_cbr_tb;
         cycles(400);
       end
       port_id = 16'h0060 + step;
-      frame = make_frame(port_id, 64, 1);
-      frame.new_frame = 1;
-      frame.mark = 1;
-      mark_capture[step % 2] = -1;
-      latency_port = port_id;
-      latency_armed = 1;
-      source[step % 2].pending.push_back(frame);
-      // the inner fork keeps disable fork away from the clock processes
-      fork
-        begin
-          fork
-            cycles(600);
-            wait (!latency_armed);
-          join_any
-          disable fork;
-        end
-      join
+      send_marked(step % 2, port_id, 600);
       if (latency_armed || mark_capture[step % 2] < 0) begin
         fail($sformatf("lone fragment on channel %0d never reached the egress", step % 2));
         latency_armed = 0;
@@ -1245,7 +1252,6 @@ module vicosa_cbr_tb;
     int limit;
     longint silent_from;
     longint held;
-    XgemFrame frame;
     sender = 1 - quiet;
     limit = config_value[ADDR_ALIGN_TIMEOUT];
     $display("[%0t] case: ALIGN_TIMEOUT %0d with channel %0d quiet", $time, limit, quiet);
@@ -1258,22 +1264,7 @@ module vicosa_cbr_tb;
     // the sender's frame of the same superframe must pass first
     while (start_capture[sender] <= silent_from - source[sender].period)
       cycles(1);
-    frame = make_frame(port_id, 64, 1);
-    frame.new_frame = 1;
-    frame.mark = 1;
-    mark_capture[sender] = -1;
-    latency_port = port_id;
-    latency_armed = 1;
-    source[sender].pending.push_back(frame);
-    fork
-      begin
-        fork
-          cycles(limit + 1000);
-          wait (!latency_armed);
-        join_any
-        disable fork;
-      end
-    join
+    send_marked(sender, port_id, limit + 1000);
     if (latency_armed || mark_capture[sender] < 0) begin
       fail($sformatf("fragment on channel %0d not released %0d cycles after channel %0d went quiet", sender,
                      limit + 1000, quiet));
@@ -1303,7 +1294,6 @@ module vicosa_cbr_tb;
     int latency;
     longint silent_from;
     longint range_end;
-    XgemFrame frame;
     sender = 1 - quiet;
     $display("[%0t] case: channel %0d quiet past the range of its counter", $time, quiet);
     silent_from = start_capture[quiet];
@@ -1320,22 +1310,7 @@ module vicosa_cbr_tb;
     // superframes ahead of the quiet channel's last one, not a multiple of 64.
     while (((source[sender].frame_index - last_index) & 63) != 8)
       cycles(16);
-    frame = make_frame(port_id, 64, 1);
-    frame.new_frame = 1;
-    frame.mark = 1;
-    mark_capture[sender] = -1;
-    latency_port = port_id;
-    latency_armed = 1;
-    source[sender].pending.push_back(frame);
-    fork
-      begin
-        fork
-          cycles(3000);
-          wait (!latency_armed);
-        join_any
-        disable fork;
-      end
-    join
+    send_marked(sender, port_id, 3000);
     if (latency_armed || mark_capture[sender] < 0) begin
       fail($sformatf("fragment on channel %0d held with channel %0d quiet for %0d cycles", sender, quiet,
                      root_edges - silent_from));
