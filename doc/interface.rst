@@ -289,8 +289,8 @@ unused address reads 0 and ignores writes, with an OKAY response.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43425201
-     - block identity
+     - 0x43425202
+     - block identity and revision, 0x43425201 in release 1.0
    * - 0x004
      - ``CTRL``
      - RW
@@ -391,10 +391,49 @@ unused address reads 0 and ignores writes, with an OKAY response.
      - RO, ``clk_root``
      - 0
      - fragments dropped after a loss, up to the next LF
+   * - 0x06C
+     - ``CW_FAIL0``
+     - RO, ``clk_root``
+     - 0
+     - ingress words of channel 0 with ``ch0_cw_fail``, from release 1.1
+   * - 0x070
+     - ``CW_FAIL1``
+     - RO, ``clk_root``
+     - 0
+     - ingress words of channel 1 with ``ch1_cw_fail``, from release 1.1
 
 Counters are 32 bits, wrap, and are cleared by ``rst_n``. A counter reads the
 value at the time the snapshot is taken in ``clk_root``, a few ``hclk`` cycles
-after the address phase.
+after the address phase. Release 1.0 has no ``CW_FAIL0`` and ``CW_FAIL1``. Its
+0x06C and 0x070 are unused addresses, so software tells the releases apart by
+``ID``.
+
+Codeword failures
+~~~~~~~~~~~~~~~~~
+
+``CW_FAILC`` counts the words that channel C takes with ``chC_valid`` and
+``chC_cw_fail`` both 1 at a ``clk_d2`` edge. It counts them whether or not the
+channel is enabled in ``CTRL``, a frame has started or the word holds a
+header. A word with ``chC_cw_fail`` 1 and ``chC_valid`` 0 is not counted.
+Each such word adds exactly one, so a run of N failed words adds N.
+
+The event crosses into ``clk_root`` like the other ingress events. The
+parser's input register holds the word for one ``clk_d2`` cycle, the channel
+writer samples it once, at the ``clk_root`` edge after the ``clk_d2`` edge,
+and an event register ahead of the adder follows. A word taken at ``clk_d2``
+edge E is in the counter from the third ``clk_root`` edge after E. The
+snapshot copies the counter at a ``clk_root`` edge, so a snapshot at the same
+edge as an increment returns the count before it, and the increment shows in
+the next read. A read never returns a partly updated value, because the whole
+counter is copied in one cycle.
+
+``rst_n`` clears the counters within two ``clk_root`` cycles of its assertion,
+and they stay 0 while it is asserted. Words taken meanwhile are not counted,
+and a read gets the ERROR response, as for every counter. After the release
+the ``clk_root`` side leaves reset first, so no word that the parser takes is
+lost. The first word that can count is the one taken at the third ``clk_d2``
+edge after the release (the fourth where the release falls close to an edge),
+whether or not a frame start has come. ``hresetn`` alone does not touch the counters.
 
 Access timing
 ~~~~~~~~~~~~~
