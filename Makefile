@@ -155,10 +155,12 @@ early: $(RESULTS)/3_4_scan_chains.odb
 # it, so it takes twice the threads of the layout stages.
 SIGNOFF_JOBS ?= 8
 
+# Release 1.0's RTL is frozen, so its coverage and mutants stand as they
+# were; those of the patched RTL of release 1.1 run in their place.
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci
 
-CI_STEPS := ci-signoff xcheck_rtl xcheck_fault place equiv scan_chains early check
+CI_STEPS := ci-signoff signoff_eco_ci xcheck_rtl xcheck_fault place equiv scan_chains early check
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -193,13 +195,20 @@ include flow/route.mk
 # timing views read at the chip, against the routed block
 include chip/chip.mk
 
-# full sign-off of the routed design, after the project's own checks of the
-# final layout and netlist (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# full sign-off of release 1.0, after the project's own checks of the final
+# layout and netlist, then of the release 1.1 ECO on its routed database
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). Only SIGNOFF PASS lets
+# each pass.
 SIGNOFF_FLAGS ?=
 
-signoff: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush xcheck_netlist \
-  quiet_test
-	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff
+.PHONY: signoff_release
+signoff: signoff_release signoff_eco
+
+signoff_release: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush \
+  xcheck_netlist quiet_test
+	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff \
+	  2>&1 | tee $(LOGS)/signoff.log
+	test "$$(tail -n 1 $(LOGS)/signoff.log | cut -d ' ' -f 1-2)" = "SIGNOFF PASS"
 
 # gate-level checks: unknown values after reset, scan shift
 include tools/sim.mk
@@ -208,3 +217,10 @@ include scripts/scan_flush.mk
 
 # own checks seen to fail on planted faults
 include scripts/faults.mk
+
+# release 1.1, an ECO on the routed database of release 1.0
+# The ECO's stages after routing call this Makefile again on the ECO's
+# folder, which must then see only the release's rules.
+ifeq ($(BUILD),build/$(DESIGN))
+include eco/eco.mk
+endif
