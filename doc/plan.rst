@@ -531,3 +531,79 @@ along the north edge in four mirrored pairs, at least 4.32 um below the core
 edge so that wires can pass above them, the descriptor stores above their
 parsers, and the context SRAM at the east edge above the gearbox. Signals
 route on M2 to M7, and M8 and M9 carry the power mesh with the block pins.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``CW_FAIL0`` and ``CW_FAIL1``, which count the ingress words
+that arrive with ``chC_cw_fail``, so that software can tell a failing optical
+channel from a framing fault, and ``ID`` reads 0x43425202. Nothing else
+changes at the ports or registers (``interface.rst``). Release 1.0 was
+already signed off and handed over, so the change is made as an ECO on its
+routed database. Release 1.0's RTL, constraints and flow stay as they are,
+and ``make`` still builds release 1.0 byte for byte.
+
+Each failed word is counted the way ``HEC_FAIL`` events are. The parser's
+input register holds ``chC_valid`` and ``chC_cw_fail`` for one ``clk_d2``
+cycle, and the parser gives their AND to the writer. The writer samples it in
+the ``clk_root`` cycle after the ``clk_d2`` edge (``cap_cw_fail``, beside
+``cap_hec_fail``), so each word is seen exactly once whatever the divider
+phase. The counter block registers the event ahead of its adder, like the
+other events, and counters 11 and 12 join the snapshot multiplexer. The
+slave decodes 0x06C and 0x070 as counter reads. The change adds 70 registers:
+two captures, four event registers (the upper bit of each is constant 0,
+since one event comes a cycle) and 64 counter bits.
+
+The ECO copies only the logic that changed into the routed database:
+
+#. ``eco/release_1_1.patch`` is applied to a copy of ``rtl/`` and ``tb/``,
+   and the copy is synthesized with the release's script.
+#. ``eco/cones.py`` compares every register input and output port of the
+   two synthesized netlists on 65,536 random patterns, with registers,
+   macros and ports as the common inputs. Because random values rarely reach
+   a wide address decode, the registers of the AHB slave and the counter
+   block are also compared by proof. The 43 registers whose next state
+   changed (the snapshot register, and the slave's state, response, ``ID``
+   and access registers) and the 70 new ones get their cones from the new
+   netlist, 669 cells, which end at registers, macros, ports and the
+   reset-bypass cells that the RTL instantiates.
+#. ``eco/netlist.tcl`` puts these cones into the routed database and
+   removes the cells of the old cones that nothing else reads. Each new
+   register takes the clock leaf, ``scan_en`` net and scan chain position of
+   a twin next to it (``counter[10]`` bit k for counters 11 and 12, the
+   writer's ``cap_hec_fail`` for ``cap_cw_fail``). New cells start at the
+   mean position of the cells they connect to and are legalized with every
+   release cell locked, and loads on a buffered signal move to the nearest
+   buffer's copy. Repair may size and buffer only new cells and nets, and
+   the touched nets are routed again, globally and then in detail.
+#. The release's rules then fill the layout, write the GDS and views and run
+   the project's own checks on it.
+
+The ECO's own targets are the figures of the sign-off's frozen check, as
+measured on the first complete ECO (``runs/eco-1.rst``), and every release
+1.0 target applies unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO target
+     - value
+   * - cells added (new cones, registers, repair buffers)
+     - 748 or fewer
+   * - cells removed (old cones)
+     - 351 or fewer
+   * - release cells resized or moved
+     - none
+   * - nets rerouted
+     - 1,751 or fewer
+   * - ports, pins, pin order, outline
+     - unchanged
+   * - placement and clock tree
+     - unchanged but for the removed cells and added registers that the
+       ECO lists
+   * - V7, M8, V8 and M9, which only the power grid uses
+     - unchanged
+
+The chains grow by the new registers where their twins stand: chain 7 by 1
+to 1,524, chain 10 by 34 to 1,556 and chain 11 by 35 to 1,558 flops, so a
+full shift takes 1,558 ``scan_clk`` cycles in place of 1,523.
