@@ -5,7 +5,8 @@ The plan was reviewed twice before the RTL was written, each time by working
 concrete cases through the requirements and the plan alone. The first review
 gave R1 to R10, the second S1 to S6. A third review read the constraints,
 records and README of the first full pass against the requirements and gave
-C1 to C6. Each finding below
+C1 to C6, and the change of release 1.1 was reviewed for E1 to E4. Each
+finding below
 has the case that failed, its severity, the fix or the reason for none, and
 the testbench run (``+test=NAME``) or flow run that covers it. Every bench
 run passes on the RTL in sign-off's ``bench`` check and on the synthesized
@@ -246,3 +247,69 @@ Sign-off review
      - sign-off ``record`` in the clean-clone run
        (``runs/signoff-closure.rst``)
 
+
+Release 1.1 review
+------------------
+
+The change of release 1.1 was reviewed while its patch and ECO scripts were
+being written, from the requirements, the specification and the change, by
+working cases through the patched RTL and the release 1.0 database.
+Findings E1 to E4 follow. The review also found these sound: exact counts in any steady phase
+and after 20 pulses that agree with the phase; a snapshot in the cycle of an
+increment returns the count before it; after ``rst_n`` alone, released at 20
+offsets over two ``clk_root`` cycles, the first word that counts is the one
+of the third ``clk_d2`` edge and none is lost; ``hresetn`` alone leaves the
+counts; the cone finder needs its proof, without which the 11 slave
+registers are missed; and the new ``clk_d2`` to ``clk_root`` paths, the
+wider snapshot multiplexer, the heavier clock leaf (43 to 69 sinks) and the
+new shift paths keep positive slack in its placement estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A ``div_sync`` pulse that moves the phase restarts the dividers while
+       ``clk_d2`` is high, and ``capture`` is then true in two consecutive
+       ``clk_root`` cycles on one parser word. With 20 such pulses under
+       random traffic ``CW_FAIL0`` read 583 against 574 words taken. Release
+       1.0's other captures share the term, so its event counters and slot
+       writes see the same.
+     - medium
+     - The specification now requires such a pulse to come with both
+       ``chC_valid`` at 0 (``interface.rst``, Clocks and phase). A capture
+       once per ``clk_d2`` edge would change every capture cone of the
+       writers, which is beyond this ECO, and is left for a later release.
+     - the review's trace on the patched RTL; no bench case yet (listed in
+       the README)
+   * - E2
+     - The plan gave the chain growth as 34 and 35 where it is 33 and 36, and
+       the integration notes still called chains 7 and 10 odd, though one
+       capture register each makes them even.
+     - low
+     - Both documents give the lengths and parity of release 1.1.
+     - ``make scan_flush`` on the ECO netlist (parity column)
+   * - E3
+     - The copied reset buffers of the new cones hang about 60 to 90 um of
+       wire on the release's reset-bypass AO22, since the search for a
+       nearer copy follows buffers and not the inverters of that tree. The
+       worst slack through the AO22 falls from 113.3 to 60.1 ps in the
+       placement estimate.
+     - low
+     - None in this release: the path keeps positive slack and repair may
+       not touch release cells. A later ECO can take the reset from the
+       twin's own net.
+     - sign-off ``slack`` of the ECO layout (``runs/eco-1.rst``)
+   * - E4
+     - The access timing said "about 8 ``hclk`` cycles" for a counter read,
+       which no test can hold the block to. 300 reads at random offsets all
+       took 4 wait states.
+     - low
+     - The text gives 4 ``hclk`` cycles at the nominal clocks.
+     - the review's reads; the bench does not measure wait states (listed in
+       the README)

@@ -92,6 +92,85 @@ these figures:
 In ``shift`` the ``clk_root`` port drives only the divider, since every
 other register runs on ``scan_clk``.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed layout of release 1.0
+(``doc/plan.rst``, Release 1.1), built by ``make signoff_eco`` into
+``build/vicosa_cbr_eco``. Its views come from the same rules and carry the
+same names in ``build/vicosa_cbr_eco/views``. The outline, pins and supplies
+are those of release 1.0, so the chip replaces the other views and keeps its
+floorplan and routing to the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 against release 1.0
+   * - ``vicosa_cbr.lef``, ``vicosa_cbr_pins.csv``, ``vicosa_cbr_func.sdc``
+     - identical files
+   * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
+     - changed: 748 cells added and 351 removed, 1,751 nets routed again, on
+       M1 to M7 only
+   * - the six Liberty views
+     - changed: the arcs of the AHB inputs and ``ahb_hrdata``, and a few
+       ingress and scan arcs
+   * - ``vicosa_cbr_shift.sdc``
+     - changed: the port budgets' reference pin, which is the register
+       nearest the mean arrival, moved to another register of the same tree
+   * - the clock reports
+     - changed: 70 more registers on the ``clk_root`` tree
+
+The port slacks below come from the flat runs of the routed block in ``make
+chip_views``, before and after the ECO, worst over each group. Groups not
+listed moved by 0.1 ps or less. ``eco/port_timing.py`` writes the full table
+into ``build/vicosa_cbr_eco/reports/port_timing.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - group
+     - setup (ps), 1.0 and 1.1
+     - hold (ps), 1.0 and 1.1
+     - largest change of one port (ps)
+   * - func SS
+     - AHB inputs
+     - 1,070.6 and 1,065.8
+     - 43.5 and 41.9
+     - 55.2 (``ahb_hsize[2]``, setup)
+   * - func SS
+     - AHB outputs
+     - 1,370.3 and 1,369.6
+     - 329.2 and 329.7
+     - 6.4 (``ahb_hrdata[2]``)
+   * - func SS
+     - ingress
+     - 787.0 and 786.9
+     - -17.0 and -16.6
+     - 2.8 (``ch0_data[126]``)
+   * - func FF
+     - AHB inputs
+     - 1,500.2 and 1,497.8
+     - 9.3 and 8.3
+     - 27.6 (``ahb_hsize[2]``)
+   * - func FF
+     - ingress
+     - 908.4 and 908.4
+     - -13.1 and -12.6
+     - 2.2 (``ch0_data[126]``)
+   * - shift SS
+     - scan outputs
+     - 6,211.8 and 6,211.8
+     - 110.8 and 110.9
+     - 5.5 (``scan_out[8]``)
+
+The AHB inputs move most because the slave's new decode of the counter
+addresses hangs new gates on the address, size and write buffers. The hold
+of the ingress and scan inputs is still negative without a driver, as in
+release 1.0, and the neighbour's clock-to-output must cover it (Port
+budgets).
+
 Pins
 ----
 
@@ -279,10 +358,13 @@ lockup latches where a chain passes from one clock tree to the next. In test,
 ``scan_mode`` at 1 puts every register but the divider on ``scan_clk``, and
 ``scan_en`` selects the scan inputs. The scan flops have only an inverted
 output, so a chain with an odd number of flops returns its data inverted.
-On the release layout the shift simulation of ``make scan_flush`` found
+On the release 1.0 layout the shift simulation of ``make scan_flush`` found
 chains of 1,522 flops (even, chains 0, 2, 4, 6, 9, 11 and 13) and 1,523
-flops (odd, the rest), with three lockup latches in all. In functional use
-``scan_mode`` and ``scan_en`` must be tied to 0.
+flops (odd, the rest), with three lockup latches in all. Release 1.1 puts
+its 70 new registers on chains 7 (1,524 flops), 10 (1,556) and 11 (1,558),
+so chains 7 and 10 become even and return their data as shifted in, and a
+full shift takes 1,558 cycles. In functional use ``scan_mode`` and
+``scan_en`` must be tied to 0.
 
 Timing at the chip
 ------------------

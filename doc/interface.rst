@@ -134,6 +134,14 @@ every second (``clk_d2``) and fourth (``clk_d4``) edge. A testbench drives
 ``div_sync`` for one ``clk_root`` cycle after power-up and derives its own
 ``clk_d2`` and ``clk_d4`` edges from the same count.
 
+A later pulse that agrees with the running phase changes nothing. A pulse
+that moves the phase restarts the dividers while ``clk_d2`` is high, which
+stretches that ``clk_d2`` cycle to three ``clk_root`` cycles, and the writers
+then take the ingress word of that cycle twice. Such a pulse must therefore
+come while ``ch0_valid`` and ``ch1_valid`` are 0, or the word may be counted
+twice in every event counter (``CW_FAILC`` included) and its slot written
+twice (finding E1).
+
 Ingress stream
 --------------
 
@@ -440,8 +448,8 @@ Access timing
 
 A read or write of a register marked RO or RW without ``clk_root`` completes
 with no wait state. A read of a counter, or a write of ``CMD``, holds
-``ahb_hreadyout`` low until the ``clk_root`` side has answered (about 8
-``hclk`` cycles), then gives the data with OKAY. While the datapath is in
+``ahb_hreadyout`` low until the ``clk_root`` side has answered (4 ``hclk``
+cycles at the nominal clocks, finding E4), then gives the data with OKAY. While the datapath is in
 reset (``STATUS`` bit 0), such an access gets the two-cycle ERROR response
 instead, and one that is waiting when ``rst_n`` asserts ends with it too.
 Because ``STATUS`` bit 0 follows ``rst_n`` through a synchronizer, such an

@@ -605,5 +605,7 @@ measured on the first complete ECO (``runs/eco-1.rst``), and every release
      - unchanged
 
 The chains grow by the new registers where their twins stand: chain 7 by 1
-to 1,524, chain 10 by 34 to 1,556 and chain 11 by 35 to 1,558 flops, so a
-full shift takes 1,558 ``scan_clk`` cycles in place of 1,523.
+to 1,524, chain 10 by 33 to 1,556 and chain 11 by 36 to 1,558 flops, so a
+full shift takes 1,558 ``scan_clk`` cycles in place of 1,523. Chains 7 and
+10 turn from odd to even and no longer return their data inverted (finding
+E2).
