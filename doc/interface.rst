@@ -187,7 +187,8 @@ byte.
 
 A channel disabled in ``CTRL`` goes on delineating, but skips every header
 with its payload without counting it, so a channel that is enabled again takes
-fragments from its next header on.
+fragments from its next header on. A header that fails its HEC still counts
+in ``HEC_FAIL`` on a disabled channel, as a failed word does in ``CW_FAIL``.
 
 A fragment is aborted, counts in ``ABORTED`` and is treated as lost when its
 payload is cut short: ``chC_frame_start`` arrives before its last byte,

@@ -232,3 +232,25 @@ are not measured yet.
      - 0
      - 111,144 cells, 17,433 um2, 61.2% routed
      - ``signoff-closure.rst``
+   * - release 1.1, first complete ECO, in a scratch folder
+     - ``ce8b375`` with the ECO scripts uncommitted
+     - ECO netlist, placement, incremental global and detailed route,
+       fill, GDS, views
+     - +37.0 (global routes), +49.4 (route timing)
+     - 0
+     - +7.0 at FF (route timing)
+     - none reported after the incremental route and after repair
+     - 0
+     - 748 cells added, 351 removed, 61.3% routed
+     - ``eco-1.rst``
+   * - sign-off of that ECO with an empty frozen exception list
+     - as above
+     - sign-off of the logic, timing, layout and deck groups; ``frozen``
+       and ``equiv`` fail
+     - +57.3 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0
+     - 2,439 registers undecided in ``equiv``
+     - ``eco-1.rst``
