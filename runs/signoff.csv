@@ -14,3 +14,18 @@ vicosa_cbr,setup_slack_ns,0.057312
 vicosa_cbr,synth_cells,97175
 vicosa_cbr,timed_endpoints,100188
 vicosa_cbr,wire_length_um,738354
+vicosa_cbr-eco1,bench_commits_per_cycle,1
+vicosa_cbr-eco1,bench_latency_cycles,28
+vicosa_cbr-eco1,cell_area_um2,17491.2
+vicosa_cbr-eco1,core_area_um2,39271.5
+vicosa_cbr-eco1,die_area_um2,41050
+vicosa_cbr-eco1,excepted_endpoints,6352
+vicosa_cbr-eco1,exceptions,17
+vicosa_cbr-eco1,hold_slack_ns,0.006102
+vicosa_cbr-eco1,max_delays_ns,20.7778
+vicosa_cbr-eco1,period_ns,0.88889
+vicosa_cbr-eco1,power_mw,119.16
+vicosa_cbr-eco1,setup_slack_ns,0.057312
+vicosa_cbr-eco1,synth_cells,97614
+vicosa_cbr-eco1,timed_endpoints,100464
+vicosa_cbr-eco1,wire_length_um,747971
