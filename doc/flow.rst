@@ -395,3 +395,44 @@ the SDC's port drivers. The abstract blocks every used layer over the whole
 die, so the chip routes around the block and reaches the pins from the
 edges.
 
+
+ECO stages
+----------
+
+Release 1.1 is made from release 1.0's routed database by the stages of
+``eco/eco.mk``, in ``build/vicosa_cbr_eco`` (``plan.rst``, Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - result
+   * - patched copy of ``rtl/`` and ``tb/``
+     - ``eco/release_1_1.patch``, ``eco/design.py``
+     - ``source/``, with its ``design.json``
+   * - synthesis of the copy
+     - the release's synthesis script
+     - ``1_synth.v``
+   * - changed registers and their cones
+     - ``eco/cones.py``
+     - ``6_0_cones.tcl``, ``6_0_cones.txt``
+   * - the edit on the release's synthesized netlist
+     - ``eco/synth_netlist.tcl``, ``eco/patch.tcl``
+     - ``1_synth_eco.v``, proved against the patched RTL by
+       ``make eco_equiv``
+   * - the edit on the routed database, legalization, repair of new
+       cells, incremental global route
+     - ``eco/netlist.tcl``, ``eco/patch.tcl``
+     - ``6_1_eco_grt.odb``, ``6_1_eco.txt``, ``6_1_eco_cells.txt``
+   * - detailed route of the touched nets, extraction, chain report
+     - ``eco/route.tcl``, ``eco/chains.tcl``
+     - ``5_2_route.odb``, ``5_2_route.spef``, ``3_4_scan_chains.txt``
+   * - fill, GDS, views and every check of the final layout
+     - the release's rules, called with ``BUILD=build/vicosa_cbr_eco``
+     - as for release 1.0
+
+The routed and filled results take the release's stage names, so that the
+release's rules serve the ECO unchanged. The list of removed cells and
+added registers becomes ``reports/frozen.toml``, which the sign-off's
+``rebuilt`` check compares with ``signoff/vicosa_cbr_eco_frozen.toml``.

@@ -254,3 +254,16 @@ are not measured yet.
      - 0
      - 2,439 registers undecided in ``equiv``
      - ``eco-1.rst``
+   * - release 1.0 and 1.1, clean clone
+     - ``ae9d6d5``
+     - ``make signoff`` with ``--record``: SIGNOFF PASS for release 1.0
+       (28 checks) and for the ECO (30 checks, frozen included); then
+       ``--release`` on the ECO
+     - +57.3 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - none reported
+     - 0
+     - 111,541 cells, 17,491 um2, 61.3% routed; 748 added, 351 removed,
+       1,751 nets rerouted
+     - ``eco-1.rst``
