@@ -147,7 +147,18 @@ routed netlist), and::
    PASS  goals        8 of 8 items passed
    SIGNOFF PASS vicosa_cbr-eco1: 30 passed; not applicable: antenna, levels, faults, record
 
-RELEASE_LINES
+The record's rows of ``vicosa_cbr-eco1`` were written by that run and
+committed, and ``signoff run signoff/vicosa_cbr_eco.toml --release`` on the
+same results then took 42 minutes::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vicosa_cbr-eco1: 31 passed; not applicable: antenna, levels, faults
+
+The checks that do not apply say why::
+
+   N/A   antenna      the kit has no antenna rules
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
 
 Steps that failed on the way
 ----------------------------
