@@ -54,8 +54,8 @@ passes::
    figures: cells_added=748 cells_removed=351 cells_resized=0 cells_moved=0 nets_rerouted=1751
 
 The 748 added cells are the 70 registers, the 669 cone cells and 9 buffers
-that repair added. Fill was laid again after the ECO, and every filler outside the
-new cells' sites came back under its old name and place, so none counts.
+that repair added. Fill was removed and laid again by the ECO, and the
+placement item reports no filler among its changes.
 To measure which layers changed, the check was run once more with every
 layer listed (a scratch copy of the configuration, not committed). Nets
 with a changed shape, by layer:
