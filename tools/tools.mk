@@ -10,17 +10,8 @@ PNR = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with everything it reads one folder below.
 EQUIV_REF = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY_FILES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-  --threads $(THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-EQUIV_JOB = python3 tools/equiv_job.py --dir $(EQUIV_DIR) --top $(DESIGN) --netlist $(RESULTS)/3_1_place.v \
+  --threads $(THREADS) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL)
+EQUIV_JOB = python3 tools/equiv_job.py --dir $(EQUIV_DIR) --top $(DESIGN) --netlist $(EQUIV_NETLIST) \
   --stages $(SYNTH_STAGES) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) $(addprefix --clock ,$(CLOCK_PORTS)) \
-  $(addprefix --constant ,$(TEST_HOLD)) --threads $(THREADS) --wall 300 $(LIBERTY_FILES)
+  $(addprefix --constant ,$(TEST_HOLD)) --threads $(THREADS) --wall $(EQUIV_WALL) $(LIBERTY_FILES)
 EQUIV_RUN = (cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml)
-
-# equivalence of the release 1.1 netlist before layout with the patched RTL
-# (eco/eco.mk), with the release synthesis's stages as hints
-ECO_EQUIV_REF = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY_FILES)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
-  --threads $(THREADS) --findings $(ECO_EQUIV_DIR)/in/ref.findings -o $(ECO_EQUIV_DIR)/in/ref.v $(ECO_RTL)
-ECO_EQUIV_JOB = python3 tools/equiv_job.py --dir $(ECO_EQUIV_DIR) --top $(DESIGN) --netlist $(ECO_RESULTS)/1_synth_eco.v \
-  --stages $(SYNTH_STAGES) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) $(addprefix --clock ,$(CLOCK_PORTS)) \
-  $(addprefix --constant ,$(TEST_HOLD)) --threads $(THREADS) --wall 600 $(LIBERTY_FILES)
-ECO_EQUIV_RUN = (cd "$$(realpath $(ECO_EQUIV_DIR))" && eqcheck --config job.yaml)
