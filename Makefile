@@ -126,6 +126,9 @@ $(RESULTS)/3_1_place.v: $(STAMPS)/3_1_netlist
 # are held in functional mode, and the scan outputs, tied low in the RTL and
 # driven by the chains later, are left out on both sides.
 EQUIV_DIR    := $(BUILD)/equiv
+EQUIV_RTL     = $(RTL_FILES)
+EQUIV_NETLIST = $(RESULTS)/3_1_place.v
+EQUIV_WALL    = 300
 CLOCK_PORTS  := clk_root hclk scan_clk
 SCAN_OUTPUTS := scan_out
 TEST_HOLD    := scan_en=0 scan_mode=0
@@ -134,13 +137,19 @@ $(STAMPS)/3_4_equiv: FORCE $(RESULTS)/3_1_place.v
 	@$(STAMP) $@ $(RESULTS)/3_1_place.v $(RESULTS)/1_synth.v $(SYNTH_STAGES)/hints.lec $(RTL_FILES) \
 	  $(LIBERTY_FILES) tools/equiv_job.py tools/tools.mk
 
+# The steps serve this check and, with the variables above set for its own
+# target, the ECO's in eco/eco.mk. The argument is the log's stem.
+define equiv_steps
+rm -rf $@ $(EQUIV_DIR)
+mkdir -p $(EQUIV_DIR)/in
+$(EQUIV_REF) 2>&1 | tee $(1)_ref.log
+$(EQUIV_JOB)
+$(EQUIV_RUN) 2>&1 | tee $(1).log
+cp $(EQUIV_DIR)/report.json $@
+endef
+
 $(REPORTS)/3_4_equiv.json: $(STAMPS)/3_4_equiv
-	rm -rf $@ $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	$(EQUIV_REF) 2>&1 | tee $(LOGS)/3_4_equiv_ref.log
-	$(EQUIV_JOB)
-	$(EQUIV_RUN) 2>&1 | tee $(LOGS)/3_4_equiv.log
-	cp $(EQUIV_DIR)/report.json $@
+	$(call equiv_steps,$(LOGS)/3_4_equiv)
 
 # early sign-off of the placed design
 # It reads the database with the scan chains stitched, because the SDC bounds

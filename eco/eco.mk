@@ -75,19 +75,19 @@ $(ECO_STAMPS)/6_0_equiv: FORCE $(ECO_RESULTS)/1_synth_eco.v | $(ECO_STAMPS)
 	@$(STAMP) $@ $(ECO_RESULTS)/1_synth_eco.v $(ECO_RTL) $(SYNTH_STAGES)/hints.lec $(LIBERTY_FILES) \
 	  tools/equiv_job.py tools/tools.mk
 
+$(ECO_REPORTS)/6_0_equiv.json: EQUIV_DIR = $(ECO_EQUIV_DIR)
+$(ECO_REPORTS)/6_0_equiv.json: EQUIV_RTL = $(ECO_RTL)
+$(ECO_REPORTS)/6_0_equiv.json: EQUIV_NETLIST = $(ECO_RESULTS)/1_synth_eco.v
+$(ECO_REPORTS)/6_0_equiv.json: EQUIV_WALL = 600
 $(ECO_REPORTS)/6_0_equiv.json: $(ECO_STAMPS)/6_0_equiv | $(ECO_REPORTS) $(ECO_LOGS)
-	rm -rf $@ $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	$(ECO_EQUIV_REF) 2>&1 | tee $(ECO_LOGS)/6_0_equiv_ref.log
-	$(ECO_EQUIV_JOB)
-	$(ECO_EQUIV_RUN) 2>&1 | tee $(ECO_LOGS)/6_0_equiv.log
-	cp $(ECO_EQUIV_DIR)/report.json $@
+	$(call equiv_steps,$(ECO_LOGS)/6_0_equiv)
 
 eco_equiv: $(ECO_REPORTS)/6_0_equiv.json
 
 # new cones into the routed release database, placement and global route
 $(ECO_STAMPS)/6_1_eco: FORCE $(ECO_RESULTS)/6_0_cones.tcl $(RESULTS)/5_3_fill.odb | $(ECO_STAMPS)
-	@$(STAMP) $@ $(ECO_RESULTS)/6_0_cones.tcl $(RESULTS)/5_3_fill.odb eco/netlist.tcl eco/settings.tcl \
+	@$(STAMP) $@ $(ECO_RESULTS)/6_0_cones.tcl $(RESULTS)/5_3_fill.odb eco/netlist.tcl eco/patch.tcl \
+	  eco/scan_path.tcl eco/settings.tcl \
 	  $(ROUTE_COMMON) $(FUNC_SDC)
 
 $(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_STAMPS)/6_1_eco | $(ECO_LOGS) $(ECO_REPORTS)
@@ -96,7 +96,8 @@ $(ECO_RESULTS)/6_1_eco_grt.odb: $(ECO_STAMPS)/6_1_eco | $(ECO_LOGS) $(ECO_REPORT
 
 # detailed route of the touched nets, extraction and the chain report
 $(ECO_STAMPS)/6_2_route: FORCE $(ECO_RESULTS)/6_1_eco_grt.odb | $(ECO_STAMPS)
-	@$(STAMP) $@ $(ECO_RESULTS)/6_1_eco_grt.odb eco/route.tcl eco/chains.tcl $(REPORTS)/3_4_scan_chains.txt \
+	@$(STAMP) $@ $(ECO_RESULTS)/6_1_eco_grt.odb eco/route.tcl eco/chains.tcl eco/scan_path.tcl \
+	  $(REPORTS)/3_4_scan_chains.txt \
 	  $(ROUTE_COMMON) $(FUNC_SDC)
 
 $(ECO_RESULTS)/5_2_route.odb: $(ECO_STAMPS)/6_2_route
