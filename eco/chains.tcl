@@ -2,28 +2,8 @@
 # output, in the release's report form. The clock column is the release's,
 # because the new registers join chains inside their twins' clock trees.
 
+source eco/scan_path.tcl
 set block [ord::get_db_block]
-
-proc chain_next {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set master [[$inst getMaster] getName]
-    if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
-      return $inst
-    }
-    if {[string match BUFx* $master] || [string match HB* $master] || [string match INVx* $master]} {
-      set found [chain_next [[$inst findITerm Y] getNet]]
-      if {$found ne ""} {
-        return $found
-      }
-    }
-  }
-  return ""
-}
 
 proc reaches_port {net port} {
   if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
@@ -32,7 +12,7 @@ proc reaches_port {net port} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[$iterm getIoType] eq "INPUT" && ([string match BUFx* $master] || [string match HB* $master] || [string match INVx* $master])} {
+    if {[$iterm getIoType] eq "INPUT" && [is_scan_path_cell $master]} {
       if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
         return 1
       }
@@ -60,7 +40,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
   set lockups 0
   set steps 0
   while {![reaches_port $net "scan_out\[$chain\]"]} {
-    set inst [chain_next $net]
+    set sink [scan_sink $net]
+    set inst [expr {$sink eq "" ? "" : [$sink getInst]}]
     if {$inst eq "" || [incr steps] > 100000} {
       error "chains: chain $chain breaks after $flops flops at [$net getName]: [lmap i [$net getITerms] {list [[$i getInst] getName] [[$i getMTerm] getName] [[[$i getInst] getMaster] getName]}]"
     }

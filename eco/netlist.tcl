@@ -29,28 +29,8 @@ source eco/patch.tcl
 
 # scan chains
 # A new register goes into its twin's chain right behind the twin, or behind
-# the register put there before it. The chain's next scan input is found
-# through any buffers on the way.
-proc scan_sink {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set master [[$inst getMaster] getName]
-    if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
-      return $iterm
-    }
-    if {[is_buffer $master] || [string match HB* $master] || [string match INVx* $master]} {
-      set found [scan_sink [[output_iterm $inst] getNet]]
-      if {$found ne ""} {
-        return $found
-      }
-    }
-  }
-  return ""
-}
+# the register put there before it.
+source eco/scan_path.tcl
 
 set behind [dict create]
 foreach entry $eco_registers {
@@ -145,18 +125,22 @@ dict for {name inst} $cone_cells {
 
 # Legalisation moves only the new cells: every other placed cell is locked
 # for it and released after.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::original [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+
+legalize_new_cells
 
 # Loads on a buffered signal move to the copy whose buffer is nearest.
 proc copies {net} {
@@ -272,18 +256,7 @@ repair_timing -setup -setup_margin 0 -skip_buffer_removal
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_new_cells
 global_route -end_incremental -congestion_report_file $reports_dir/6_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
