@@ -18,7 +18,13 @@ LIBERTY_FILES := $(shell echo 'source flow/settings.tcl; puts $$liberty_files' |
 KIT_FILES := $(LIBERTY_FILES) \
              $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh) \
              $(shell echo 'source flow/settings.tcl; puts "$$platform_dir/setRC.tcl $$platform_dir/openRoad/make_tracks.tcl"' | tclsh)
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(KIT_FILES)
+
+# A derivative builds in its own folder with its settings file read over
+# flow/settings.tcl (FLOW_VARIANT=compact reads flow/compact.tcl).
+FLOW_VARIANT ?=
+VARIANT_SETTINGS := $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl)
+export FLOW_VARIANT
+LAYOUT_COMMON := flow/settings.tcl $(VARIANT_SETTINGS) flow/common.tcl $(KIT_FILES)
 
 include tools/tools.mk
 
@@ -52,7 +58,7 @@ $(RESULTS) $(REPORTS) $(LOGS) $(STAMPS):
 
 # synthesis
 $(STAMPS)/1_synth: FORCE | $(STAMPS)
-	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/settings.tcl scripts/cells_by_unit.py \
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk flow/settings.tcl $(VARIANT_SETTINGS) scripts/cells_by_unit.py \
 	  $(LIBERTY_FILES) $(FUNC_SDC)
 
 $(RESULTS)/1_synth.v: $(STAMPS)/1_synth | $(RESULTS) $(REPORTS) $(LOGS)
@@ -116,7 +122,7 @@ $(REPORTS)/3_3_check.txt: $(STAMPS)/3_3_check
 
 # netlist of the placed design
 $(STAMPS)/3_1_netlist: FORCE $(RESULTS)/3_1_place.odb
-	@$(STAMP) $@ $(RESULTS)/3_1_place.odb flow/netlist.tcl flow/settings.tcl
+	@$(STAMP) $@ $(RESULTS)/3_1_place.odb flow/netlist.tcl flow/settings.tcl $(VARIANT_SETTINGS)
 
 $(RESULTS)/3_1_place.v: $(STAMPS)/3_1_netlist
 	$(PNR) -log $(LOGS)/3_1_netlist.log flow/netlist.tcl
@@ -154,8 +160,11 @@ $(REPORTS)/3_4_equiv.json: $(STAMPS)/3_4_equiv
 # early sign-off of the placed design
 # It reads the database with the scan chains stitched, because the SDC bounds
 # the scan ports in functional mode and those bounds must match paths.
+EARLY_CONFIG ?= signoff/$(DESIGN).toml
+EARLY_OUT    ?= build/signoff_early
+
 early: $(RESULTS)/3_4_scan_chains.odb
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(RESULTS)/3_4_scan_chains.def --out build/signoff_early
+	signoff run $(EARLY_CONFIG) -j $(THREADS) --early $(RESULTS)/3_4_scan_chains.def --out $(EARLY_OUT)
 
 # landing checks
 # Each step runs in its own make call, in order, and the first failure ends
@@ -169,7 +178,10 @@ SIGNOFF_JOBS ?= 8
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci
 
-CI_STEPS := ci-signoff signoff_eco_ci xcheck_rtl xcheck_fault place equiv scan_chains early check
+# Release 1.0's layout stages are left to make signoff, whose byte
+# comparison shows that they have not moved; the derivative's run here.
+CI_STEPS := ci-signoff signoff_eco_ci signoff_compact_ci xcheck_rtl xcheck_fault \
+  compact_place compact_equiv compact_scan_chains compact_early compact_check
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -205,13 +217,18 @@ include flow/route.mk
 include chip/chip.mk
 
 # full sign-off of release 1.0, after the project's own checks of the final
-# layout and netlist, then of the release 1.1 ECO on its routed database
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). Only SIGNOFF PASS lets
-# each pass.
+# layout and netlist, then of the release 1.1 ECO on its routed database,
+# then of the release 2.0 derivative (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv). Only SIGNOFF PASS lets each pass. Releases 1.0 and 1.1
+# must also come out byte for byte as their release runs built them, since
+# a setting of the derivative that leaked into them would still sign off.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff_release
-signoff: signoff_release signoff_eco
+.PHONY: signoff_release release_sums
+signoff: signoff_release signoff_eco release_sums signoff_compact
+
+release_sums: signoff_release signoff_eco
+	sha256sum --strict -c signoff/releases.sha256
 
 signoff_release: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush \
   xcheck_netlist quiet_test
@@ -232,4 +249,7 @@ include scripts/faults.mk
 # folder, which must then see only the release's rules.
 ifeq ($(BUILD),build/$(DESIGN))
 include eco/eco.mk
+
+# release 2.0, the compact derivative of release 1.1
+include flow/compact.mk
 endif

@@ -89,6 +89,13 @@ set low_offset [expr {ceil(($bank_width + $bank_channel) / $site_width - 1e-6) *
 set pair_width [expr {$low_offset + $bank_width}]
 set pair_step [expr {($right - $left - $pair_width) / 3}]
 set bank_y [on_grid [expr {$top - $bank_top_gap - $bank_height}] $bottom $row_height]
+
+# the nearest row at or below that puts the bank pins on the M4 tracks
+set y $bank_y
+while {[on_track_row $bank_master $y] > $bank_y + 1e-6} {
+  set y [expr {$y - $row_height}]
+}
+set bank_y [on_track_row $bank_master $y]
 foreach index [lsort -integer [dict keys $banks]] {
   set x [on_grid [expr {$left + $index * $pair_step}] $left $site_width]
   put_macro [dict get $banks $index high] $x $bank_y MY
@@ -204,5 +211,62 @@ foreach inst $macros {
     block_gap $x1 $y2 $x2 $top
   }
 }
+
+# pin-edge strips
+# Beside the pin edge of each bank SRAM a strip holds cells to a lower
+# density, so that the wires that turn into the pins there find tracks.
+# It starts half a micron out from the halo, because the legality check
+# fails on the fixed row-end taps there if a strip covers them.
+if {$pin_strip_width > 0} {
+  foreach index [dict keys $banks] {
+    foreach half {high low} {
+      set box [[dict get $banks $index $half] getBBox]
+      if {$half eq "high"} {
+        set x1 [expr {double([$box xMax]) / $dbu + $macro_halo + 0.5}]
+      } else {
+        set x1 [expr {double([$box xMin]) / $dbu - $macro_halo - 0.5 - $pin_strip_width}]
+      }
+      create_blockage -region [list $x1 [expr {double([$box yMin]) / $dbu}] \
+        [expr {$x1 + $pin_strip_width}] [expr {double([$box yMax]) / $dbu}]] -max_density $pin_strip_density
+    }
+  }
+}
+
+# area free for cells
+# The rows left by the halos, less what soft blockages take of them; a
+# partial blockage takes the share of its area that it keeps free.
+proc overlap {box x1 y1 x2 y2} {
+  set width [expr {min([$box xMax], $x2) - max([$box xMin], $x1)}]
+  set height [expr {min([$box yMax], $y2) - max([$box yMin], $y1)}]
+  expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}
+}
+
+set row_area 0.0
+set blocked_area 0.0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_area [expr {$row_area + double([$row_box dx]) * [$row_box dy]}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set share [expr {[$blockage isSoft] ? 1.0 : (100.0 - [$blockage getMaxDensity]) / 100.0}]
+    set blocked_area [expr {$blocked_area + $share * [overlap $row_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+  }
+}
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set row_area [expr {$row_area / $dbu / $dbu}]
+set blocked_area [expr {$blocked_area / $dbu / $dbu}]
+set summary [open $reports_dir/2_3_macros.txt w]
+puts $summary [format "core             %10.1f um2" $core_area]
+puts $summary [format "macros           %10.1f um2" $macro_area]
+puts $summary [format "halos, no rows   %10.1f um2" [expr {$core_area - $macro_area - $row_area}]]
+puts $summary [format "rows             %10.1f um2" $row_area]
+puts $summary [format "blocked in rows  %10.1f um2" $blocked_area]
+puts $summary [format "free for cells   %10.1f um2" [expr {$row_area - $blocked_area}]]
+close $summary
 
 save_stage 2_3_macros

@@ -7,7 +7,7 @@ source $platform_dir/setRC.tcl
 
 set_layout_rules
 
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven {*}$placement_options -density $placement_density
 
 # legalization
 detailed_placement

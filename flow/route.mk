@@ -107,7 +107,7 @@ $(REPORTS)/5_6_check.txt: $(STAMPS)/5_6_check
 
 # netlist of the filled design, for gate-level simulation
 $(STAMPS)/6_netlist: FORCE $(RESULTS)/5_3_fill.odb
-	@$(STAMP) $@ $(RESULTS)/5_3_fill.odb flow/netlist.tcl flow/settings.tcl
+	@$(STAMP) $@ $(RESULTS)/5_3_fill.odb flow/netlist.tcl flow/settings.tcl $(VARIANT_SETTINGS)
 
 $(RESULTS)/6_final.v: $(STAMPS)/6_netlist
 	NETLIST_STAGE=5_3_fill NETLIST_OUT=$@ $(PNR) -log $(LOGS)/6_netlist.log flow/netlist.tcl
@@ -153,7 +153,7 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/7_sdc_%
 	MODE=$* VIEW_CORNER=ss VIEWS_DIR=$(VIEWS) $(PNR) -log $(LOGS)/7_sdc_$*.log flow/view_sdc.tcl
 
 $(STAMPS)/7_abstract: FORCE $(RESULTS)/5_3_fill.odb | $(VIEWS)
-	@$(STAMP) $@ $(RESULTS)/5_3_fill.odb flow/abstract.tcl flow/settings.tcl
+	@$(STAMP) $@ $(RESULTS)/5_3_fill.odb flow/abstract.tcl flow/settings.tcl $(VARIANT_SETTINGS)
 
 $(VIEWS)/$(DESIGN).lef: $(STAMPS)/7_abstract
 	VIEWS_DIR=$(VIEWS) $(PNR) -log $(LOGS)/7_abstract.log flow/abstract.tcl

@@ -82,6 +82,7 @@ set clock_cells {
 # outline
 # die_size is fixed at RTL freeze from the two figures above it.
 set target_utilization 0.53
+set placed_utilization_max 0.65
 set aspect_ratio 1.6
 set die_size {255.096 160.920}
 set core_margin 2.16
@@ -99,6 +100,12 @@ set bank_top_gap 4.32
 set narrow_gap 15.0
 set store_bottom_share 0.30
 set context_bottom_share 0.28
+set pin_strip_width 0.0
+set pin_strip_density 0
+
+# placement
+set placement_density 0.60
+set placement_options {}
 
 # pins
 set south_layer M5
@@ -151,3 +158,8 @@ proc ordered_ports {groups} {
 set signal_layers M2-M7
 set top_signal_layer M7
 set supply_pin_layer M9
+
+# A derivative's own settings, read over the release's
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source flow/$::env(FLOW_VARIANT).tcl
+}

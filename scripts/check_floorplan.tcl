@@ -3,9 +3,10 @@
 source scripts/check_common.tcl
 
 # utilization
-# The outline is sized at 53% before the scan swap. Scan flops, taps and
-# repair add to that, and 65% still leaves room for the tree and routing.
-set max_utilization 0.65
+# The outline is sized at the starting utilization before the scan swap.
+# Scan flops, taps and repair add to that, up to the placed ceiling that
+# still leaves room for the tree and routing.
+set max_utilization $placed_utilization_max
 set used_area 0.0
 set macros {}
 set cells {}
@@ -113,8 +114,10 @@ foreach macro $macros {
   switch $master {
     fakeram_256x64 {
       set expected [expr {[string match *high* $name] ? "MY" : "R0"}]
+      # at least bank_top_gap down, and at most the 8 rows more that put
+      # the pins on the M4 tracks
       set gap [expr {[$core yMax] - [[$macro getBBox] yMax] - round($bank_top_gap * $dbu)}]
-      if {$gap < 0 || $gap >= round($row_height * $dbu)} {
+      if {$gap < 0 || $gap >= 8 * round($row_height * $dbu)} {
         lappend faults "$name is not $bank_top_gap um below the north edge"
       }
     }

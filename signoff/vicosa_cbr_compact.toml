@@ -1,0 +1,13 @@
+# Vicosa-CBR sign-off configuration, release 2.0: release 1.1's RTL on the compact outline
+include = ["signoff/vicosa_cbr_compact.limits.toml", "signoff/vicosa_cbr_common.toml"]
+name = "vicosa_cbr_compact"
+design = "build/vicosa_cbr_eco/source/design.json"
+patience = 3
+
+[vars]
+results = "build/vicosa_cbr_compact/results"
+
+[files]
+synth = "$results/1_synth.v"
+def = "$results/5_3_fill.def"
+gds = "$results/6_final.gds"
