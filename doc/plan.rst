@@ -609,3 +609,154 @@ to 1,524, chain 10 by 33 to 1,556 and chain 11 by 36 to 1,558 flops, so a
 full shift takes 1,558 ``scan_clk`` cycles in place of 1,523. Chains 7 and
 10 turn from odd to even and no longer return their data inverted (finding
 E2).
+
+Compact derivative (release 2.0)
+--------------------------------
+
+The chip places eight instances of the block, so its area counts eight
+times. Release 2.0 is release 1.1's function, with the same RTL (``rtl/``
+with ``eco/release_1_1.patch``), synthesized afresh with the release's
+script and laid out on a smaller outline. The ports, registers, clocks,
+constraints and every target stay as they are. The derivative has its own
+limits, which are release 1.0's with two changes: the die may take at most
+36,124.0 um2 (88% of 41,050.0 um2), and static IR drop is held to 2.1% per
+rail, because the chip keeps 0.9% of the 3% for its own grid down to the
+block's M9 straps (``integration.rst``, Supplies) and the same power is drawn
+from less area.
+
+Outline
+~~~~~~~
+
+The cut does not fall evenly over the core. The bank row, its halos and the
+strip above it keep their height, so the rows that are free for cells lose
+more than the die does. The outline is derived from that free area, which
+the macro stage reports (``2_3_macros.txt``): the rows left by the halos,
+less the share that soft and partial blockages keep free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - die (um)
+     - 255.096 x 160.920
+     - 239.544 x 150.660
+   * - die area (um2)
+     - 41,050.0
+     - 36,089.7 (87.9%)
+   * - core (um)
+     - 250.776 x 156.600, 4,644 sites x 580 rows
+     - 235.224 x 146.340, 4,356 sites x 542 rows
+   * - core area (um2)
+     - 39,271.5
+     - 34,422.7
+   * - macros, and halos without rows (um2)
+     - 6,437.2 and 2,340.8
+     - 6,437.2 and 2,340.8
+   * - blocked in rows (um2)
+     - 325.0
+     - 917.1
+   * - free for cells (um2)
+     - 30,168.5
+     - 24,727.5 (82.0% of release 1.1's)
+   * - synthesized cells (um2)
+     - 14,460.1
+     - 14,469.1
+   * - starting utilization, core
+     - 53.2%
+     - 60.7%
+   * - placed utilization, core
+     - 59.5%
+     - 67.6%
+   * - routed utilization, core (cells and macros, no fill)
+     - 61.3%
+     - 69.5%
+   * - routed cells over the free area
+     - 58.5%
+     - 70.7%
+
+The height is the release's less 10.26 um (38 rows), and the width keeps
+1.6:1 (1.590). The die is 239.544 um wide rather than the 239.760 um that
+88% and 1.6:1 would give, because ``clk_root`` stands at the die centre and
+must lie on an M5 track: the M5 tracks are 48 nm apart from 12 nm, and
+239.760 um put the centre 12 nm off them, so that every south pin, spaced
+from ``clk_root``, missed its track and the router stopped at the pins. The
+south pins keep release 1.0's pitches and their offsets from ``clk_root``
+(-100.464 to +105.120 um), so the chip's wires to the neighbours still run
+straight. The 834 pins take 205.6 um of the edge and leave 19.3 um to the
+west corner and 14.7 um to the east one.
+
+The routed cells fill 70.7% of the free area, against 58.5% in release 1.1.
+The project's routed ceiling of 70% is held over the core (cells and
+macros), where the final check measures it (69.5%). The free area above
+also counts the pin-edge strips at half, and a trial placement with them
+had no global-route overflow after repair (``runs/compact-1.rst``).
+
+Macros
+~~~~~~
+
+The trial placements on the compact outline (``runs/compact-1.rst``) decided
+the arrangement of the banks. With release 1.0's arrangement scaled in,
+the gaps between the bank pairs shrank to 15.1 um, and the placer put bank
+1's write-data registers in the gap east of its low SRAM, whose pins face
+west into the bank channel. Their wires went round the SRAM and crowded the
+M4 edges beside its pins. In release 2.0 the pairs therefore stand back to
+back, 4.2 um apart, which the soft blockage of narrow gaps keeps empty, and
+the width that the gaps had goes to the bank channels (22.2 um instead of
+14.04 um), which every bank pin faces. Each bank's data and control logic
+can then only stand in its own channel or below the row.
+
+A strip 3 um wide beside each pin edge, half a micron out from the halo, is
+a partial blockage that holds cells to half density, so that the wires that
+turn into the pins there find tracks. Without it, global routing left two
+M4 edges one track over at bank 1's low SRAM, where wires from bank 2's
+channel reached its write-data pins. Routability-driven placement alone
+moved the overflow to the descriptor store of channel 1 instead.
+
+The bank row stands at least 4.32 um below the core edge, as in release 1.0,
+and then on the nearest row below that puts the bank pins on the M4 tracks
+(4.86 um in release 2.0). The descriptor stores and the context SRAM keep
+release 1.0's rules: the stores at 30% of the core height over the middle
+of their channel's ingress pins, the context SRAM at the east edge.
+
+The bank registers are placed by timing, as in release 1.0, without
+regions. Release 1.0's regions moved the crowding to the regions' corners
+(``runs/route-overflow.rst``), and on the compact outline the back-to-back
+pairs already keep each bank's logic between its own two SRAMs.
+
+Power grid
+~~~~~~~~~~
+
+The derivative draws the same power (118.5 mW on the workload, estimated,
+with 69.7 mW of it in the macros at the specification's figures) from a
+core 12% smaller, and its drop limit is 2.1% per rail (14.7 mV at the
+typical 0.7 V) instead of 3%. On release 1.0's grid the first routed layout
+of the derivative dropped 2.070% (14.5 mV), with no margin left. The drop
+had two peaks:
+
+* a clock buffer and a bank cell placed by repair in the strip above bank 0's
+  low SRAM (14.5 mV on VDD). The core grid's M5 straps stop short of the
+  macro grid's halo, so the first rows of the strip were fed only along
+  their M1 and M2 rails from the nearest channel;
+* the descriptor stores (13.8 mV on VSS), whose 1.5 mW each reach the mesh
+  through their own M4 pins and the macro grid.
+
+Everywhere else the drop was 3 to 7 mV, most of it in the M7 and M8 straps
+between the 21.6 um mesh crossings. The derivative therefore has no rows in
+the strip above the bank SRAMs, which was already kept free of placement by
+a soft blockage and carries only wires, and its M8 and M9 mesh stands at
+10.8 um instead of 21.6 um. M8 and M9 carry no signals, so the denser mesh
+costs no routing, and the M9 straps remain the block's supply pins, now 22
+per net. M1 to M7 keep release 1.0's straps, so the signal layers lose no
+more tracks.
+
+Clock trees and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built by the release's stages with the release's settings and
+meet the same targets (``clock_report``): insertion delay, skew within each
+tree and the crossing skew between ``clk_root`` and the divided clocks. The
+shorter die shortens the trunks, so the release's insertion delays are an
+upper bound. Setup and hold are repaired by the release's stages at SS and
+FF.

@@ -160,6 +160,52 @@ if {[llength $faults]} {
 # halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# rows over the banks
+# Without rows_over_banks the strip above each bank SRAM holds no row. Cells
+# there sat on rails that no strap of the core grid crosses, because the
+# straps stop short of the macro grid's halo.
+if {!$rows_over_banks} {
+  set site_dbu [$site getWidth]
+  set spans {}
+  dict for {index pair} $banks {
+    dict for {half inst} $pair {
+      set box [$inst getBBox]
+      lappend spans [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set cuts {}
+    foreach span $spans {
+      lassign $span x1 x2 y2
+      if {[$row_box yMin] >= $y2 && [$row_box xMin] < $x2 && [$row_box xMax] > $x1} {
+        lappend cuts [list $x1 $x2]
+      }
+    }
+    if {![llength $cuts]} continue
+    set name [$row getName]
+    set y [$row_box yMin]
+    set orientation [$row getOrient]
+    set x [$row_box xMin]
+    set end [$row_box xMax]
+    odb::dbRow_destroy $row
+    set piece 0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut x1 x2
+      set sites [expr {($x1 - $x) / $site_dbu}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$piece $site $x $y $orientation HORIZONTAL $sites $site_dbu
+        incr piece
+      }
+      set x [expr {$x + (($x2 - $x + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    }
+    set sites [expr {($end - $x) / $site_dbu}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$piece $site $x $y $orientation HORIZONTAL $sites $site_dbu
+    }
+  }
+}
+
 # soft blockages
 # A gap narrower than narrow_gap between two macros, or between a macro and
 # the core edge, that no pair of pin edges faces would fill with logic that

@@ -102,6 +102,11 @@ set store_bottom_share 0.30
 set context_bottom_share 0.28
 set pin_strip_width 0.0
 set pin_strip_density 0
+set rows_over_banks 1
+
+# power grid
+# pitch of the M8 and M9 mesh, whose M9 straps are the supply pins
+set mesh_pitch 21.6
 
 # placement
 set placement_density 0.60
