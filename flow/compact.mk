@@ -22,6 +22,7 @@ compact_%: $(ECO_SOURCE)/design.json FORCE
 compact_checks: $(ECO_SOURCE)/design.json
 	$(COMPACT_MAKE) gds route_timing clock_report_route check_final netlist_final check_views chip_views \
 	  scan_flush xcheck_netlist
+	python3 eco/port_timing.py $(ECO_BUILD)/chip_views $(COMPACT_BUILD)/chip_views > $(COMPACT_BUILD)/reports/port_timing.txt
 
 # sign-off of the derivative; only SIGNOFF PASS lets the target pass
 signoff_compact: compact_checks

@@ -137,6 +137,26 @@ foreach macro $macros {
 }
 result macros $faults "[llength $macros] macros in their orientations and at their edges"
 
+# macro pins on the M4 tracks
+# The router finds no access to a macro pin off its track, so a macro row
+# that misses the grid only shows in detailed routing.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_origin [lindex [$grid getGridY] 0]
+set track_step [expr {[lindex [$grid getGridY] 1] - $track_origin}]
+set faults {}
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {($centre - $track_origin) % $track_step != 0} {
+      lappend faults "[string map {\\ {}} [$macro getName]] has [[$iterm getMTerm] getName] off the M4 tracks"
+    }
+    break
+  }
+}
+result "macro tracks" $faults "a signal pin of each of [llength $macros] macros on the M4 tracks"
+
 # scan flops
 # SE must reach scan_en through buffers or pairs of inverters only, since
 # placement buffers a net of this fanout.

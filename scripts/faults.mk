@@ -7,7 +7,7 @@
 # set FAULTS outside BUILD when BUILD holds a kept set.
 FAULTS ?= $(BUILD)/faults
 FAULT_RESULTS := $(RESULTS)
-FAULT_NAMES := macro_orientation pin_pitch macro_halo slvt_share utilization clock_insertion view_corners equivalence
+FAULT_NAMES := macro_orientation macro_row pin_pitch macro_halo slvt_share utilization clock_insertion view_corners equivalence
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: check_faults $(addprefix fault_,$(FAULT_NAMES))
@@ -57,6 +57,11 @@ $(FAULTS)/macro_orientation.verdict: FORCE
 	$(call catch,macro_orientation,python3 tests/faults/macro_orientation.py $(FAULT_RESULTS)/3_1_place.def \
 	  $(FAULTS)/macro_orientation/3_1_place.def '$(FAULT_MACRO)',$(call floorplan_check,macro_orientation),\
 	  $(FAULTS)/macro_orientation/check.txt,^FAILED)
+
+$(FAULTS)/macro_row.verdict: FORCE
+	$(call catch,macro_row,python3 tests/faults/macro_row.py $(FAULT_RESULTS)/3_1_place.def \
+	  $(FAULTS)/macro_row/3_1_place.def '$(FAULT_HALO_MACRO)',$(call floorplan_check,macro_row),\
+	  $(FAULTS)/macro_row/check.txt,^FAILED)
 
 $(FAULTS)/pin_pitch.verdict: FORCE
 	$(call catch,pin_pitch,python3 tests/faults/pin_pitch.py $(FAULT_RESULTS)/3_1_place.def \
