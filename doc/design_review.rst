@@ -313,3 +313,79 @@ new shift paths keep positive slack in its placement estimate.
      - The text gives 4 ``hclk`` cycles at the nominal clocks.
      - the review's reads; the bench does not measure wait states (listed in
        the README)
+
+Release 2.0 review
+------------------
+
+The plan of the compact derivative (``plan.rst``, Compact derivative) was
+reviewed after the trial placements, from the requirements, the
+specification, the plan and the trials' figures (``runs/compact-1.rst``),
+by working its areas, pins, tracks, clocks and grid through by hand.
+Findings D1 to D6 follow. The review also found these sound: the die,
+sites, rows and the free-area table recompute (36,089.7 um2, 87.9%); the 834
+south pins span 205.584 um and leave 19.3 and 14.7 um to the corners; the die
+centre lies on an M5 track; the bank row adds up to 235.16 of 235.224 um;
+a 22.2 um channel has about 1,070 derated vertical tracks against 278 bank
+pins; the denser M8 and M9 mesh costs no track on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan gave the bank row 4.86 um below the core edge. That puts the
+       bank origin at 101.64 um, 24 nm past a multiple of 48 nm, and every
+       bank pin halfway between two M4 tracks. The row that the flow takes
+       is at 101.52 um, 4.98 um down.
+     - medium
+     - The plan gives the rule (origin on a multiple of 48 nm) and 4.98 um.
+     - detailed routing of the derivative, which stops on a pin without
+       access (DRT-0073); the floorplan check does not test the tracks
+   * - D2
+     - The plan put 69.7 mW of the 118.5 mW in the macros. The
+       specification's figures give 8 x 3.0 + 2 x 1.5 + 1.8 = 28.8 mW, so the
+       cells draw about 90 mW, and their power density rises by 17%, not 12%.
+       (69.7 mW is sign-off's macro figure, which adds the macros' Liberty
+       power.)
+     - medium
+     - The plan gives 28.8 mW and the 17%.
+     - sign-off ``power`` and ``ir`` of the derivative
+   * - D3
+     - The grid change rested on a routed layout with no record, and the
+       planned layout (no rows over the banks, a 10.8 um mesh) had not been
+       run. The routed utilization was measured on no routed layout, and
+       the trials came within 0.5 points of the 70% ceiling.
+     - medium
+     - The routed layouts E and F are recorded with their IR, utilization
+       and clock figures, and F, the planned layout, is the one signed off.
+     - ``runs/compact-1.rst``, sign-off of the derivative, ``make
+       check_final``
+   * - D4
+     - At 150.66 um of height no die under the limit is 1.6:1, and the plan
+       claimed that 239.760 um would be. A die of 240.408 x 150.120 um has
+       1.601, the same core area and its centre on a track.
+     - low
+     - None: 1.590 is as near 1.6 as release 1.0's 1.585, and the plan now
+       states the ratio and why the width differs from the first trials'.
+     - the floorplan check (pins, centre), sign-off ``goals``
+   * - D5
+     - The plan argued only insertion delay for the trees. The crossing
+       registers stay beside the ingress pins while the ``clk_root`` sinks
+       come closer, so crossing skew, the tightest clock target, could grow.
+     - low
+     - The plan claims only what the clock report measures, and the run
+       record gives the crossing skew of the routed layout.
+     - ``make compact_clock_report_route``, sign-off ``clocks``
+   * - D6
+     - The plan said that nothing changed for the chip, but the outline, the
+       absolute pin positions and the supply straps (22 per net at 10.8 um)
+       do.
+     - low
+     - ``integration.rst`` gives the derivative's views, what changed and
+       what did not.
+     - ``make compact_check_views``, ``make compact_chip_views``

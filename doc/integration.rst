@@ -171,6 +171,150 @@ of the ingress and scan inputs is still negative without a driver, as in
 release 1.0, and the neighbour's clock-to-output must cover it (Port
 budgets).
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1's function on a die of 239.544 x 150.660 um
+(36,089.7 um2, 87.9% of release 1.0's), laid out afresh (``doc/plan.rst``,
+Compact derivative). ``make signoff_compact`` builds it into
+``build/vicosa_cbr_compact``, whose ``views`` folder holds the same files
+under the same names. The chip keeps the block's ports, pin order, edges,
+pitches and the offset of every south pin from ``clk_root``, so the wires to
+the neighbours still run straight, but it places a smaller outline and
+replaces every view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 2.0 against release 1.1
+   * - ``vicosa_cbr.lef``
+     - changed: outline 239.544 x 150.660 um, pins at new absolute
+       positions, supply straps as below
+   * - ``vicosa_cbr_pins.csv``
+     - changed positions only: every south pin 7.776 um further west
+       (``clk_root`` at x 119.772 um, the die centre), the west pins
+       5.136 um lower; order, layers and pitches unchanged
+   * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
+     - changed: a new layout of the same RTL
+   * - the six Liberty views
+     - changed arcs, same pins and functions (below)
+   * - ``vicosa_cbr_func.sdc``, ``vicosa_cbr_shift.sdc``
+     - the same clocks, budgets, drivers, loads and exceptions; only the
+       budgets' reference pins differ, each the register nearest its
+       clock's mean arrival in the new layout
+   * - the clock reports
+     - changed figures, same targets met
+
+.. list-table:: Pins of release 2.0
+   :header-rows: 1
+
+   * - edge
+     - group
+     - x or y (um)
+   * - south
+     - channel 0, ``ch0_data[127]`` to ``ch0_cw_fail``
+     - x 19.308 to 68.364
+   * - south
+     - channel 1, ``ch1_data[127]`` to ``ch1_cw_fail``
+     - x 68.700 to 117.756
+   * - south
+     - ``clk_root``, ``div_sync``
+     - x 119.772 (the centre), 120.108
+   * - south
+     - egress, ``eg_data[511]`` to ``eg_ready``
+     - x 121.788 to 224.892
+   * - west
+     - ``ahb_hsel`` to ``scan_clk``
+     - y 82.860 down to 23.820
+
+``VDD`` and ``VSS`` are 22 M9 straps each, 1.6 um wide, at 10.8 um per net
+rather than 21.6 um, over the full core height. The IR split stays: the
+block's drop, fed over its whole straps, is held to 2.1%, and the chip keeps
+0.9% down to them (Supplies).
+
+The trees are shorter on the smaller die. Mean register arrivals from the
+bare ``clk_root`` pin (``make compact_chip_views``, against release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_root``
+     - 260.6 (272.1)
+     - 197.2 (207.2)
+     - 161.8 (170.5)
+   * - ``clk_d2``, ingress registers
+     - 292.4 (299.8)
+     - 220.0 (226.3)
+     - 179.3 (185.1)
+   * - ``clk_d4``, egress registers
+     - 233.7 (246.8)
+     - 175.3 (184.9)
+     - 143.1 (150.4)
+   * - ``hclk``, from the ``hclk`` pin
+     - 130.8 (146.8)
+     - 99.6 (111.5)
+     - 82.0 (91.4)
+
+The port slacks below come from the flat runs of the routed block in ``make
+compact_chip_views``, against release 1.1's, worst over each group.
+``eco/port_timing.py`` writes the full table into
+``build/vicosa_cbr_compact/reports/port_timing.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - group
+     - setup (ps), 1.1 and 2.0
+     - hold (ps), 1.1 and 2.0
+   * - func SS
+     - AHB inputs
+     - 1,065.8 and 1,114.3
+     - 41.9 and 47.1
+   * - func SS
+     - AHB outputs
+     - 1,369.6 and 1,411.5
+     - 329.7 and 299.4
+   * - func SS
+     - ingress
+     - 786.9 and 804.0
+     - -16.6 and -20.6
+   * - func SS
+     - egress
+     - 1,540.7 and 1,550.2
+     - 158.2 and 148.6
+   * - func SS
+     - ``div_sync``
+     - 252.6 and 236.5
+     - 35.7 and 52.4
+   * - func FF
+     - ingress
+     - 908.4 and 913.6
+     - -12.6 and -17.1
+   * - func FF
+     - egress
+     - 1,706.5 and 1,702.2
+     - 72.8 and 68.5
+   * - shift SS
+     - scan inputs
+     - 6,466.2 and 6,369.7
+     - -13.3 and -44.0
+   * - shift SS
+     - scan outputs
+     - 6,211.8 and 6,175.3
+     - 110.9 and 152.3
+
+Without a driver, the ingress hold lies 4 to 5 ps and the scan inputs' hold
+in ``shift`` 31 ps further below zero than in release 1.1. As in release
+1.0, the neighbour's clock-to-output and the tester's driver must
+cover it (Port budgets). Sign-off times every port with the
+specification's driver and load and passes (``runs/compact-1.rst``).
+
 Pins
 ----
 

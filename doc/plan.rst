@@ -676,12 +676,14 @@ less the share that soft and partial blockages keep free.
      - 58.5%
      - 70.7%
 
-The height is the release's less 10.26 um (38 rows), and the width keeps
-1.6:1 (1.590). The die is 239.544 um wide rather than the 239.760 um that
-88% and 1.6:1 would give, because ``clk_root`` stands at the die centre and
-must lie on an M5 track: the M5 tracks are 48 nm apart from 12 nm, and
-239.760 um put the centre 12 nm off them, so that every south pin, spaced
-from ``clk_root``, missed its track and the router stopped at the pins. The
+The height is the release's less 10.26 um (38 rows), and the ratio is
+1.590, as near 1.6 as release 1.0's 1.585. At this height no die under the
+area limit reaches 1.6:1 exactly (239.77 um would give 1.591). The width is
+239.544 um rather than the 239.760 um of the first trials, because
+``clk_root`` stands at the die centre and must lie on an M5 track. The M5
+tracks are 48 nm apart from 12 nm, and 239.760 um put the centre 12 nm off
+them, so that every south pin, spaced from ``clk_root``, missed its track
+and the router stopped at the pins. The
 south pins keep release 1.0's pitches and their offsets from ``clk_root``
 (-100.464 to +105.120 um), so the chip's wires to the neighbours still run
 straight. The 834 pins take 205.6 um of the edge and leave 19.3 um to the
@@ -715,8 +717,10 @@ channel reached its write-data pins. Routability-driven placement alone
 moved the overflow to the descriptor store of channel 1 instead.
 
 The bank row stands at least 4.32 um below the core edge, as in release 1.0,
-and then on the nearest row below that puts the bank pins on the M4 tracks
-(4.86 um in release 2.0). The descriptor stores and the context SRAM keep
+and then on the nearest row below that puts the bank pins on the M4 tracks.
+The pins lie 12 nm above a multiple of 48 nm from the macro's origin, so the
+origin must stand on a multiple of 48 nm: 101.52 um in release 2.0, 4.98 um
+below the core edge (4.44 um in release 1.0). The descriptor stores and the context SRAM keep
 release 1.0's rules: the stores at 30% of the core height over the middle
 of their channel's ingress pins, the context SRAM at the east edge.
 
@@ -729,9 +733,10 @@ Power grid
 ~~~~~~~~~~
 
 The derivative draws the same power (118.5 mW on the workload, estimated,
-with 69.7 mW of it in the macros at the specification's figures) from a
-core 12% smaller, and its drop limit is 2.1% per rail (14.7 mV at the
-typical 0.7 V) instead of 3%. On release 1.0's grid the first routed layout
+of which the specification's macro figures make 28.8 mW) from a core 12%
+smaller. The macros keep their area, so the cells' power density rises by
+about 17%. The drop limit is 2.1% per rail (14.7 mV at the typical 0.7 V)
+instead of 3%. On release 1.0's grid the first routed layout
 of the derivative dropped 2.070% (14.5 mV), with no margin left. The drop
 had two peaks:
 
@@ -755,8 +760,11 @@ Clock trees and timing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The trees are built by the release's stages with the release's settings and
-meet the same targets (``clock_report``): insertion delay, skew within each
-tree and the crossing skew between ``clk_root`` and the divided clocks. The
-shorter die shortens the trunks, so the release's insertion delays are an
-upper bound. Setup and hold are repaired by the release's stages at SS and
-FF.
+must meet the same targets (``clock_report``): insertion delay, skew within
+each tree and the crossing skew between ``clk_root`` and the divided clocks.
+The crossing registers stay beside the ingress pins while the far
+``clk_root`` sinks come closer, so a shorter ``clk_root`` tree would widen
+the crossing skew rather than narrow it. The clock report of each routed
+layout therefore judges the crossings at SS and FF in both modes
+(``runs/compact-1.rst``). Setup and hold are repaired by the release's
+stages at SS and FF.

@@ -111,3 +111,50 @@ centre lies on a track, in whole sites (4,356) and still 1.6:1 (1.590), at
 
 E's worst path at global route, after repair, was a ``clk_root`` path at
 +22.8 ps; hold was +7.9 ps (``hclk`` at FF).
+
+First routed layouts
+--------------------
+
+Run E went on through detailed routing (0 violations), fill and the GDS in
+4 minutes on 8 threads. Route timing on the extracted wires gave +25.0 ps
+of setup (``clk_root`` at SS) and +8.1 ps of hold (``clk_root`` at FF), and
+the clock report met every target. The final check measured 69.5% of the
+core. Sign-off's power and IR checks (``--only power,ir``) then gave::
+
+   PASS  power        4 of 4 items passed, 558 s
+   PASS  ir           2 of 2 items passed, 732 s
+   figures: power_mw=118.51 ... ir_drop_pct=2.0701 ir_drop_mv=14.491
+
+That is within the derivative's 2.1%, but by 0.2 mV. The worst VDD pins
+were a clock buffer and a bank cell at y 145.5 um in the strip above bank
+0's low SRAM (14.5 mV); the worst VSS pins were the descriptor stores
+(13.8 and 12.9 mV) and the context SRAM (9.8 mV). Elsewhere the drop was 3
+to 7 mV. A query of the grid showed that the core grid's M5 straps in the
+strip start at y 146.05 um, above the strip's first row (145.52 um), so
+that row took its current along the M1 and M2 rails from the nearest
+channel. Run F therefore has no rows in the strip above each bank SRAM
+(the strip was already a soft blockage and carries only wires), and an M8
+and M9 mesh at 10.8 um instead of 21.6 um, with 22 M9 straps per net.
+Those layers carry no signals, so nothing else moved.
+
+.. list-table:: First routed layouts, route timing on extracted wires
+   :header-rows: 1
+
+   * - run
+     - setup, ``clk_root`` SS (ps)
+     - hold, FF (ps)
+     - routed utilization, core
+     - logic cells
+     - IR drop
+   * - E
+     - +25.0
+     - +8.1
+     - 69.5%
+     - 109,385
+     - 2.070%
+   * - F
+     - +41.6
+     - +7.0
+     - 69.9%
+     - 109,898
+     - see the sign-off record
