@@ -26,6 +26,11 @@ set pin_strip_density 50
 # rails that no strap crosses and gave the worst drop of the first layout.
 set rows_over_banks 0
 
+# clock trees
+# Chain 10's scan input met its first flop 60 um from the pin and missed
+# hold in shift after routing, and sign-off wants a buffer there.
+set scan_input_buffers 1
+
 # power grid
 # The same power from 12% less area, under 2.1% rather than 3%: the M8 and
 # M9 mesh, which carries no signals, at twice the density

@@ -8,8 +8,10 @@ set block [ord::get_db_block]
 # Sign-off wants a buffer at every input that switches. Placement leaves some
 # inputs on logic gates, and the ports under case analysis (scan_en,
 # scan_mode) on many loads. An input gets a buffer at its pin unless it
-# drives exactly one buffer, inverter or register. The other clock ports
-# each meet one clock mux and are left to the trees.
+# drives exactly one buffer, inverter or register. The scan input of a flop
+# counts as logic at sign-off, so with scan_input_buffers a port that meets
+# its chain's first flop there gets a buffer too. The other clock ports each
+# meet one clock mux and are left to the trees.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -26,7 +28,9 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] in $clock_ports} continue
   if {[llength $masters] == 1} {
     set master [lindex $masters 0]
-    if {[$master isSequential] || [regexp {^(BUF|INV)} [$master getName]]} continue
+    set pin [[[lindex [$net getITerms] 0] getMTerm] getName]
+    if {([$master isSequential] && ($pin ne "SI" || !$scan_input_buffers))
+        || [regexp {^(BUF|INV)} [$master getName]]} continue
   }
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]

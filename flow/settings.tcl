@@ -104,6 +104,11 @@ set pin_strip_width 0.0
 set pin_strip_density 0
 set rows_over_banks 1
 
+# clock trees
+# Release 1.0 leaves a scan input that meets one flop without a port
+# buffer; repair in its later stages buffered such ports.
+set scan_input_buffers 0
+
 # power grid
 # pitch of the M8 and M9 mesh, whose M9 straps are the supply pins
 set mesh_pitch 21.6

@@ -1,5 +1,5 @@
 # Vicosa-CBR sign-off: modes, macros, scan, structure and crossings, shared by
-# release 1.0 and its ECO releases
+# release 1.0, its ECO releases and the compact derivative
 
 [[mode]]
 name = "func"
