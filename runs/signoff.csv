@@ -29,3 +29,18 @@ vicosa_cbr-eco1,setup_slack_ns,0.057312
 vicosa_cbr-eco1,synth_cells,97614
 vicosa_cbr-eco1,timed_endpoints,100464
 vicosa_cbr-eco1,wire_length_um,747971
+vicosa_cbr_compact,bench_commits_per_cycle,1
+vicosa_cbr_compact,bench_latency_cycles,28
+vicosa_cbr_compact,cell_area_um2,17383.1
+vicosa_cbr_compact,core_area_um2,34422.7
+vicosa_cbr_compact,die_area_um2,36089.7
+vicosa_cbr_compact,excepted_endpoints,6352
+vicosa_cbr_compact,exceptions,17
+vicosa_cbr_compact,hold_slack_ns,0.003228
+vicosa_cbr_compact,max_delays_ns,20.7778
+vicosa_cbr_compact,period_ns,0.88889
+vicosa_cbr_compact,power_mw,118.733
+vicosa_cbr_compact,setup_slack_ns,0.062252
+vicosa_cbr_compact,synth_cells,96195
+vicosa_cbr_compact,timed_endpoints,100464
+vicosa_cbr_compact,wire_length_um,700485
