@@ -244,20 +244,20 @@ bare ``clk_root`` pin (``make compact_chip_views``, against release 1.1):
      - TT (ps)
      - FF (ps)
    * - ``clk_root``
-     - 260.6 (272.1)
-     - 197.2 (207.2)
-     - 161.8 (170.5)
+     - 260.4 (272.1)
+     - 197.5 (207.2)
+     - 162.3 (170.5)
    * - ``clk_d2``, ingress registers
-     - 292.4 (299.8)
-     - 220.0 (226.3)
-     - 179.3 (185.1)
+     - 293.1 (299.8)
+     - 220.5 (226.3)
+     - 179.7 (185.1)
    * - ``clk_d4``, egress registers
-     - 233.7 (246.8)
-     - 175.3 (184.9)
-     - 143.1 (150.4)
+     - 233.2 (246.8)
+     - 175.0 (184.9)
+     - 142.9 (150.4)
    * - ``hclk``, from the ``hclk`` pin
-     - 130.8 (146.8)
-     - 99.6 (111.5)
+     - 130.9 (146.8)
+     - 99.7 (111.5)
      - 82.0 (91.4)
 
 The port slacks below come from the flat runs of the routed block in ``make
@@ -274,46 +274,48 @@ compact_chip_views``, against release 1.1's, worst over each group.
      - hold (ps), 1.1 and 2.0
    * - func SS
      - AHB inputs
-     - 1,065.8 and 1,114.3
-     - 41.9 and 47.1
+     - 1,065.8 and 1,083.4
+     - 41.9 and 46.2
    * - func SS
      - AHB outputs
-     - 1,369.6 and 1,411.5
-     - 329.7 and 299.4
+     - 1,369.6 and 1,382.2
+     - 329.7 and 282.8
    * - func SS
      - ingress
-     - 786.9 and 804.0
-     - -16.6 and -20.6
+     - 786.9 and 746.8
+     - -16.6 and -16.1
    * - func SS
      - egress
-     - 1,540.7 and 1,550.2
-     - 158.2 and 148.6
+     - 1,540.7 and 1,576.2
+     - 158.2 and 149.3
    * - func SS
      - ``div_sync``
-     - 252.6 and 236.5
-     - 35.7 and 52.4
+     - 252.6 and 213.7
+     - 35.7 and 69.7
    * - func FF
      - ingress
-     - 908.4 and 913.6
-     - -12.6 and -17.1
+     - 908.4 and 887.7
+     - -12.6 and -13.4
    * - func FF
      - egress
-     - 1,706.5 and 1,702.2
-     - 72.8 and 68.5
+     - 1,706.5 and 1,717.7
+     - 72.8 and 68.6
    * - shift SS
      - scan inputs
-     - 6,466.2 and 6,369.7
-     - -13.3 and -44.0
+     - 6,466.2 and 6,364.2
+     - -13.3 and +3.0
    * - shift SS
      - scan outputs
-     - 6,211.8 and 6,175.3
-     - 110.9 and 152.3
+     - 6,211.8 and 6,110.1
+     - 110.9 and 159.3
 
-Without a driver, the ingress hold lies 4 to 5 ps and the scan inputs' hold
-in ``shift`` 31 ps further below zero than in release 1.1. As in release
-1.0, the neighbour's clock-to-output and the tester's driver must
-cover it (Port budgets). Sign-off times every port with the
-specification's driver and load and passes (``runs/compact-1.rst``).
+Without a driver the ingress hold stays below zero, as in release 1.1
+(-16.1 ps at SS), and the neighbour's clock-to-output must cover it (Port
+budgets). The scan inputs now have a port buffer where a chain's first flop
+met the pin directly, so their hold is positive in ``shift``. The ingress
+setup budget lost 40 ps to the new layout and keeps 746.8 ps. Sign-off
+times every port with the specification's driver and load and passes
+(``runs/compact-2.rst``).
 
 Pins
 ----

@@ -267,3 +267,46 @@ are not measured yet.
      - 111,541 cells, 17,491 um2, 61.3% routed; 748 added, 351 removed,
        1,751 nets rerouted
      - ``eco-1.rst``
+   * - release 2.0, trial floorplans A to E
+     - ``3ce72c2`` with the derivative's scripts uncommitted
+     - global route after repair, on the compact outline
+     - +37.9 (A), +57.6 (B), +12.3 (C), +40.1 (C2), +22.8 (E), global routes
+     - 0
+     - +7.9 at FF (E)
+     - 3, 2, 1 (D), 0 (C), 0 (C2), 0 (E) edges over after repair
+     - C2: 834 south pins off their M5 track in detailed routing
+     - 23,831 to 24,048 um2 at global route, 69% to 70% of the core
+     - ``compact-1.rst``
+   * - release 2.0, first routed layout E
+     - as above
+     - GDS, route timing, clock report, sign-off ``power`` and ``ir``
+     - +25.0 (route timing)
+     - 0
+     - +8.1 at FF (route timing)
+     - 0 before and after repair
+     - 0
+     - 109,385 cells, 69.5% routed; IR drop 2.070% against 2.1%
+     - ``compact-1.rst``
+   * - release 2.0, layout F (no rows over the banks, 10.8 um mesh)
+     - ``c6f8ec6``
+     - full sign-off: FAIL on ``lvs`` (wells), ``electrical`` and
+       ``slack`` (hold on ``scan_in[10]``), 25 passed
+     - +49.1 (sign-off)
+     - 0
+     - -24.6 in ``shift`` at SS (sign-off)
+     - 0 before and after repair
+     - 0 router violations; 312 n-wells without a tap
+     - 109,898 cells, 69.9% routed; IR drop 1.544%
+     - ``compact-2.rst``
+   * - release 2.0, layout G (fill over the strips, scan input buffers)
+     - ``ed55007``
+     - full sign-off with ``--record``: SIGNOFF PASS, 28 checks; own
+       checks of the layout pass
+     - +62.3 (sign-off)
+     - 0
+     - +3.2 in ``shift`` at FF (sign-off)
+     - 0 before and after repair
+     - 0
+     - 109,283 cells, 17,383 um2, 69.6% routed, 36,089.7 um2 die; IR drop
+       1.544%
+     - ``compact-2.rst``
