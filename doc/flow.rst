@@ -436,3 +436,61 @@ The routed and filled results take the release's stage names, so that the
 release's rules serve the ECO unchanged. The list of removed cells and
 added registers becomes ``reports/frozen.toml``, which the sign-off's
 ``rebuilt`` check compares with ``signoff/vicosa_cbr_eco_frozen.toml``.
+
+Compact derivative
+------------------
+
+Release 2.0 runs every stage above on release 1.1's patched RTL in
+``build/vicosa_cbr_compact``. ``flow/compact.mk`` calls the Makefile again
+with ``BUILD=build/vicosa_cbr_compact``, the patched copy of the RTL from
+``eco/eco.mk`` and ``FLOW_VARIANT=compact``, so that ``flow/settings.tcl``
+reads ``flow/compact.tcl`` after its own values, and every stage's stamp
+includes that file. Any release target runs on the derivative with the
+prefix ``compact_`` (``make compact_place``, ``make compact_gds``).
+
+The derivative's settings differ from release 1.0's in these values. Each
+shared script takes them with a default that keeps release 1.0's commands,
+so release 1.0 and 1.1 still build byte for byte, which ``make signoff``
+checks against ``signoff/releases.sha256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release 1.0
+     - release 2.0
+     - stage
+   * - ``die_size``
+     - 255.096 x 160.920
+     - 239.544 x 150.660
+     - floorplan
+   * - ``target_utilization``, ``placed_utilization_max``
+     - 0.53, 0.65
+     - 0.607, 0.68
+     - floorplan check
+   * - ``bank_channel``
+     - 14.04 um
+     - 22.2 um, pairs back to back
+     - macros
+   * - ``pin_strip_width``, ``pin_strip_density``
+     - none
+     - 3 um at 50% beside each bank pin edge
+     - macros (removed again before fill)
+   * - ``rows_over_banks``
+     - rows in the strip above the banks
+     - no rows there
+     - macros
+   * - ``scan_input_buffers``
+     - no port buffer on a scan input that meets one flop
+     - a port buffer there
+     - clock trees
+   * - ``mesh_pitch``
+     - 21.6 um
+     - 10.8 um
+     - power grid
+
+Two rules changed for both. The bank row now stands on the nearest row
+that also puts the bank pins on the M4 tracks (release 1.0's row already
+did), and the fill stage removes partial blockages before it places
+fillers (release 1.0 has none). The floorplan check also requires a signal
+pin of each macro on the M4 tracks.

@@ -651,15 +651,15 @@ less the share that soft and partial blockages keep free.
    * - core area (um2)
      - 39,271.5
      - 34,422.7
-   * - macros, and halos without rows (um2)
+   * - macros, and halos and strips without rows (um2)
      - 6,437.2 and 2,340.8
-     - 6,437.2 and 2,340.8
+     - 6,437.2 and 2,738.5
    * - blocked in rows (um2)
      - 325.0
-     - 917.1
+     - 519.9
    * - free for cells (um2)
      - 30,168.5
-     - 24,727.5 (82.0% of release 1.1's)
+     - 24,727.1 (82.0% of release 1.1's)
    * - synthesized cells (um2)
      - 14,460.1
      - 14,469.1
@@ -671,10 +671,10 @@ less the share that soft and partial blockages keep free.
      - 67.6%
    * - routed utilization, core (cells and macros, no fill)
      - 61.3%
-     - 69.5%
+     - 69.6%
    * - routed cells over the free area
      - 58.5%
-     - 70.7%
+     - 70.9%
 
 The height is the release's less 10.26 um (38 rows), and the ratio is
 1.590, as near 1.6 as release 1.0's 1.585. At this height no die under the
@@ -689,9 +689,9 @@ south pins keep release 1.0's pitches and their offsets from ``clk_root``
 straight. The 834 pins take 205.6 um of the edge and leave 19.3 um to the
 west corner and 14.7 um to the east one.
 
-The routed cells fill 70.7% of the free area, against 58.5% in release 1.1.
+The routed cells fill 70.9% of the free area, against 58.5% in release 1.1.
 The project's routed ceiling of 70% is held over the core (cells and
-macros), where the final check measures it (69.5%). The free area above
+macros), where the final check measures it (69.6%, layout G of ``runs/compact-2.rst``). The free area above
 also counts the pin-edge strips at half, and a trial placement with them
 had no global-route overflow after repair (``runs/compact-1.rst``).
 

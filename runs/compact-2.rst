@@ -89,7 +89,7 @@ routes, at SS.
      - 239.544 x 150.660, 36,089.7 (87.9%)
    * - core area, free for cells (um2)
      - 39,271.5, 30,168.5
-     - 34,422.7, 24,727.5
+     - 34,422.7, 24,727.1
    * - placed utilization over the core
      - 59.5% (release 1.0)
      - 67.6%
