@@ -75,8 +75,8 @@ Against release 1.1
 
 Release 1.1's figures come from its release run (``runs/eco-1.rst``),
 release 2.0's from layout G's sign-off and own checks. Slacks are sign-off's,
-worst over each mode; clock figures are the clock report's on the extracted
-routes, at SS.
+worst over each mode and corner; clock figures are the clock report's on the
+extracted routes, at SS.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +102,12 @@ routes, at SS.
    * - wire length (um)
      - 747,971
      - 700,485
-   * - setup at SS, ``func`` and ``shift`` (ps)
-     - +57.3, +703.2
-     - +62.3, +666.9
+   * - setup at SS, TT and FF, ``func`` (ps)
+     - +57.3, +170.6, +203.4
+     - +62.3, +174.8, +206.6
+   * - setup at SS, TT and FF, ``shift`` (ps)
+     - +703.2, +753.1, +782.3
+     - +666.9, +729.4, +764.4
    * - hold at SS, TT and FF, ``func`` (ps)
      - +22.0, +14.7, +6.8
      - +24.7, +15.1, +7.2
