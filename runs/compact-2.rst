@@ -143,8 +143,12 @@ What was not checked
 The derivative's scripts passed ``make compact_checks`` (clock report, final
 check, views and their check, the chip-level view runs, the scan shift
 simulation of its 16 chains and the four-state check of the routed
-netlist). The planted-fault runs (``make check_faults`` and the others)
-were run on the derivative only for the new macro-track fault; the other
-faults were run on release 1.0 and 1.1 layouts and not repeated here.
+netlist). The planted faults of the project's checks were run on layout G
+too (``make compact_check_faults``, ``compact_scan_flush_fault``,
+``compact_chip_views_fault``): each was caught but the equivalence fault,
+which could not be planted, because ``tests/faults/gate_swap.py`` finds no
+AND2 within five gates of ``ahb_hreadyout`` in the patched netlist. That
+fault was seen to catch on release 1.0's netlist; the derivative's
+equivalence check itself passed (``make compact_equiv``, EQUIVALENT).
 ``make quiet_test`` runs on release 1.0's RTL, as for release 1.1. Only one
 seed and thread count (8) was used for each layout.
