@@ -137,6 +137,46 @@ extracted routes, at SS.
 The crossing skew grew, as finding D5 expected, and stays within the 80 ps
 target at SS and FF in both modes. Setup improved with the shorter wires.
 
+Release run
+-----------
+
+From a clean clone of ``a3286c1`` beside the project, with an empty
+``build/``, ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` ran in 137
+minutes and ended with exit 0::
+
+   SIGNOFF PASS vicosa_cbr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vicosa_cbr-eco1: 31 passed; not applicable: antenna, levels, faults
+   build/vicosa_cbr/results/5_3_fill.def: OK
+   build/vicosa_cbr/results/6_final.v: OK
+   build/vicosa_cbr_eco/results/5_3_fill.def: OK
+   build/vicosa_cbr_eco/results/6_final.v: OK
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vicosa_cbr_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+With ``--release`` nothing may be open, so the verdicts also stand for the
+release bars. Every own check of the three layouts passed before its
+sign-off. The filled DEF and final netlist of each release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``5_3_fill.def``
+     - ``6_final.v``
+   * - 1.0
+     - ``c76f324d9c50d517...``
+     - ``0b4c01320cb1120e...``
+   * - 1.1
+     - ``36c5b9de1c1d5651...``
+     - ``8b2971ab53fd2542...``
+   * - 2.0
+     - ``c5d8ccdabc12dd92...``
+     - ``81f3d73fe0908a10...``
+
+Releases 1.0 and 1.1 equal their release runs and ``signoff/releases.sha256``,
+and release 2.0 equals layout G as built in the project folder.
+
 What was not checked
 --------------------
 

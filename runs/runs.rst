@@ -310,3 +310,15 @@ are not measured yet.
      - 109,283 cells, 17,383 um2, 69.6% routed, 36,089.7 um2 die; IR drop
        1.544%
      - ``compact-2.rst``
+   * - releases 1.0, 1.1 and 2.0, clean clone
+     - ``a3286c1``
+     - ``make signoff`` with ``--release``: SIGNOFF PASS for release 1.0
+       (29 checks), 1.1 (31) and 2.0 (29); releases 1.0 and 1.1 byte for
+       byte as their release runs
+     - +62.3 (release 2.0, sign-off)
+     - 0
+     - +3.2 (release 2.0, sign-off)
+     - none
+     - 0
+     - release 2.0 as layout G: 109,283 cells, 69.6% routed, 36,089.7 um2
+     - ``compact-2.rst``
