@@ -361,8 +361,10 @@ pins; the denser M8 and M9 mesh costs no track on M1 to M7.
        run. The routed utilization was measured on no routed layout, and
        the trials came within 0.5 points of the 70% ceiling.
      - medium
-     - The routed layouts E and F are recorded with their IR, utilization
-       and clock figures, and F, the planned layout, is the one signed off.
+     - The routed layouts E, F and G are recorded with their IR,
+       utilization and clock figures. F, the planned layout, was run
+       through sign-off, and G, F with the fixes of that sign-off, is the
+       layout signed off.
      - ``runs/compact-1.rst``, sign-off of the derivative, ``make
        check_final``
    * - D4
