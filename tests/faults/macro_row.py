@@ -6,24 +6,17 @@ MACRO is moved up by one placement row (270 nm), which no multiple of the
 printed.
 """
 
-import re
 import sys
 
+from component_edit import edit_component
+
 ROW = 270
-COMPONENT = re.compile(r"^(\s*- (\S+) \S+ (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED) \( -?\d+ )(-?\d+)( \) \S+ ;\s*)$")
 
 
 def main() -> int:
     source, target, macro = sys.argv[1:4]
-    found = False
-    with open(source) as lines, open(target, "w") as out:
-        for line in lines:
-            match = COMPONENT.match(line)
-            if match and not found and match.group(2).replace("\\", "") == macro:
-                found = True
-                line = match.group(1) + str(int(match.group(3)) + ROW) + match.group(4)
-            out.write(line)
-    if not found:
+    found = edit_component(source, target, macro, lambda x, y, orientation: (x, y + ROW, orientation))
+    if found is None:
         print(f"macro_row.py: no placed component {macro} in {source}", file=sys.stderr)
         return 1
     print(f"{macro} has")
