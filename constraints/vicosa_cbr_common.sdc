@@ -3,8 +3,19 @@
 set_units -time ps -capacitance fF
 
 # clk_root
-create_clock -name clk_root -period 888.89 [get_ports clk_root]
-set_clock_uncertainty -setup 27 [get_clocks clk_root]
+# A speed grade sets clk_root_period in a file read ahead of the mode's
+# (constraints/vicosa_cbr_1250.sdc); releases 1.0 to 2.0 run at 1,125 MHz.
+# Every other figure that follows the period is derived from it here and
+# in the mode files: the divided periods, setup uncertainty at 3% of each
+# clock's period (rounded to the picosecond) and the one-period bounds.
+if {![info exists clk_root_period]} {
+  set clk_root_period 888.89
+}
+proc setup_uncertainty {period} {
+  expr {round(0.03 * $period)}
+}
+create_clock -name clk_root -period $clk_root_period [get_ports clk_root]
+set_clock_uncertainty -setup [setup_uncertainty $clk_root_period] [get_clocks clk_root]
 set_clock_uncertainty -hold 8 [get_clocks clk_root]
 
 # clk_d2 and clk_d4
@@ -12,12 +23,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk_root]
 # generated clock on the register output itself stops the clock tree builder.
 create_generated_clock -name clk_d2 -source [get_ports clk_root] -divide_by 2 \
   [get_pins u_clock_reset/u_buffer_d2/u_cell/Y]
-set_clock_uncertainty -setup 53 [get_clocks clk_d2]
+set_clock_uncertainty -setup [setup_uncertainty [expr {2 * $clk_root_period}]] [get_clocks clk_d2]
 set_clock_uncertainty -hold 8 [get_clocks clk_d2]
 
 create_generated_clock -name clk_d4 -source [get_ports clk_root] -divide_by 4 \
   [get_pins u_clock_reset/u_buffer_d4/u_cell/Y]
-set_clock_uncertainty -setup 107 [get_clocks clk_d4]
+set_clock_uncertainty -setup [setup_uncertainty [expr {4 * $clk_root_period}]] [get_clocks clk_d4]
 set_clock_uncertainty -hold 8 [get_clocks clk_d4]
 
 # hclk

@@ -53,7 +53,7 @@ set_output_delay {*}$scan_clk_outside -min 0 [get_ports scan_out[*]]
 # the datapath reset state in hclk. We bound it by one clk_root period, the
 # fastest domain it reaches, and leave out hold, as for any input that is not
 # in step with a clock.
-set_max_delay 888.89 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_root_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn into clk_root
@@ -61,7 +61,7 @@ set_false_path -hold -from [get_ports rst_n]
 # which is asynchronous to hclk. The path starts at the fabric's hclk edge, so
 # the bound is the AHB input budget plus one clk_root period. Hold is left out
 # by the hclk to clk_root entry below.
-set_max_delay 2888.89 -ignore_clock_latency -from [get_ports hresetn] \
+set_max_delay [expr {2000 + $clk_root_period}] -ignore_clock_latency -from [get_ports hresetn] \
   -to [get_pins u_clock_reset/u_reset_cfg/stage*/RESETN]
 
 # hclk into clk_root
@@ -69,14 +69,14 @@ set_max_delay 2888.89 -ignore_clock_latency -from [get_ports hresetn] \
 # a two-register synchronizer on clk_root, and the transfer register holds
 # still until the acknowledge returns. Each bit needs only to arrive within
 # one clk_root period of the request, and there is no hold relation.
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_root]
+set_max_delay $clk_root_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_root]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_root]
 
 # clk_root into hclk
 # The acknowledges, the counter snapshot and the CMD handshake return the same
 # way through two-register synchronizers on hclk, with the snapshot held until
 # the request drops, so the same one-period bound applies.
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_root] -to [get_clocks hclk]
+set_max_delay $clk_root_period -ignore_clock_latency -from [get_clocks clk_root] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk_root] -to [get_clocks hclk]
 
 # scan ports in functional mode

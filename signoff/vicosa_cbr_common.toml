@@ -1,13 +1,7 @@
-# Vicosa-CBR sign-off: modes, macros, scan, structure and crossings, shared by
-# release 1.0, its ECO releases and the compact derivative
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vicosa_cbr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vicosa_cbr_shift.sdc"]
+# Vicosa-CBR sign-off: macros, scan, structure and crossings, shared by
+# release 1.0, its ECO releases, the compact derivative and its speed grade.
+# Each configuration names its own modes, since a grade reads its clock
+# period ahead of the mode's constraints.
 
 # macros, each with its own model
 [[macro]]

@@ -11,3 +11,12 @@ results = "build/vicosa_cbr_compact/results"
 synth = "$results/1_synth.v"
 def = "$results/5_3_fill.def"
 gds = "$results/6_final.gds"
+
+# modes, at release 1.0's clock period
+[[mode]]
+name = "func"
+sdc = ["constraints/vicosa_cbr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vicosa_cbr_shift.sdc"]

@@ -16,6 +16,15 @@ synth = "$results/1_synth_eco.v"
 def = "$results/5_3_fill.def"
 gds = "$results/6_final.gds"
 
+# modes, at release 1.0's clock period
+[[mode]]
+name = "func"
+sdc = ["constraints/vicosa_cbr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vicosa_cbr_shift.sdc"]
+
 # the frozen check's exceptions as the ECO stage lists them
 [[rebuilt]]
 committed = "signoff/vicosa_cbr_eco_frozen.toml"
