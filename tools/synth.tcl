@@ -27,6 +27,11 @@ set_keep_hierarchy -all -across
 set_flatten_separator /
 
 read_rtl -top $design {*}$::env(RTL_FILES)
+# The grade's period file sets a global variable, and read_sdc sees only
+# copies of the script's own globals, so the script reads it first.
+foreach file $grade_sdc {
+  source $file
+}
 read_sdc -read_dir /opt/signoff constraints/vicosa_cbr_func.sdc
 
 # A constraint that fails here is only a warning, so at least every clock
