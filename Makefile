@@ -12,8 +12,6 @@ LOGS    := $(BUILD)/logs
 STAMPS  := $(BUILD)/stamps
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-FUNC_SDC  := constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_func.sdc /opt/signoff/sdc.tcl
-SHIFT_SDC := constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_shift.sdc /opt/signoff/sdc.tcl
 LIBERTY_FILES := $(shell echo 'source flow/settings.tcl; puts $$liberty_files' | tclsh)
 KIT_FILES := $(LIBERTY_FILES) \
              $(shell echo 'source flow/settings.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh) \
@@ -22,8 +20,17 @@ KIT_FILES := $(LIBERTY_FILES) \
 # A derivative builds in its own folder with its settings file read over
 # flow/settings.tcl (FLOW_VARIANT=compact reads flow/compact.tcl).
 FLOW_VARIANT ?=
-VARIANT_SETTINGS := $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl)
+# A grade's settings file may read a derivative's first (source flow/NAME.tcl).
+VARIANT_SETTINGS := $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl \
+  $(shell sed -n 's|^source \(flow/[a-z0-9_]*\.tcl\)$$|\1|p' flow/$(FLOW_VARIANT).tcl))
 export FLOW_VARIANT
+
+# The settings name the file that sets the grade's clock period, read ahead
+# of each mode's constraints.
+GRADE_SDC := $(shell echo 'set ::env(FLOW_VARIANT) "$(FLOW_VARIANT)"; source flow/settings.tcl; puts $$grade_sdc' | tclsh)
+CLK_ROOT_PERIOD := $(shell sed -n 's/^set clk_root_period //p' $(GRADE_SDC))
+FUNC_SDC  := $(GRADE_SDC) constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_func.sdc /opt/signoff/sdc.tcl
+SHIFT_SDC := $(GRADE_SDC) constraints/$(DESIGN)_common.sdc constraints/$(DESIGN)_shift.sdc /opt/signoff/sdc.tcl
 LAYOUT_COMMON := flow/settings.tcl $(VARIANT_SETTINGS) flow/common.tcl $(KIT_FILES)
 
 include tools/tools.mk
@@ -178,10 +185,12 @@ SIGNOFF_JOBS ?= 8
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci
 
-# Release 1.0's layout stages are left to make signoff, whose byte
-# comparison shows that they have not moved; the derivative's run here.
-CI_STEPS := ci-signoff signoff_eco_ci signoff_compact_ci xcheck_rtl xcheck_fault \
-  compact_place compact_equiv compact_scan_chains compact_early compact_check
+# The layout stages of releases 1.0 and 2.0 are left to make signoff,
+# whose byte comparison shows that they have not moved; the 1,250 MHz
+# grade's run here, and the four-state check and the long quiet run on the
+# patched RTL that releases 1.1 to 3.0 ship.
+CI_STEPS := ci-signoff signoff_eco_ci signoff_compact_ci signoff_grade_ci xcheck_rtl xcheck_fault \
+  grade_xcheck_rtl grade_quiet_test grade_place grade_equiv grade_scan_chains grade_early grade_check
 
 ci:
 	@for step in $(CI_STEPS); do \
@@ -217,17 +226,18 @@ include flow/route.mk
 include chip/chip.mk
 
 # full sign-off of release 1.0, after the project's own checks of the final
-# layout and netlist, then of the release 1.1 ECO on its routed database,
-# then of the release 2.0 derivative (SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv). Only SIGNOFF PASS lets each pass. Releases 1.0 and 1.1
-# must also come out byte for byte as their release runs built them, since
-# a setting of the derivative that leaked into them would still sign off.
+# layout and netlist, then of the release 1.1 ECO on its routed database, of
+# the release 2.0 derivative and of its release 3.0 speed grade
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). Only SIGNOFF PASS lets
+# each pass. Releases 1.0, 1.1 and 2.0 must also come out byte for byte as
+# their release runs built them, since a setting of a later release that
+# leaked into them would still sign off.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff_release release_sums
-signoff: signoff_release signoff_eco release_sums signoff_compact
+signoff: signoff_release signoff_eco signoff_compact release_sums signoff_grade
 
-release_sums: signoff_release signoff_eco
+release_sums: signoff_release signoff_eco signoff_compact
 	sha256sum --strict -c signoff/releases.sha256
 
 signoff_release: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush \
@@ -252,4 +262,7 @@ include eco/eco.mk
 
 # release 2.0, the compact derivative of release 1.1
 include flow/compact.mk
+
+# release 3.0, the 1,250 MHz grade of release 2.0
+include flow/1250.mk
 endif

@@ -25,6 +25,9 @@ foreach line [split [string trim [read $table]] \n] {
 }
 close $table
 
+foreach file $grade_sdc {
+  read_sdc $file
+}
 read_sdc chip/vicosa_cbr_chip.sdc
 
 source chip/port_groups.tcl

@@ -7,7 +7,8 @@
 set_units -time ps -capacitance fF
 
 # chip clocks into the block
-create_clock -name clk_root -period 888.89 [get_ports clk_root]
+# chip/chip_sta.tcl reads the grade's period file first.
+create_clock -name clk_root -period $clk_root_period [get_ports clk_root]
 create_clock -name hclk -period 4000 [get_ports hclk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks {clk_root hclk scan_clk}]
@@ -36,8 +37,12 @@ if {$chip_mode eq "func"} {
 }
 
 # uncertainty, as the block's own clocks
-foreach {clock setup} {clk_root 27 clk_d2 53 clk_d4 107 clk_root_outside 27 hclk 120 hclk_outside 120
-                       scan_clk 300 scan_clk_outside 300} {
+# Setup takes 3% of each clock's period, to the picosecond.
+set root_setup [expr {round(0.03 * $clk_root_period)}]
+set d2_setup [expr {round(0.06 * $clk_root_period)}]
+set d4_setup [expr {round(0.12 * $clk_root_period)}]
+foreach {clock setup} [list clk_root $root_setup clk_d2 $d2_setup clk_d4 $d4_setup clk_root_outside $root_setup \
+                         hclk 120 hclk_outside 120 scan_clk 300 scan_clk_outside 300] {
   set found [get_clocks -quiet $clock]
   if {[llength $found]} {
     set_clock_uncertainty -setup $setup $found
@@ -57,8 +62,8 @@ if {$chip_mode eq "func"} {
   set_multicycle_path -hold -end 3 -from [get_clocks clk_d4] -to [get_clocks clk_root]
   set_multicycle_path -setup -start 4 -from [get_clocks clk_root] -to [get_clocks clk_d4]
   set_multicycle_path -hold -start 3 -from [get_clocks clk_root] -to [get_clocks clk_d4]
-  set_clock_uncertainty -setup 53 -from [get_clocks clk_d2] -to [get_clocks clk_root]
-  set_clock_uncertainty -setup 107 -from [get_clocks clk_d4] -to [get_clocks clk_root]
+  set_clock_uncertainty -setup $d2_setup -from [get_clocks clk_d2] -to [get_clocks clk_root]
+  set_clock_uncertainty -setup $d4_setup -from [get_clocks clk_d4] -to [get_clocks clk_root]
 }
 
 # scan_out in functional mode

@@ -3,13 +3,13 @@
 set_units -time ps -capacitance fF
 
 # clk_root
-# A speed grade sets clk_root_period in a file read ahead of the mode's
-# (constraints/vicosa_cbr_1250.sdc); releases 1.0 to 2.0 run at 1,125 MHz.
-# Every other figure that follows the period is derived from it here and
-# in the mode files: the divided periods, setup uncertainty at 3% of each
-# clock's period (rounded to the picosecond) and the one-period bounds.
+# Each speed grade sets clk_root_period in a file read ahead of the mode's
+# (constraints/vicosa_cbr_1125.sdc, constraints/vicosa_cbr_1250.sdc). The
+# figures that follow the period are derived from it here and in the mode
+# files: the divided periods, setup uncertainty at 3% of each clock's period
+# (to the picosecond) and the one-period bounds.
 if {![info exists clk_root_period]} {
-  set clk_root_period 888.89
+  error "constraints: no clk_root_period; read the grade's period file first"
 }
 proc setup_uncertainty {period} {
   expr {round(0.03 * $period)}

@@ -6,6 +6,9 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set sdc_file constraints/${design}_${mode}.sdc
+# A planted fault times a layout at another period (PERIOD_SDC).
+set period_sdc [expr {[info exists ::env(PERIOD_SDC)] ? $::env(PERIOD_SDC) : $grade_sdc}]
+set sdc_files [list {*}$period_sdc $sdc_file]
 
 foreach file $liberty_files {
   read_liberty $file
@@ -17,10 +20,14 @@ foreach file $liberty_files {
 # untimed. An endpoint that only an asynchronous reset reaches, which a
 # set_max_delay bounds (shift mode has two), counts as timed, as at sign-off.
 proc read_constraints {} {
-  tee -quiet -variable read_log [list read_sdc $::sdc_file]
+  set read_log ""
+  foreach file $::sdc_files {
+    tee -quiet -variable file_log [list read_sdc $file]
+    append read_log $file_log
+  }
   set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $read_log]
   if {[llength $warnings]} {
-    error "constraints: $::sdc_file did not read cleanly:\n[join $warnings \n]"
+    error "constraints: $::sdc_files did not read cleanly:\n[join $warnings \n]"
   }
 
   tee -quiet -variable setup_log {check_setup -verbose -no_clock -generated_clocks -loops}

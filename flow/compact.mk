@@ -9,7 +9,7 @@ COMPACT_LOGS    := $(COMPACT_BUILD)/logs
 COMPACT_CONFIG  := signoff/$(COMPACT_NAME).toml
 
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(ECO_RTL)" FLOW_VARIANT=compact \
-  XCHECK_TB=$(ECO_SOURCE)/tb/$(DESIGN)_xcheck_tb.sv EARLY_CONFIG=$(COMPACT_CONFIG) EARLY_OUT=build/signoff_compact_early
+  XCHECK_TB=$(ECO_SOURCE)/tb/$(DESIGN)_xcheck_tb.sv QUIET_TB_DIR=$(ECO_SOURCE)/tb EARLY_CONFIG=$(COMPACT_CONFIG) EARLY_OUT=build/signoff_compact_early
 
 .PHONY: compact_checks signoff_compact signoff_compact_ci
 

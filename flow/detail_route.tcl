@@ -23,14 +23,15 @@ if {$antennas > 0} {
 }
 
 # The database is written ahead of extraction, which drops the router's
-# patches.
-save_stage 5_2_route
+# patches. A grade that repairs hold on the routes names its own stage.
+set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "5_2_route"}]
+save_stage $stage
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/5_2_route.spef
+write_spef $results_dir/$stage.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $results_dir/5_2_route.spef
+  read_spef -corner $corner $results_dir/$stage.spef
 }
 set summary [open $reports_dir/5_2_route.txt w]
 puts $summary [slack_summary]

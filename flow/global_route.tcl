@@ -27,9 +27,19 @@ puts $summary [slack_summary]
 # Setup repair keeps every buffer, because this session sees functional mode
 # alone and would take out the hold buffers that the shift stage put on
 # paths with setup slack to spare here (div_sync into the divider, say).
+# It runs only where some setup slack is negative. On a design that meets
+# every clock here it resized thousands of cells for area and slack alone,
+# and the legalisation after it crowded a bank channel until one gcell edge
+# over the SRAMs overflowed.
+set worst_setup [lmap path [find_timing_paths -path_delay max -scene ss -sort_by_slack -group_path_count 1] {
+  get_property $path slack
+}]
+set setup_misses [expr {[llength $worst_setup] && [tcl::mathfunc::min {*}$worst_setup] < 0}]
 global_route -start_incremental
 repair_electrical
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+if {$setup_misses} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
@@ -70,6 +80,14 @@ foreach line $over {
 }
 close $summary
 report_design_area >> $report
+
+# worst slack by class of paths, for the run records
+source flow/path_classes.tcl
+set classes [open $reports_dir/5_1_classes.txt w]
+puts $classes "on global routes, after repair\n"
+puts $classes [path_class_table ss max]\n
+puts $classes [path_class_table ff min]
+close $classes
 if {[llength $over]} {
   error "global route: [llength $over] gcell edges over the derated capacity after repair\n[join $over \n]"
 }

@@ -2,7 +2,7 @@
 # routing, fill and GDS. Included by the Makefile, whose variables it uses.
 
 FAST_LIBERTY_FILES := $(subst _SS_,_FF_,$(LIBERTY_FILES))
-ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl $(FAST_LIBERTY_FILES)
+ROUTE_COMMON := $(LAYOUT_COMMON) flow/corners.tcl flow/path_classes.tcl $(FAST_LIBERTY_FILES)
 
 .PHONY: scan_chains cts repair route_global route_detail route_timing fill gds netlist_final check_final clock_report clock_report_route
 
@@ -69,11 +69,39 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt
 	$(PNR) -log $(LOGS)/5_1_grt.log flow/global_route.tcl
 
 # detailed route and antenna repair
+# A grade with a routed hold margin in its settings routes to 5_2_1_detail
+# and repairs hold on the extracted routes, functional mode first, then
+# shift; the last of these is its 5_2_route.
+ROUTED_HOLD := $(shell echo 'set ::env(FLOW_VARIANT) "$(FLOW_VARIANT)"; source flow/settings.tcl; puts $$routed_hold_margin' | tclsh)
+
+ifeq ($(ROUTED_HOLD),)
 $(STAMPS)/5_2_route: FORCE $(RESULTS)/5_1_grt.odb
 	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_COMMON) $(FUNC_SDC)
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(PNR) -log $(LOGS)/5_2_route.log flow/detail_route.tcl
+else
+$(STAMPS)/5_2_1_detail: FORCE $(RESULTS)/5_1_grt.odb
+	@$(STAMP) $@ $(RESULTS)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/5_2_1_detail.odb: $(STAMPS)/5_2_1_detail
+	ROUTE_STAGE=5_2_1_detail $(PNR) -log $(LOGS)/5_2_1_detail.log flow/detail_route.tcl
+
+$(STAMPS)/5_2_2_hold_func: FORCE $(RESULTS)/5_2_1_detail.odb
+	@$(STAMP) $@ $(RESULTS)/5_2_1_detail.odb $(RESULTS)/5_2_1_detail.spef flow/route_hold.tcl $(ROUTE_COMMON) \
+	  $(FUNC_SDC)
+
+$(RESULTS)/5_2_2_hold_func.odb: $(STAMPS)/5_2_2_hold_func
+	MODE=func HOLD_START=5_2_1_detail HOLD_STAGE=5_2_2_hold_func $(PNR) -log $(LOGS)/5_2_2_hold_func.log \
+	  flow/route_hold.tcl
+
+$(STAMPS)/5_2_route: FORCE $(RESULTS)/5_2_2_hold_func.odb
+	@$(STAMP) $@ $(RESULTS)/5_2_2_hold_func.odb $(RESULTS)/5_2_2_hold_func.spef flow/route_hold.tcl \
+	  $(ROUTE_COMMON) $(SHIFT_SDC)
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route
+	MODE=shift HOLD_START=5_2_2_hold_func HOLD_STAGE=5_2_route $(PNR) -log $(LOGS)/5_2_route.log flow/route_hold.tcl
+endif
 
 # clock tree report on the extracted routes
 $(STAMPS)/5_4_clock_%: FORCE $(RESULTS)/5_2_route.odb
@@ -88,8 +116,11 @@ $(REPORTS)/5_4_clock_%.rpt: $(STAMPS)/5_4_clock_%
 $(STAMPS)/5_5_timing_%: FORCE $(RESULTS)/5_2_route.odb
 	@$(STAMP) $@ $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/route_timing.tcl $(ROUTE_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
 
+# The report is written beside the target and copied to it only when no
+# slack in the mode is negative.
 $(REPORTS)/5_5_timing_%.rpt: $(STAMPS)/5_5_timing_%
 	MODE=$* $(PNR) -log $(LOGS)/5_5_timing_$*.log flow/route_timing.tcl
+	cp $(REPORTS)/5_5_timing_$*.txt $@
 
 # fill
 $(STAMPS)/5_3_fill: FORCE $(RESULTS)/5_2_route.odb
@@ -173,5 +204,5 @@ $(VIEWS)/$(DESIGN)_clock_%.rpt: $(REPORTS)/5_4_clock_%.rpt | $(VIEWS)
 # views against the final layout and each other; the report is copied to
 # the target only when every check passes
 $(REPORTS)/7_views.rpt: $(VIEW_FILES) scripts/check_views.py
-	python3 scripts/check_views.py $(VIEWS) $(RESULTS) $(REPORTS)/7_views.txt
+	python3 scripts/check_views.py --period $(CLK_ROOT_PERIOD) $(VIEWS) $(RESULTS) $(REPORTS)/7_views.txt
 	cp $(REPORTS)/7_views.txt $@

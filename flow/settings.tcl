@@ -79,10 +79,20 @@ set clock_cells {
   u_clock_reset/u_scan_delay/*
 }
 
+# constraints
+# the file that sets the grade's clock period, read ahead of each mode's
+set grade_sdc constraints/vicosa_cbr_1125.sdc
+
 # outline
 # die_size is fixed at RTL freeze from the two figures above it.
+# The floorplan check holds placement to placed_utilization_max, and the
+# final check the routed cells and macros to routed_utilization_max (the
+# routability bound for about 108,000 cells routed on M1 to M7) and the
+# SLVT cells to slvt_share_max of the logic cells.
 set target_utilization 0.53
 set placed_utilization_max 0.65
+set routed_utilization_max 0.70
+set slvt_share_max 0.35
 set aspect_ratio 1.6
 set die_size {255.096 160.920}
 set core_margin 2.16
@@ -108,6 +118,12 @@ set rows_over_banks 1
 # Release 1.0 leaves a scan input that meets one flop without a port
 # buffer; repair in its later stages buffered such ports.
 set scan_input_buffers 0
+
+# routing
+# A grade may repair hold once more on the routed database, in each mode,
+# to this margin (ps). Releases 1.0 to 2.0 leave it empty and repair hold
+# on placement estimates only.
+set routed_hold_margin {}
 
 # power grid
 # pitch of the M8 and M9 mesh, whose M9 straps are the supply pins

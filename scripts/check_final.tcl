@@ -45,8 +45,8 @@ foreach inst [$block getInsts] {
 set logic [dict get $count logic]
 set slvt [dict get $count slvt]
 
-# threshold mix
-set max_slvt_share 0.35
+# threshold mix, against the level's ceiling in its settings
+set max_slvt_share $slvt_share_max
 set faults {}
 if {$logic == 0} {
   lappend faults "no logic cells in $def_file"
@@ -55,9 +55,8 @@ if {$logic == 0} {
 }
 result "slvt share" $faults "$slvt of $logic logic cells are SLVT ([percent $slvt $logic], [percent [dict get $area slvt] [dict get $area logic]] of their area), at most [percent $max_slvt_share 1]"
 
-# utilization
-# Routability bound for about 108,000 cells routed on M1 to M7
-set max_utilization 0.70
+# utilization, against the level's routed ceiling in its settings
+set max_utilization $routed_utilization_max
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set standard_area 0.0
 foreach kind {logic tap endcap decap} {

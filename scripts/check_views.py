@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Check the hand-off views of the final layout against it and each other.
 
-Usage: check_views.py VIEWS_DIR RESULTS_DIR REPORT
+Usage: check_views.py [--period PS] VIEWS_DIR RESULTS_DIR REPORT
+
+PS is the grade's clk_root period (888.89 unless given).
 
 Exits 0 when every check passes, 1 when one fails or a file can't be read.
 """
@@ -14,7 +16,6 @@ import sys
 DESIGN = "vicosa_cbr"
 MODES = ("func", "shift")
 CORNERS = ("ss", "tt", "ff")
-PERIOD_PS = 888.89
 SIGNAL_LAYERS = {"M4", "M5"}
 SUPPLY_LAYER = "M9"
 COPIES = {
@@ -217,10 +218,15 @@ def short(names):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: check_views.py VIEWS_DIR RESULTS_DIR REPORT", file=sys.stderr)
+    arguments = sys.argv[1:]
+    period_ps = 888.89
+    if arguments[:1] == ["--period"] and len(arguments) > 1:
+        period_ps = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        print("usage: check_views.py [--period PS] VIEWS_DIR RESULTS_DIR REPORT", file=sys.stderr)
         return 2
-    views, results, report = (pathlib.Path(argument) for argument in sys.argv[1:])
+    views, results, report = (pathlib.Path(argument) for argument in arguments)
     lines, failed = [], 0
 
     def result(name, faults, detail):
@@ -283,7 +289,7 @@ def main():
                                   f"ports without a pin: {short(ports - lib_ports) or 'none'}")
                 if not clock_to_output or "clk_root" not in tree or "clk_root" not in period:
                     faults.append("no clock-to-output arc, or no clk_root tree delay or period")
-                elif period["clk_root"] > PERIOD_PS:
+                elif period["clk_root"] > period_ps:
                     faults.append(f"clk_root minimum period {period['clk_root']:.1f} ps")
                 result(f"view {mode} {corner}", faults,
                        f"{len(lib_ports)} pins, {len(clock_to_output)} outputs with clock arcs")
@@ -314,11 +320,11 @@ def main():
         for mode in MODES:
             text = (views / f"{DESIGN}_{mode}.sdc").read_text()
             faults = []
-            if not re.search(r"create_clock -name clk_root -period 888\.890 ", text):
-                faults.append("no clk_root at 888.890 ps")
+            if not re.search(rf"create_clock -name clk_root -period {period_ps:.3f} ".replace(".", r"\."), text):
+                faults.append(f"no clk_root at {period_ps:.3f} ps")
             if "set_driving_cell" not in text or "set_input_delay" not in text:
                 faults.append("no drivers or no input budgets")
-            result(f"constraints {mode}", faults, "clk_root at 888.890 ps, drivers and port budgets present")
+            result(f"constraints {mode}", faults, f"clk_root at {period_ps:.3f} ps, drivers and port budgets present")
 
         # copies of the final layout
         faults = [view for view, source in COPIES.items()

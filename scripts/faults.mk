@@ -7,7 +7,8 @@
 # set FAULTS outside BUILD when BUILD holds a kept set.
 FAULTS ?= $(BUILD)/faults
 FAULT_RESULTS := $(RESULTS)
-FAULT_NAMES := macro_orientation macro_row pin_pitch macro_halo slvt_share utilization clock_insertion view_corners equivalence
+FAULT_NAMES := macro_orientation macro_row pin_pitch macro_halo slvt_share utilization clock_insertion route_timing \
+  view_corners equivalence
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: check_faults $(addprefix fault_,$(FAULT_NAMES))
@@ -102,6 +103,17 @@ $(FAULTS)/clock_insertion.verdict: FORCE
 	  CLOCK_PARASITICS=$(FAULT_RESULTS)/5_2_route.spef $(PNR) -log $(FAULTS)/clock_insertion/check.log scripts/clock_report.tcl,\
 	  $(FAULTS)/clock_insertion/clock_func.txt,^FAILED)
 
+# route timing
+# The routed layout is timed with clk_root at 700 ps, which no release meets,
+# and the stage must stop on the negative setup slack in functional mode.
+FAULT_PERIOD_SDC := tests/cases/period_700.sdc
+
+$(FAULTS)/route_timing.verdict: FORCE
+	$(call catch,route_timing,test -f $(FAULT_RESULTS)/5_2_route.odb && echo 'negative slack in func mode',\
+	  MODE=func PERIOD_SDC=$(FAULT_PERIOD_SDC) RESULTS_DIR=$(FAULT_RESULTS) REPORTS_DIR=$(FAULTS)/route_timing \
+	  $(PNR) -log $(FAULTS)/route_timing/check.log flow/route_timing.tcl,\
+	  $(FAULTS)/route_timing/check.log,route timing: negative slack)
+
 # hand-off views
 # The fast functional view is written again with the slow corner loaded
 # beside it, and stands among links to the views of make views.
@@ -113,7 +125,7 @@ $(FAULTS)/view_corners.verdict: FORCE
 	  && MODE=func RESULTS_DIR=$(FAULT_RESULTS) FAULT_VIEW=$(FAULTS)/view_corners/views/$(DESIGN)_func_ff.lib \
 	  $(PNR) -log $(FAULTS)/view_corners/plant.txt tests/faults/view_two_corners.tcl > /dev/null \
 	  && echo 'FAIL corner order func',\
-	  python3 scripts/check_views.py $(FAULTS)/view_corners/views $(FAULT_RESULTS) $(FAULTS)/view_corners/check.txt,\
+	  python3 scripts/check_views.py --period $(CLK_ROOT_PERIOD) $(FAULTS)/view_corners/views $(FAULT_RESULTS) $(FAULTS)/view_corners/check.txt,\
 	  $(FAULTS)/view_corners/check.txt,^FAILED)
 
 # equivalence, whose commands stand with the tools

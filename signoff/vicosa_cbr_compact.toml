@@ -12,11 +12,11 @@ synth = "$results/1_synth.v"
 def = "$results/5_3_fill.def"
 gds = "$results/6_final.gds"
 
-# modes, at release 1.0's clock period
+# modes, with the grade's clock period read ahead of each mode's constraints
 [[mode]]
 name = "func"
-sdc = ["constraints/vicosa_cbr_func.sdc"]
+sdc = ["constraints/vicosa_cbr_1125.sdc", "constraints/vicosa_cbr_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vicosa_cbr_shift.sdc"]
+sdc = ["constraints/vicosa_cbr_1125.sdc", "constraints/vicosa_cbr_shift.sdc"]
