@@ -145,3 +145,25 @@ proc repair_electrical {} {
   set_case_analysis 0 [get_ports $::scan_enable_port]
 }
 
+# gcell edges over the derated capacity in a congestion report, which the
+# router writes only when some edge is over. An entry that the pattern
+# misses stops the stage.
+proc edges_over {file} {
+  if {![file exists $file]} {
+    return {}
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set entries [regexp -all -inline {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = ([^\n]*) on} $text]
+  if {[llength $entries] / 4 != [regexp -all {violation type} $text]} {
+    error "global route: unread entries in $file"
+  }
+  set over {}
+  foreach {- capacity usage box} $entries {
+    if {$usage > $capacity} {
+      lappend over "$usage on $capacity at $box"
+    }
+  }
+  return $over
+}

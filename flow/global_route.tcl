@@ -50,28 +50,7 @@ puts $summary "\non global routes, after repair"
 puts $summary [slack_summary]
 
 # gcell edges over the derated capacity
-# Only the routes after repair are judged. An entry that the pattern misses
-# stops the stage as well.
-proc edges_over {file} {
-  if {![file exists $file]} {
-    return {}
-  }
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  set entries [regexp -all -inline {capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = ([^\n]*) on} $text]
-  if {[llength $entries] / 4 != [regexp -all {violation type} $text]} {
-    error "global route: unread entries in $file"
-  }
-  set over {}
-  foreach {- capacity usage box} $entries {
-    if {$usage > $capacity} {
-      lappend over "$usage on $capacity at $box"
-    }
-  }
-  return $over
-}
-
+# Only the routes after repair are judged.
 set before [edges_over [lindex $congestion_reports 0]]
 set over [edges_over [lindex $congestion_reports 1]]
 puts $summary "\ngcell edges over the derated capacity: [llength $before] before repair, [llength $over] after"

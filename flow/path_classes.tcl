@@ -4,7 +4,8 @@
 # start or end pin must match. A path goes to the first class that takes it.
 
 set path_classes {
-  {"merge loop"                  clk_root clk_root {^u_merge/} {^u_merge/}}
+  {"merge pick loop"             clk_root clk_root {^u_merge/} {^u_merge/entry_in_order}}
+  {"other merge engine"          clk_root clk_root {^u_merge/} {^u_merge/}}
   {"bank crossbar, write data"   clk_root clk_root {} {^u_(buffer|writer[01])/}}
   {"AHB-Lite, counters"          clk_root clk_root {} {^u_(csr|ahb)/}}
   {"other clk_root"              clk_root clk_root {} {}}
