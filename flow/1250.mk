@@ -24,6 +24,17 @@ grade_checks: $(ECO_SOURCE)/design.json
 	$(GRADE_MAKE) gds route_timing clock_report_route check_final netlist_final check_views chip_views \
 	  scan_flush xcheck_netlist
 	python3 eco/port_timing.py $(COMPACT_BUILD)/chip_views $(GRADE_BUILD)/chip_views > $(GRADE_BUILD)/reports/port_timing.txt
+	$(MAKE) --no-print-directory grade_drop_in
+
+# The chip takes the grade's abstract in place of release 2.0's, so both
+# must be the same file, and so must the pin tables.
+GRADE_DROP_IN_FROM ?= $(COMPACT_BUILD)/views
+
+.PHONY: grade_drop_in
+grade_drop_in:
+	cmp $(GRADE_DROP_IN_FROM)/$(DESIGN).lef $(GRADE_BUILD)/views/$(DESIGN).lef
+	cmp $(GRADE_DROP_IN_FROM)/$(DESIGN)_pins.csv $(GRADE_BUILD)/views/$(DESIGN)_pins.csv
+	@echo "grade_drop_in: abstract and pin table equal to release 2.0's"
 
 # sign-off of the grade; only SIGNOFF PASS lets the target pass
 signoff_grade: grade_checks

@@ -24,4 +24,4 @@ sdc = ["constraints/vicosa_cbr_1250.sdc", "constraints/vicosa_cbr_shift.sdc"]
 # The workload runs clk_root at the grade's period; the bench takes it as a
 # plusarg and the other runs keep the design's 888.9 ps.
 [power]
-workload = "test=workload +seed=1 +period_ns=0.8"
+workload = "test=workload,seed=1 +period_ns=0.8"
