@@ -29,6 +29,21 @@ vicosa_cbr-eco1,setup_slack_ns,0.057312
 vicosa_cbr-eco1,synth_cells,97614
 vicosa_cbr-eco1,timed_endpoints,100464
 vicosa_cbr-eco1,wire_length_um,747971
+vicosa_cbr_1250,bench_commits_per_cycle,1
+vicosa_cbr_1250,bench_latency_cycles,28
+vicosa_cbr_1250,cell_area_um2,17645.6
+vicosa_cbr_1250,core_area_um2,34422.7
+vicosa_cbr_1250,die_area_um2,36089.7
+vicosa_cbr_1250,excepted_endpoints,6352
+vicosa_cbr_1250,exceptions,17
+vicosa_cbr_1250,hold_slack_ns,0.01083
+vicosa_cbr_1250,max_delays_ns,20.6
+vicosa_cbr_1250,period_ns,0.8
+vicosa_cbr_1250,power_mw,128.421
+vicosa_cbr_1250,setup_slack_ns,0.038012
+vicosa_cbr_1250,synth_cells,97396
+vicosa_cbr_1250,timed_endpoints,100464
+vicosa_cbr_1250,wire_length_um,697109
 vicosa_cbr_compact,bench_commits_per_cycle,1
 vicosa_cbr_compact,bench_latency_cycles,28
 vicosa_cbr_compact,cell_area_um2,17383.1
