@@ -391,3 +391,198 @@ pins; the denser M8 and M9 mesh costs no track on M1 to M7.
      - ``integration.rst`` gives the derivative's views, what changed and
        what did not.
      - ``make compact_check_views``, ``make compact_chip_views``
+
+Release 3.0 review
+------------------
+
+The plan of the 1,250 MHz grade (``plan.rst``, 1,250 MHz grade) was
+reviewed after its trial and layout H, from the requirements, the grade's
+limits against release 2.0's, the plan, the constraints and flow settings,
+``runs/1250-1.rst`` and the reports of layout H and of release 2.0. The
+review recomputed the plan's figures by hand, timed layout H's routed
+database again with the flow's own constraints to read single paths, and
+read sign-off's timing and power runs on layout H. Findings F1 to F11
+follow. The review also found these sound: the period file and the figures
+that follow from it (24, 48 and 96 ps of setup uncertainty, the 800 and
+2,800 ps bounds); every budget of the table and every slack that it quotes;
+the parser's loss of 172.8 ps against 85.9 ps for ``clk_root``, and release
+1.0's -32.2 ps; the area table, whose rows add up to 109,283 and 113,742
+cells and 17,383.1 and 17,645.6 um2 (+1.5%); the merge engine's pick loop
+at +70.4 ps and the parser loop at +172.5 ps at SS; the restart of the
+divider from the ``div_sync`` register at the next raw edge (+239.6 ps into
+``count[1]``); hold after the routed rounds, where sign-off gives +10.8 ps
+at FF against the flow's +12.2 ps, no endpoint is more than 8.3 ps better
+in the flow than at sign-off, and TT (+20.2 ps) lies between SS and FF; the
+crossing holds at FF (+23.5 and +33.7 ps); the power and drop scaling
+(89.9 x 1,250/1,125 + 28.8 = 128.7 mW, 1.544 x 129/118.7 = 1.68%); and
+setup repair on global routes only where a slack is negative, which leaves
+releases 1.0 and 2.0 as they were (-145.9 and -90.0 ps before repair).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The grade's sign-off takes release 1.1's design description
+       (``build/vicosa_cbr_eco/source/design.json``), whose ``clk_root``
+       has a period of 0.88889 ns, so the bench, the gate runs and the
+       power workload all run at 1,125 MHz (``+period_ns=0.88889``).
+       Sign-off of layout H failed ``power`` on it (``period/clk_root``,
+       0.889 ns in the workload against 0.8 ns in the mode), and ``ir``
+       could not run without the power. The plan's 129 mW and 1.68% can't
+       be measured as configured.
+     - high
+     - The grade's sign-off configuration passes the workload the grade's
+       period (``power.workload`` with ``+period_ns=0.8``). The other bench
+       and gate runs keep release 1.1's design description and its
+       888.9 ps; the workload runs the grade's ratio of ``hclk`` to
+       ``clk_root`` (5 rather than 4.5) and must pass too.
+     - sign-off ``power`` and ``ir`` of the grade (``runs/1250-2.rst``)
+   * - F2
+     - The budget table leaves out the two classes with the least setup
+       margin. AHB-Lite and counters on ``clk_root`` have +31.0 ps routed
+       (+38.0 ps at sign-off), the worst path of layout H, and the
+       ``hclk`` into ``clk_root`` bound has +39.9 ps (+16.1 ps on global
+       routes). Both paths carry hold buffers of the shift repair after
+       the clock trees. ``u_reset_cfg/stage[1]`` to
+       ``u_csr/cfg_max_sdu[4]`` has seven on its D pin (``hold15314`` to
+       ``hold15320``, 280.7 ps at SS), and ``u_ahb/access_index[0]`` to
+       ``u_csr/access_rdata[31]`` has four (164.4 ps). They mend shift hold
+       from ``hclk`` registers such as ``u_ahb/copy_max_sdu[4]``, because
+       in shift the ``hclk`` tree's mean arrival is 119.8 ps (SS) and
+       73.0 ps (FF) ahead of ``clk_root``'s, and the timer checks those D
+       pins although ``scan_en`` holds the flops on SI.
+     - medium
+     - The plan's table gives both classes and the cause of the buffers. A
+       delay line on the ``scan_clk`` input of the ``hclk`` mux, as the
+       divided clocks have (finding R10), would give the functional paths
+       the time back, but it changes the RTL, which the grade does only for
+       a class that cannot close. Both meet, so the line is not added, and
+       the README lists it as open.
+     - ``5_5_classes_func.txt`` (AHB-Lite and counters, ``hclk`` into
+       ``clk_root``), sign-off ``slack``
+   * - F3
+     - The routed shift round judges the setup cost of its buffers in
+       shift alone, where the worst path has +4,397.9 ps, so
+       ``-setup_margin 0`` does not protect a functional path. On layout H
+       it cost 0.1 ps (+31.1 to +31.0 ps), but the shift repair after the
+       clock trees, which works the same way, put the buffers of F2 there.
+     - low
+     - The plan says that the shift round sees functional setup only
+       through the route-timing stage, which stops on any negative slack.
+     - functional route timing after the shift round
+       (``5_5_timing_func.txt``)
+   * - F4
+     - The 71% ceiling needs a global route over 70% with no overflow after
+       repair, but the global-route stage judged layout H at 23,919 um2
+       (69.5% of the core). The cells that took it to 24,085 and then
+       24,205 um2 (70.3%) came from the routed hold rounds, whose
+       incremental global route sets no layer adjustment (the 25% derate
+       is set only in ``flow/global_route.tcl``) and writes no congestion
+       report. No route over 70% was judged against the derated capacity.
+     - medium
+     - Each routed hold round routes its placement globally afresh at the
+       global-route stage's 25% derate and stops on any edge over. Layout
+       H's two rounds left none, and the plan cites that for the 71%.
+     - ``5_2_2_hold_func.txt`` and ``5_2_route.txt`` (``make
+       grade_route_detail``)
+   * - F5
+     - Nothing in the flow holds the 12 ps margin. A round may stop short
+       of it where a buffer would cost setup, and the route-timing stage
+       fails only below 0 ps. Layout G shows the risk (+5.8 ps in the flow,
+       +3.2 ps at sign-off). On layout H the margin held, but a round that
+       ended at +4 ps would pass the flow and, with a gap like layout F's
+       11.2 ps, fail sign-off at about -7 ps.
+     - low
+     - Each routed hold round stops when any clock's hold at SS or FF is
+       below ``routed_hold_margin`` after repair.
+     - ``5_2_2_hold_func.txt`` and ``5_2_route.txt``; layout H's rounds
+       ended at +12.2 ps
+   * - F6
+     - The merge loop's +35.8 ps (+33.3 ps on layout H's global routes) is
+       the worst path of all of ``u_merge``, which ends at
+       ``u_merge/watch_expired``, the loss timer's 20-bit subtract and
+       compare. That path could take another
+       cycle. The pick loop itself (``entry_in_order[15]`` to
+       ``entry_in_order[2]``) has +70.4 ps on layout H, and the worst path
+       into ``entry_in_order``, from the insertion compare
+       (``i2_port[6]``), +60.5 ps. The table's figure says nothing about
+       the loop that pipelining cannot split.
+     - low
+     - The class tables report the pick loop (paths into
+       ``entry_in_order``) apart from the rest of the merge engine, and the
+       plan quotes both.
+     - the class tables of global route and route timing
+   * - F7
+     - The plan says that the HEC is checked one stage later, but the
+       worst ``clk_d2`` path (``u_parser0/header[1][59]`` to
+       ``next_lane[9]``, +172.5 ps) runs from the header register through
+       the HEC syndrome (22 levels of XOR and XNOR, nearly all SLVT) into
+       ``kill``, ``active`` and ``found``. A HEC failure stops the pointer
+       in the same cycle, and that path takes 1,337 ps of the 1,552 ps
+       budget.
+     - low
+     - The plan describes the path as built and says that its margin rests
+       on SLVT cells there. The delineation rule is not changed.
+     - the parser class of route timing; the ``errors`` bench run if the
+       rule changes
+   * - F8
+     - The crossing budget by hand gives more OCV than the plan's 30 ps.
+       For ``u_parser0/sl_data[33]`` into ``u_writer0/cap_data[33]`` the
+       launch clock arrives at 294.3 and 341.2 ps (early and late) and the
+       capture clock at 269.2 and 313.0 ps, so the nominal skew of 26.7 ps
+       becomes 67.7 ps with OCV and 4.3 ps of common path. The gearbox pair
+       (``u_gearbox/xfer_valid`` into ``u_egress/out_word[15]``) goes from
+       13.6 to 52.3 ps. The spread is about 7.5% of the arrival, because
+       the slews carry the derate too, so at the 80 ps limit with
+       ``clk_root`` at 350 ps the gearbox keeps about 582 ps, not 594. The
+       report also contradicts two claims. The divider register, its buffer
+       and the mux put ``clk_d2`` 81.8 ps behind ``clk_root`` at the mux
+       outputs (162.5 against 80.7 ps, late at SS), its tree is only about
+       48 ps shorter, and so ``clk_d2`` arrives 29.5 ps after ``clk_root``
+       on average. The trees are slower than release 2.0's (287.6, 317.0
+       and 271.5 against 276.2, 308.8 and 248.9 ps at SS), not faster. The worst crossing skew is 47.0 ps in
+       shift (``clk_root`` into ``clk_d4``), not 33.7 ps.
+     - low
+     - The plan takes the measured spread (582 ps left at the limits), says
+       that ``clk_d2`` lags ``clk_root``, that the trees are slower than
+       release 2.0's, and gives the shift figure. No path is short of
+       slack (275.4 to 381.6 ps).
+     - the clock reports of both modes (``5_4_clock_func.rpt``,
+       ``5_4_clock_shift.rpt``) and the crossing classes
+   * - F9
+     - The plan gives ``div_sync`` +155.4 ps, the chip views' figure. The
+       flow's own timing gives +121.2 ps and sign-off +123.6 ps at SS
+       (hold +20.2 ps at FF). Of the 350 ps, 129.3 ps at SS are three hold
+       buffers (``hold14551`` to ``hold14553``), which FF hold needs because
+       ``phase_sync_q`` is clocked about 23 ps after the mean arrival that
+       the budget refers to.
+     - low
+     - The plan quotes the flow's and sign-off's figures and the buffers.
+     - sign-off ``slack``, port budget of ``div_sync``
+   * - F10
+     - The plan's "cells' 89.9 mW" is 49.0 mW of standard cells and
+       40.9 mW of the macros' own Liberty power. The 128.7 mW total stands,
+       because both follow the clock, and so does 1.68%, because the worst
+       pin (channel 1's descriptor store, 7.7 mW in the drop analysis, 6.2
+       of it from Liberty) scales by 1.089. The chip's share,
+       0.9% x P / 118.7 mW, stays within 1.0% only up to 131.9 mW. The
+       plan cites ``integration.rst``, Release 3.0, which does not exist,
+       and the integration notes still give 2.1% and 0.9%.
+     - low
+     - The plan names the two parts. ``integration.rst``, Release 3.0,
+       works the split from sign-off's power and gives the 131.9 mW bound.
+     - sign-off ``power`` and ``ir`` of the grade, once F1 is fixed
+   * - F11
+     - The plan says that the grade leaves 0.7 points for a later change,
+       less than release 2.0 did. Release 2.0 left 0.4 points (69.6% under
+       70%), so the grade leaves more, and only because its ceiling was
+       raised.
+     - low
+     - The plan says so.
+     - the final check (``5_6_check.txt``)

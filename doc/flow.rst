@@ -494,3 +494,48 @@ that also puts the bank pins on the M4 tracks (release 1.0's row already
 did), and the fill stage removes partial blockages before it places
 fillers (release 1.0 has none). The floorplan check also requires a signal
 pin of each macro on the M4 tracks.
+
+1,250 MHz grade
+---------------
+
+Release 3.0 runs the derivative's stages in ``build/vicosa_cbr_1250`` with
+``FLOW_VARIANT=1250``. ``flow/1250.tcl`` reads ``flow/compact.tcl`` first,
+so the grade keeps release 2.0's floorplan, and then sets its own values.
+Any stage runs on the grade with the prefix ``grade_`` (``make
+grade_place``, ``make grade_route_global``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - releases 1.0 to 2.0
+     - release 3.0
+     - stage
+   * - ``grade_sdc``
+     - ``constraints/vicosa_cbr_1125.sdc`` (888.89 ps)
+     - ``constraints/vicosa_cbr_1250.sdc`` (800 ps)
+     - synthesis, every layout stage, the chip's views
+   * - ``routed_hold_margin``
+     - none
+     - 12 ps
+     - routing
+   * - ``routed_utilization_max``, ``slvt_share_max``
+     - 0.70, 0.35
+     - 0.71, 0.35
+     - final check
+
+With a routed hold margin, routing runs in three stages. Detailed routing
+writes ``5_2_1_detail``. ``flow/route_hold.tcl`` then repairs hold on the
+extracted wires in functional mode (``5_2_2_hold_func``) and in shift
+(``5_2_route``). A round places only its new buffers, destroys the wires of
+every net that gained or lost a pin, and lets the global and detailed
+router lay those again. It stops on a router violation, on a clock whose
+hold stays under the margin at SS or FF, and on any gcell edge over the
+derated capacity when its placement is routed globally afresh.
+
+Three rules changed for every level. Setup repair on global routes runs
+only where a setup slack is negative there, which releases 1.0 and 2.0
+always had. The route-timing stage stops on any negative slack in its
+mode. Both route-timing and global route write the worst slack of each
+class of paths (``5_1_classes.txt``, ``5_5_classes_MODE.txt``) from
+``flow/path_classes.tcl``.

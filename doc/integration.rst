@@ -317,6 +317,140 @@ setup budget lost 40 ps to the new layout and keeps 746.8 ps. Sign-off
 times every port with the specification's driver and load and passes
 (``runs/compact-2.rst``).
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1,250 MHz grade of release 2.0: the same function and
+the same outline and pins, closed with ``clk_root`` at 800 ps
+(``doc/plan.rst``, 1,250 MHz grade). ``make signoff_grade`` builds it into
+``build/vicosa_cbr_1250``, whose ``views`` folder holds the same files under
+the same names. The chip takes the grade's LEF in place of release 2.0's
+with no other change to its floorplan, and replaces the other views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 3.0 against release 2.0
+   * - ``vicosa_cbr.lef``, ``vicosa_cbr_pins.csv``
+     - unchanged: outline 239.544 x 150.660 um, every pin at the same
+       place on the same layer, the same M9 supply straps
+   * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
+     - changed: a new layout of the same RTL, with 113,742 cells
+       (109,283)
+   * - the six Liberty views
+     - changed arcs, same pins and functions, related to ``clk_root`` at
+       800 ps (below)
+   * - ``vicosa_cbr_func.sdc``, ``vicosa_cbr_shift.sdc``
+     - ``clk_root`` 800 ps, ``clk_d2`` 1,600 ps and ``clk_d4`` 3,200 ps,
+       setup uncertainty 24, 48 and 96 ps, and the one-period bounds of
+       ``rst_n``, ``hresetn`` and the ``hclk`` handshakes at 800 and
+       2,800 ps; the port budgets keep their absolute figures
+   * - the clock reports
+     - changed figures, same targets met
+
+The neighbours' budgets do not change (ingress input 700 ps, egress output
+and ``eg_ready`` input 1,600 ps, ``div_sync`` 450 ps, AHB-Lite 2.0 ns), so
+the block keeps less of each shorter period. ``div_sync`` keeps 350 ps
+inside the block instead of 439 ps, and the ingress, whose budget is part
+of a ``clk_d2`` period, keeps 900 ps instead of 1,077.8 ps.
+
+The trees are a little longer than release 2.0's. Mean register arrivals
+from the bare ``clk_root`` pin (``make grade_chip_views``, release 2.0 in
+parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_root``
+     - 271.9 (260.4)
+     - 205.2 (197.5)
+     - 167.1 (162.3)
+   * - ``clk_d2``, ingress registers
+     - 301.3 (293.1)
+     - 224.9 (220.5)
+     - 181.5 (179.7)
+   * - ``clk_d4``, egress registers
+     - 255.8 (233.2)
+     - 190.3 (175.0)
+     - 154.2 (142.9)
+   * - ``hclk``, from the ``hclk`` pin
+     - 136.6 (130.9)
+     - 104.5 (99.7)
+     - 86.7 (82.0)
+
+The port slacks below come from the flat runs of the routed block in ``make
+grade_chip_views``, against release 2.0's, worst over each group
+(``build/vicosa_cbr_1250/reports/port_timing.txt`` has the full table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - group
+     - setup (ps), 2.0 and 3.0
+     - hold (ps), 2.0 and 3.0
+   * - func SS
+     - AHB inputs
+     - 1,083.4 and 1,015.8
+     - 46.2 and 45.6
+   * - func SS
+     - AHB outputs
+     - 1,382.2 and 1,427.5
+     - 282.8 and 267.1
+   * - func SS
+     - ingress
+     - 746.8 and 609.7
+     - -16.1 and -10.2
+   * - func SS
+     - egress
+     - 1,576.2 and 1,206.0
+     - 149.3 and 127.6
+   * - func SS
+     - ``eg_ready``
+     - 1,415.2 and 1,064.3
+     - 36.6 and 98.1
+   * - func SS
+     - ``div_sync``
+     - 213.7 and 155.4
+     - 69.7 and 44.8
+   * - func FF
+     - ingress
+     - 887.7 and 729.9
+     - -13.4 and -10.7
+   * - func FF
+     - egress
+     - 1,717.7 and 1,363.7
+     - 68.6 and 61.1
+   * - shift SS
+     - scan inputs
+     - 6,364.2 and 6,401.6
+     - 3.0 and 22.7
+   * - shift SS
+     - scan outputs
+     - 6,110.1 and 6,197.3
+     - 159.3 and 162.8
+
+The ingress, egress and ``eg_ready`` setup slacks fall by about the periods
+that the grade takes away (177.8 ps of ``clk_d2``, 355.6 ps of ``clk_d4``),
+since their budgets stay. The ingress hold is still negative without a
+driver, as before, and the neighbour's clock-to-output must cover it (Port
+budgets). Sign-off times every port with the specification's driver and
+load and passes (``runs/1250-2.rst``).
+
+The grade draws 128.4 mW on the workload at 1,250 MHz (sign-off's
+estimate, with the specification's macro figures), against 118.7 mW for
+release 2.0 at 1,125 MHz. The block's own static drop, fed over its M9
+straps, is 1.679% on the worst rail, held to 2.0%. The chip's drop down to
+the straps was planned at 0.9% for 118.7 mW per block and grows with the
+current to 0.9% x 128.4 / 118.7 = 0.97%, so the two add up to 2.65%, within
+the 3% of each rail. The split holds up to 131.9 mW per block, where the
+chip's share reaches 1.0%.
+
 Pins
 ----
 

@@ -768,3 +768,248 @@ the crossing skew rather than narrow it. The clock report of each routed
 layout therefore judges the crossings at SS and FF in both modes
 (``runs/compact-1.rst``). Setup and hold are repaired by the release's
 stages at SS and FF.
+
+1,250 MHz grade (release 3.0)
+-----------------------------
+
+The chip's next product runs its PLL at 1,250 MHz, so each port's merge
+engine commits 1.25 rather than 1.125 G fragments per second. Release 3.0
+is a faster grade of release 2.0 for it: release 1.1's function (``rtl/``
+with ``eco/release_1_1.patch``), on release 2.0's die, with its pins, order,
+layers and absolute positions unchanged, so that the chip can take the
+grade's LEF in place of release 2.0's. ``clk_root`` has a period of 800 ps
+in both modes, ``clk_d2`` 1,600 ps and ``clk_d4`` 3,200 ps, with setup
+uncertainty at 3% of each (24, 48 and 96 ps). ``hclk``, ``scan_clk``, the
+port budgets in absolute figures and the area bound stay as they were. The
+grade has its own limits, in which the static drop is held to 2.0% per rail
+(Power below).
+
+The period is set once, in ``constraints/vicosa_cbr_1250.sdc``, which
+synthesis, every layout stage and sign-off read ahead of each mode's
+constraints. Releases 1.0 to 2.0 read ``constraints/vicosa_cbr_1125.sdc`` in
+the same place. The divided clocks, the uncertainties and every bound of one
+``clk_root`` period (``rst_n``, the ``hresetn`` bound into ``clk_root`` and
+the ``hclk`` handshakes) follow from that figure.
+
+Budgets
+~~~~~~~
+
+The worst paths of each class were read on the trial and on layout H, the
+first routed layout (``runs/1250-1.rst``). The budget of a class is the
+time that its paths have for the launch register's clock-to-output, logic,
+wires and the capture register's setup, after the capture clock's
+uncertainty. 5% OCV on the data path (late) and on the capture clock
+(early) and the skew between the two registers then come off, and both
+show in the routed slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - timed over
+     - budget (ps)
+     - trial, global route (ps)
+     - layout H, routed (ps)
+   * - merge pick loop (into ``u_merge/entry_in_order``)
+     - one ``clk_root`` period
+     - 800 - 24 = 776
+     - not reported apart
+     - +60.5
+   * - other merge engine paths (loss timer into ``watch_expired``)
+     - one ``clk_root`` period
+     - 776
+     - +33.5
+     - +35.8
+   * - AHB-Lite and counters on ``clk_root`` (``u_csr``, ``u_ahb``)
+     - one ``clk_root`` period
+     - 776
+     - +56.6
+     - +31.0 (+38.0 at sign-off, the worst of the layout)
+   * - ``hclk`` into ``clk_root``, handshake and transfer registers
+     - ``set_max_delay`` of one ``clk_root`` period, no latency
+     - 800
+     - +116.3
+     - +39.9
+   * - parser loop (``clk_d2``)
+     - one ``clk_d2`` period
+     - 1,600 - 48 = 1,552
+     - +169.9
+     - +172.5
+   * - ``clk_d2`` into ``clk_root`` (parser output to writer capture)
+     - one ``clk_root`` period
+     - 800 - 24 = 776
+     - +366.9
+     - +381.6
+   * - ``clk_root`` into ``clk_d2`` (counter events, configuration)
+     - one ``clk_root`` period
+     - 800 - 48 = 752
+     - +273.0
+     - +275.9
+   * - ``clk_root`` into ``clk_d4`` (512-bit gearbox word to egress)
+     - one ``clk_root`` period
+     - 800 - 96 = 704
+     - +265.2
+     - +275.4
+   * - ``div_sync`` to its register on the ``clk_root`` tree
+     - 800 less the 450 ps outside
+     - 350 - 24 = 326
+     - not reported
+     - +121.2 (+123.6 at sign-off)
+
+The merge engine's pick of the next fragment is the mission's known risk, a
+one-cycle loop that pipelining cannot split. At 800 ps it keeps 776 ps.
+On layout H the loop from ``entry_in_order`` back to itself has +70.4 ps
+(timed by the review, ``design_review.rst``, F6), and the worst path into
+``entry_in_order``, which starts at the insertion compare, +60.5 ps. The
+worst path of the merge engine as a whole is the loss timer's 20-bit
+subtract and compare into ``watch_expired``, at +35.8 ps.
+
+The parser loses more than ``clk_root`` in absolute terms (177.8 ps of
+period less 5 ps of uncertainty, against 88.9 less 3), and its worst path
+runs from the header register through the HEC syndrome (22 levels of XOR
+and XNOR) into the delineation state and the lane pointer, because a HEC
+failure stops the pointer in the same cycle. That path takes 1,337 ps of
+the 1,552 ps on layout H, and its margin rests on the SLVT cells that
+synthesis put on the syndrome. The first routed layout of release 1.0 had
++140.6 ps there at 1,777.8 ps (``runs/route-first.rst``), which would be
+-32.2 ps at 1,600 ps; synthesis at the new period restructured the path.
+
+The two tightest classes are the AHB-Lite and counter paths on ``clk_root``
+and the ``hclk`` into ``clk_root`` bound. Both end on ``u_csr`` registers
+whose D pins carry hold buffers of the shift repair (seven on
+``cfg_max_sdu[4]``, 280.7 ps at SS). In shift the ``hclk`` tree reaches its
+registers about 120 ps (SS) ahead of ``clk_root``'s, because only the
+divided clocks' scan inputs have a delay line that matches the divider
+path, and the timer checks those D pins in shift although ``scan_en`` holds
+the flops on their scan inputs. A matching delay line on the ``hclk`` mux
+would give the functional paths the time back, but it is an RTL change,
+and both classes meet (+31.0 and +39.9 ps), so the grade has none.
+
+No class needed an RTL change, so the grade has no second patch.
+
+``div_sync`` keeps 326 ps inside the block, of which three hold buffers
+take 129.3 ps at SS, because the phase register is clocked about 23 ps
+after the mean arrival that the budget refers to and needs them for hold at
+FF. Sign-off leaves +123.6 ps.
+
+Clock trees at the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The one-period crossings lose whatever the divider register, its buffer
+and the scan mux add to ``clk_d2`` and ``clk_d4``. The trees are built as in
+release 2.0 and held to the same targets: insertion delay at most 350 ps
+for ``clk_root`` and 420 ps for the divided clocks, and skew within a tree
+and at the crossing registers at most 80 ps. Useful skew is not used.
+
+The divider path puts ``clk_d2`` 81.8 ps behind ``clk_root`` at the mux
+outputs (late, SS), and the tree builder makes up only part of it, so
+``clk_d2`` reaches its registers 29.5 ps after ``clk_root`` on average.
+Layout H's trees are a little slower than release 2.0's (mean insertion
+287.6, 317.0 and 271.5 ps at SS, against 276.2, 308.8 and 248.9 ps), with
+skews within a tree of 20.7, 21.2 and 15.3 ps. The worst crossing skew is
+47.0 ps, ``clk_root`` into ``clk_d4`` in shift (33.7 ps in functional
+mode).
+
+OCV widens a crossing beyond its nominal skew, since the two trees share
+only their first stages. On the worst ``clk_d2`` into ``clk_root`` pair of
+layout H the nominal 26.7 ps becomes 67.7 ps with the derate, and on the
+gearbox pair 13.6 ps becomes 52.3 ps, about 7.5% of the arrival because the
+slews take the derate too. With the crossing skew at its 80 ps limit and
+``clk_root`` at 350 ps, the gearbox crossing would still keep about
+704 - 80 - 42 = 582 ps for a register-to-register path with little logic.
+Every crossing class has 275 ps or more on layout H.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 2.0 repair hold on placement and global-route estimates
+only, and release 2.0 signed off with +3.2 ps of shift hold at FF. The
+grade repairs hold once more where the wires are known:
+
+* detailed routing writes ``5_2_1_detail``, and hold is then repaired on the
+  extracted routes, first in functional mode (``5_2_2_hold_func``), then in
+  shift (``5_2_route``). Each round places only new buffers, reroutes the
+  nets that gained or lost a pin, and stops on any router violation;
+* the margin is 12 ps. The flow's routed hold differed from sign-off's by
+  2.6 ps on release 2.0's layout G and by 11.2 ps on layout F
+  (``runs/compact-2.rst``), so 12 ps covers the largest gap seen, rounded
+  up;
+* the route-timing stage stops on any negative slack, setup or hold, in its
+  mode at SS or FF. It is shared, and releases 1.0 to 2.0 pass it with the
+  slacks they always had.
+
+Each round also stops when any clock's hold at SS or FF stays below the
+margin after repair, and the placement with its buffers is then routed
+globally afresh at the derated capacity of the global-route stage, which
+must leave no edge over. The rounds added 2,265 and 1,635 buffers on layout
+H. The shift round sees functional setup only through the route-timing
+stage that follows, since in shift the worst path has over 4 ns; on layout
+H it cost 0.1 ps. Sign-off gave +10.8 ps of hold at FF against the flow's
++12.2 ps.
+
+Setup repair on global routes runs only where some setup slack is
+negative. The trial met every clock before that repair (+25.2 ps), and the
+repair's resizing of 4,863 cells left one gcell edge over bank 2's SRAM one
+track over (``runs/1250-1.rst``). Releases 1.0 and 2.0 miss there before
+repair, so their flow does not change.
+
+Threshold voltage and area
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT cells may make up to 35% of the logic cells. Synthesis and repair
+used few: 4.1% on layout H (4.1% in release 2.0), and the logic moved from
+RVT to LVT instead. The speed costs area mostly in hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - layout H
+   * - logic cells
+     - 109,283
+     - 113,742 (+4,459)
+   * - buffers and inverters
+     - 33,375, 2,070.4 um2
+     - 37,868, 2,366.2 um2
+   * - other logic
+     - 51,462, 6,402.5 um2
+     - 51,428, 6,369.1 um2
+   * - flops and latches
+     - 24,446, 8,910.2 um2
+     - 24,446, 8,910.3 um2
+   * - logic cell area
+     - 17,383.1 um2
+     - 17,645.6 um2 (+1.5%)
+   * - cells and macros over the core
+     - 69.6%
+     - 70.3%
+
+Layout H is 0.3 points over the project's routed ceiling of 70%. Its
+global route had no overflow after repair, its detailed route and both
+hold rounds ended with no violation, and its final placement, hold buffers
+included, routed globally at the derated capacity with no edge over
+(``runs/1250-2.rst``). The grade's final check therefore holds 71%
+(``flow/1250.tcl``), and its floorplan check keeps release 2.0's placed
+ceiling of 68%. The ceilings come from each level's settings, with release
+1.0's as the default. The grade leaves 0.7 points under its own ceiling,
+more than release 2.0's 0.4, but only because the ceiling was raised.
+
+Floorplan and power
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan is release 2.0's: outline, pins, macro places, channels,
+pin-edge strips, rows and grid. No path called for a change inside it.
+
+Release 2.0 drew 118.7 mW on the workload and dropped 1.544% on its grid.
+Of the power, 28.8 mW are the specification's fixed macro figures, and the
+other 89.9 mW (49.0 mW of standard cells and 40.9 mW of the macros' own
+Liberty power) follow the clock. Scaled by 1,250/1,125 the grade should
+draw about 129 mW, a little more with its extra buffers, and drop about
+1.544 x 129 / 118.7 = 1.68%, under the grade's 2.0%. The chip's own drop
+down to the M9 straps was set at 0.9% for 118.7 mW per block and grows in
+proportion, so it stays within 1.0%, and the two within 3%, up to
+131.9 mW per block (``integration.rst``, Release 3.0). Sign-off runs the
+workload at the grade's period (``power.workload`` in
+``signoff/vicosa_cbr_1250.toml``), and its figures are in
+``runs/1250-2.rst``.

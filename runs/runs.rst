@@ -322,3 +322,25 @@ are not measured yet.
      - 0
      - release 2.0 as layout G: 109,283 cells, 69.6% routed, 36,089.7 um2
      - ``compact-2.rst``
+   * - release 3.0, trial at 800 ps
+     - ``fb65258`` with the grade's scripts uncommitted
+     - global route after repair, on release 2.0's floorplan
+     - +33.5 (global routes)
+     - 0
+     - +8.4 at FF (global routes)
+     - 0 before, 1 after repair (7 on 6 over bank 2's SRAM)
+     - not routed
+     - 109,839 cells, 69.5% of the core, SLVT 4.0%
+     - ``1250-1.rst``
+   * - release 3.0, layout H (setup repair on global routes only on a
+       miss, routed hold rounds)
+     - ``00a081d``, unchanged by ``02606b5``
+     - full sign-off: FAIL on ``power`` and ``ir`` (workload at 888.9 ps)
+       and ``record``, 26 passed; own checks pass
+     - +31.0 (route timing), +38.0 (sign-off)
+     - 0
+     - +12.2 at FF (route timing), +10.8 (sign-off)
+     - 0 before and after repair; 0 in both hold rounds
+     - 0 in the route and both hold rounds
+     - 113,742 cells, 17,646 um2, 70.3% routed, SLVT 4.1%
+     - ``1250-1.rst``, ``1250-2.rst``
