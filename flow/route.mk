@@ -88,7 +88,7 @@ $(RESULTS)/5_2_1_detail.odb: $(STAMPS)/5_2_1_detail
 	ROUTE_STAGE=5_2_1_detail $(PNR) -log $(LOGS)/5_2_1_detail.log flow/detail_route.tcl
 
 $(STAMPS)/5_2_2_hold_func: FORCE $(RESULTS)/5_2_1_detail.odb
-	@$(STAMP) $@ $(RESULTS)/5_2_1_detail.odb $(RESULTS)/5_2_1_detail.spef flow/route_hold.tcl $(ROUTE_COMMON) \
+	@$(STAMP) $@ $(RESULTS)/5_2_1_detail.odb $(RESULTS)/5_2_1_detail.spef flow/route_hold.tcl flow/hold_checks.tcl $(ROUTE_COMMON) \
 	  $(FUNC_SDC)
 
 $(RESULTS)/5_2_2_hold_func.odb: $(STAMPS)/5_2_2_hold_func
@@ -96,7 +96,7 @@ $(RESULTS)/5_2_2_hold_func.odb: $(STAMPS)/5_2_2_hold_func
 	  flow/route_hold.tcl
 
 $(STAMPS)/5_2_route: FORCE $(RESULTS)/5_2_2_hold_func.odb
-	@$(STAMP) $@ $(RESULTS)/5_2_2_hold_func.odb $(RESULTS)/5_2_2_hold_func.spef flow/route_hold.tcl \
+	@$(STAMP) $@ $(RESULTS)/5_2_2_hold_func.odb $(RESULTS)/5_2_2_hold_func.spef flow/route_hold.tcl flow/hold_checks.tcl \
 	  $(ROUTE_COMMON) $(SHIFT_SDC)
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route

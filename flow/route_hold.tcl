@@ -1,6 +1,7 @@
 # Vicosa-CBR hold repair on the routed database and extracted wires, one mode per run
 
 source flow/corners.tcl
+source flow/hold_checks.tcl
 set start $::env(HOLD_START)
 set stage $::env(HOLD_STAGE)
 open_stage $start 1
@@ -89,37 +90,9 @@ puts $summary "\n$added hold buffers, $touched nets routed again"
 puts $summary "\n$mode mode on extracted wires, after repair"
 puts $summary [slack_summary]
 
-# Every clock's hold at SS and FF must reach the margin. A clock that repair
-# left short would pass route timing and may still miss at sign-off.
-set short {}
-foreach corner {ss ff} {
-  foreach clock [all_clocks] {
-    set paths [find_timing_paths -path_group [get_name $clock] -path_delay min -scene $corner -sort_by_slack \
-                 -group_path_count 1]
-    if {[llength $paths] && [get_property [lindex $paths 0] slack] < $routed_hold_margin} {
-      lappend short "[get_name $clock] $corner [format %.1f [get_property [lindex $paths 0] slack]] ps"
-    }
-  }
-}
-
-# The placement with the hold buffers, routed globally afresh at the
-# derated capacity, must leave no edge over, as the global-route stage
-# requires before detailed routing. The saved database keeps its routes.
-set_global_routing_layer_adjustment M2-$top_signal_layer 0.25
-set congestion $reports_dir/${stage}_congestion.rpt
-file delete -force $congestion
-global_route -congestion_report_file $congestion
-set over [edges_over $congestion]
-puts $summary "\ngcell edges over the derated capacity, placement routed globally again: [llength $over]"
-foreach line $over {
-  puts $summary "  $line"
-}
+set faults [routed_hold_faults $summary $reports_dir/${stage}_congestion.rpt]
 close $summary
 report_design_area >> $report
-
-if {[llength $short]} {
-  error "routed hold: under the $routed_hold_margin ps margin after repair: [join $short {, }]"
-}
-if {[llength $over]} {
-  error "routed hold: [llength $over] gcell edges over the derated capacity\n[join $over \n]"
+if {[llength $faults]} {
+  error "routed hold: [join $faults {; }]"
 }

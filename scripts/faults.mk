@@ -9,6 +9,9 @@ FAULTS ?= $(BUILD)/faults
 FAULT_RESULTS := $(RESULTS)
 FAULT_NAMES := macro_orientation macro_row pin_pitch macro_halo slvt_share utilization clock_insertion route_timing \
   view_corners equivalence
+ifneq ($(ROUTED_HOLD),)
+FAULT_NAMES += routed_hold
+endif
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: check_faults $(addprefix fault_,$(FAULT_NAMES))
@@ -113,6 +116,20 @@ $(FAULTS)/route_timing.verdict: FORCE
 	  MODE=func PERIOD_SDC=$(FAULT_PERIOD_SDC) RESULTS_DIR=$(FAULT_RESULTS) REPORTS_DIR=$(FAULTS)/route_timing \
 	  $(PNR) -log $(FAULTS)/route_timing/check.log flow/route_timing.tcl,\
 	  $(FAULTS)/route_timing/check.log,route timing: negative slack)
+
+# routed hold round, on a grade with a routed hold margin
+# The checks that end a round run on the first detailed route, before any
+# routed repair, with settings that cut the signal layers to M2 to M4, so
+# hold stays under the margin and the fresh global route overflows. Both
+# must be named.
+ifneq ($(ROUTED_HOLD),)
+$(FAULTS)/routed_hold.verdict: FORCE
+	$(call catch,routed_hold,test -f $(FAULT_RESULTS)/5_2_1_detail.odb \
+	  && printf '%s\n' 'ps margin after repair' 'gcell edges over the derated capacity',\
+	  FLOW_VARIANT=../tests/cases/routed_hold_fault MODE=func CHECK_STAGE=5_2_1_detail RESULTS_DIR=$(FAULT_RESULTS) \
+	  REPORTS_DIR=$(FAULTS)/routed_hold $(PNR) -log $(FAULTS)/routed_hold/check.log scripts/check_routed_hold.tcl,\
+	  $(FAULTS)/routed_hold/check.log,routed hold: under .* gcell edges over the derated capacity)
+endif
 
 # hand-off views
 # The fast functional view is written again with the slow corner loaded
