@@ -487,10 +487,13 @@ releases 1.0 and 2.0 as they were (-145.9 and -90.0 ps before repair).
        report. No route over 70% was judged against the derated capacity.
      - medium
      - Each routed hold round routes its placement globally afresh at the
-       global-route stage's 25% derate and stops on any edge over. Layout
-       H's two rounds left none, and the plan cites that for the 71%.
+       global-route stage's 25% derate, with every signal wire taken off in
+       its own session first, and stops on any edge over. Layout H's two
+       rounds left none, and the plan cites that for the 71%. The first
+       version left the wires on, so the router skipped every net; the
+       check's planted fault found that (``runs/1250-2.rst``).
      - ``5_2_2_hold_func.txt`` and ``5_2_route.txt`` (``make
-       grade_route_detail``)
+       grade_route_detail``), ``make grade_fault_routed_hold``
    * - F5
      - Nothing in the flow holds the 12 ps margin. A round may stop short
        of it where a buffer would cost setup, and the route-timing stage
@@ -502,7 +505,7 @@ releases 1.0 and 2.0 as they were (-145.9 and -90.0 ps before repair).
      - Each routed hold round stops when any clock's hold at SS or FF is
        below ``routed_hold_margin`` after repair.
      - ``5_2_2_hold_func.txt`` and ``5_2_route.txt``; layout H's rounds
-       ended at +12.2 ps
+       ended at +12.2 ps; ``make grade_fault_routed_hold``
    * - F6
      - The merge loop's +35.8 ps (+33.3 ps on layout H's global routes) is
        the worst path of all of ``u_merge``, which ends at

@@ -70,6 +70,10 @@ layout G (``runs/compact-2.rst``) at 888.9 ps, and layout H at 800 ps.
    * - hold, ``shift`` at SS / TT / FF (ps)
      - +17.6 / +10.4 / +3.2
      - +33.1 / +20.2 / +10.8
+   * - worst setup per clock, routed, SS (ps): ``clk_root``, ``clk_d2``,
+       ``clk_d4``, ``hclk`` (route timing)
+     - +50.3, +140.7, +297.7, +120.7
+     - +31.0, +172.5, +275.4, +463.3
    * - worst slack per class, routed (ps): merge pick loop, other merge,
        AHB-Lite and counters, other ``clk_root``, parser
      - not reported then
@@ -126,6 +130,26 @@ fault (``u_ahb/_0882_``, an AND2x2 made an OR2x2, NOT-EQUIVALENT with exit
 the patched RTL. ``scripts/check_views.py --period 800`` on release 2.0's
 views failed as it must (no ``clk_root`` at 800.000 ps in either SDC, and a
 minimum period of 838.6 ps at SS).
+
+The checks that end each routed hold round (hold at the 12 ps margin, and
+no gcell edge over when the placement is routed globally afresh) got a
+planted fault of their own, ``make grade_fault_routed_hold``: the checks
+run on the first detailed route, before any routed repair, with the signal
+layers cut to M2 to M4. Its first run showed that the fresh global route
+judged nothing. The router skips a net that already has wires, so on a
+routed database it stored no congestion at all, even on three layers, and
+the "0 edges over" of layout H's rounds meant nothing. The check now
+destroys every signal net's wires in its own session before it routes
+(``9fc3ae5``), and the fault is caught::
+
+   routed hold: under the 12 ps margin after repair: clk_root ff 0.6 ps, clk_d2 ff 9.0 ps,
+   clk_d4 ff 9.0 ps, hclk ff 10.2 ps; 27 gcell edges over the derated capacity, first
+   22 on 19 at (137.9400, 99.7500) - (138.5100, 100.3200)
+
+With the wires taken off, layout H's final placement, all 3,900 routed hold
+buffers included, routed globally at the derated capacity with no edge
+over, both after the functional round and after the shift round
+(``5_2_2_hold_func.txt``, ``5_2_route.txt``).
 
 The equivalence fault was also caught on the netlists of releases 1.0 and
 2.0 and on release 1.1's netlist before layout (``make
