@@ -46,6 +46,12 @@ plan had estimated 129 mW and 1.68% by scaling release 2.0's figures.
 figures as the other configurations'. The run that signs the grade off is
 the release run of ``runs/1250-2.rst``, Release run.
 
+Both full runs read the grade's period: sign-off's ``sdc`` check passed
+22 items and recorded ``period_ns`` 0.8, and the early sign-off of ``make
+ci`` wrote ``create_clock -name clk_root -period 0.800000`` into the
+effective SDC of each mode (``timing/func/SS/effective.sdc`` and
+``timing/shift/SS/effective.sdc`` of ``build/signoff_1250_early``).
+
 Sign-off figures against release 2.0
 ------------------------------------
 
@@ -155,6 +161,18 @@ The equivalence fault was also caught on the netlists of releases 1.0 and
 2.0 and on release 1.1's netlist before layout (``make
 eco_fault_equivalence``), each NOT-EQUIVALENT with exit 1 on the swapped
 copy after EQUIVALENT on the netlist as built.
+
+CI
+--
+
+``make ci`` passed from a clean clone of ``f6588a9`` under ``env -i`` with an
+empty ``HOME`` in 960 s, on a machine that also ran a sign-off and a flow
+at the time. The grade's steps took 38 s (placement), 25 s (equivalence),
+18 s (stitching), 339 s (early sign-off) and 1 s (floorplan check); the
+four-state check and the quiet run on the patched RTL 0 s and 8 s. The
+four-state check read ``ID`` 0x43425202 and ``CW_FAIL0`` and ``CW_FAIL1``,
+so it ran on the patched RTL.
+
 
 Not checked
 -----------
