@@ -165,13 +165,14 @@ copy after EQUIVALENT on the netlist as built.
 CI
 --
 
-``make ci`` passed from a clean clone of ``f6588a9`` under ``env -i`` with an
-empty ``HOME`` in 960 s, on a machine that also ran a sign-off and a flow
-at the time. The grade's steps took 38 s (placement), 25 s (equivalence),
-18 s (stitching), 339 s (early sign-off) and 1 s (floorplan check); the
-four-state check and the quiet run on the patched RTL 0 s and 8 s. The
-four-state check read ``ID`` 0x43425202 and ``CW_FAIL0`` and ``CW_FAIL1``,
-so it ran on the patched RTL.
+``make ci`` passed from a clean clone of ``42a373c`` under ``env -i`` with
+an empty ``HOME`` in 965 s (16 minutes with the package step), on a machine
+that ran release 1.0's sign-off of the release run at the same time, and
+in 960 s from ``f6588a9`` before it. The grade's steps took 38 s
+(placement), 23 s (equivalence), 17 s (stitching), 357 s (early sign-off)
+and 1 s (floorplan check), the four-state check and the quiet run on the
+patched RTL 0 s and 8 s. The four-state check read ``ID`` 0x43425202 and
+``CW_FAIL0`` and ``CW_FAIL1``, so it ran on the patched RTL.
 
 
 Not checked
