@@ -44,7 +44,7 @@ specification's figures), 11.9 mW the clock trees and 1.6 mW leakage. The
 plan had estimated 129 mW and 1.68% by scaling release 2.0's figures.
 ``--record`` added ``power_mw`` to the record, which now holds the same 15
 figures as the other configurations'. The run that signs the grade off is
-the release run of ``runs/1250-2.rst``, Release run.
+the release run below.
 
 Both full runs read the grade's period: sign-off's ``sdc`` check passed
 22 items and recorded ``period_ns`` 0.8, and the early sign-off of ``make
@@ -174,6 +174,38 @@ and 1 s (floorplan check), the four-state check and the quiet run on the
 patched RTL 0 s and 8 s. The four-state check read ``ID`` 0x43425202 and
 ``CW_FAIL0`` and ``CW_FAIL1``, so it ran on the patched RTL.
 
+
+Release run
+-----------
+
+From a clean clone of ``9fc3ae5`` beside the project, with an empty
+``build/``, ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` ran in 188
+minutes and exited 0::
+
+   SIGNOFF PASS vicosa_cbr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vicosa_cbr-eco1: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS vicosa_cbr_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   build/vicosa_cbr/results/5_3_fill.def: OK      (and the five other files of signoff/releases.sha256)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vicosa_cbr_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each sign-off ran with ``--release``, so the lock and the record were
+judged and nothing could stay open. Releases 1.0, 1.1 and 2.0 came out
+byte for byte as their release runs. Release 3.0's own checks passed
+(clock reports, final check at 70.3% against 71%, views with ``clk_root``
+at 800.000 ps, the chip's views, the drop-in check, 16 of 16 chains flushed,
+``XCHECK PASS`` on the routed netlist), and its layout came out byte for
+byte as layout H:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/vicosa_cbr_1250/results/5_3_fill.def``
+     - ``7c21615127ac1b4d0b6d35aebbd239ef7ea9e7763e8d5346d3a8994f2122eea5``
+   * - ``build/vicosa_cbr_1250/results/6_final.v``
+     - ``50e8fd24b2a6d43ce5ab2bc4546049300ad256a32fb41779ca7bd1b1d5b9f789``
 
 Not checked
 -----------

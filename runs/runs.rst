@@ -344,3 +344,16 @@ are not measured yet.
      - 0 in the route and both hold rounds
      - 113,742 cells, 17,646 um2, 70.3% routed, SLVT 4.1%
      - ``1250-1.rst``, ``1250-2.rst``
+   * - releases 1.0 to 3.0, clean clone
+     - ``9fc3ae5``
+     - ``make signoff`` with ``--release``: SIGNOFF PASS for release 1.0
+       (29 checks), 1.1 (31), 2.0 (29) and 3.0 (29); releases 1.0 to 2.0
+       byte for byte as their release runs, 3.0 as layout H
+     - +38.0 (release 3.0, sign-off)
+     - 0
+     - +10.8 (release 3.0, sign-off)
+     - none
+     - 0
+     - release 3.0 as layout H: 113,742 cells, 70.3% routed, 128.4 mW, IR
+       drop 1.679%
+     - ``1250-2.rst``
