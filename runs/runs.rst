@@ -332,6 +332,18 @@ are not measured yet.
      - not routed
      - 109,839 cells, 69.5% of the core, SLVT 4.0%
      - ``1250-1.rst``
+   * - release 3.0, trial copies without one repair step each, and with a
+       capacity cut over the SRAMs
+     - as the trial, stage scripts edited in copies
+     - global route after repair
+     - +25.2 before repair (both copies)
+     - 0
+     - not judged
+     - 0 without setup repair, 1 without electrical repair, 356 with the
+       capacity cut (dropped)
+     - not routed
+     - not recorded apart
+     - ``1250-1.rst``
    * - release 3.0, layout H (setup repair on global routes only on a
        miss, routed hold rounds)
      - ``00a081d``, unchanged by ``02606b5``
