@@ -20,9 +20,10 @@ KIT_FILES := $(LIBERTY_FILES) \
 # A derivative builds in its own folder with its settings file read over
 # flow/settings.tcl (FLOW_VARIANT=compact reads flow/compact.tcl).
 FLOW_VARIANT ?=
-# A grade's settings file may read a derivative's first (source flow/NAME.tcl).
-VARIANT_SETTINGS := $(if $(FLOW_VARIANT),flow/$(FLOW_VARIANT).tcl \
-  $(shell sed -n 's|^source \(flow/[a-z0-9_]*\.tcl\)$$|\1|p' flow/$(FLOW_VARIANT).tcl))
+# A grade's settings file may read a derivative's first (source flow/NAME.tcl),
+# and that one another's.
+VARIANT_SETTINGS := $(if $(FLOW_VARIANT),$(shell file=flow/$(FLOW_VARIANT).tcl; \
+  while [ -n "$$file" ]; do echo $$file; file=$$(sed -n 's|^source \(flow/[a-z0-9_]*\.tcl\)$$|\1|p' $$file); done))
 export FLOW_VARIANT
 
 # The settings name the file that sets the grade's clock period, read ahead
@@ -225,23 +226,32 @@ include flow/route.mk
 # timing views read at the chip, against the routed block
 include chip/chip.mk
 
-# full sign-off of release 1.0, after the project's own checks of the final
-# layout and netlist, then of the release 1.1 ECO on its routed database, of
-# the release 2.0 derivative and of its release 3.0 speed grade
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). Only SIGNOFF PASS lets
-# each pass. Releases 1.0, 1.1 and 2.0 must also come out byte for byte as
-# their release runs built them, since a setting of a later release that
-# leaked into them would still sign off.
+# full sign-off of every release, each after the project's own checks of
+# its final layout and netlist: release 1.0, the release 1.1 ECO on its
+# routed database, the release 2.0 derivative, its release 3.0 speed grade
+# and the release 3.1 low-power grade (SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv). Only SIGNOFF PASS lets each pass. Releases 1.0 to 3.0
+# must also come out byte for byte as their release runs built them, since
+# a setting of a later release that leaked into them would still sign off.
+# The layouts build SIGNOFF_PARALLEL at a time, each at THREADS, while the
+# sign-off runs go one after another in release order, since one takes
+# most of the memory.
 SIGNOFF_FLAGS ?=
+SIGNOFF_PARALLEL ?= 2
 
-.PHONY: signoff_release release_sums
-signoff: signoff_release signoff_eco signoff_compact release_sums signoff_grade
+.PHONY: signoff_releases signoff_release release_checks release_sums
+signoff:
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) SIGNOFF_CHAIN=1 signoff_releases
 
-release_sums: signoff_release signoff_eco signoff_compact
+signoff_releases: signoff_release signoff_eco signoff_compact release_sums signoff_grade signoff_lp
+
+release_sums: release_checks eco_checks compact_checks grade_checks
 	sha256sum --strict -c signoff/releases.sha256
 
-signoff_release: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush \
+release_checks: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush \
   xcheck_netlist quiet_test
+
+signoff_release: release_checks
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff \
 	  2>&1 | tee $(LOGS)/signoff.log
 	test "$$(tail -n 1 $(LOGS)/signoff.log | cut -d ' ' -f 1-2)" = "SIGNOFF PASS"
@@ -265,4 +275,21 @@ include flow/compact.mk
 
 # release 3.0, the 1,250 MHz grade of release 2.0
 include flow/1250.mk
+
+# release 3.1, the low-power 1,250 MHz grade
+include flow/1250_lp.mk
+
+# Within make signoff, each release's port timing is compared with the
+# previous release's views once those are built, and the sign-off runs
+# follow in release order.
+ifeq ($(SIGNOFF_CHAIN),1)
+eco_checks: | chip_views
+compact_checks: | eco_checks
+grade_checks: | compact_checks
+lp_checks: | grade_checks
+signoff_eco: | signoff_release
+signoff_compact: | signoff_eco
+signoff_grade: | signoff_compact
+signoff_lp: | signoff_grade
+endif
 endif

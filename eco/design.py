@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
-"""Write the design description of the patched copy: design.json with its RTL
+"""Write the design description of a patched copy: design.json with its RTL
 and testbench paths moved into the copy's folder.
 
-Usage: design.py DESIGN_JSON FOLDER > FOLDER/design.json
+Usage: design.py DESIGN_JSON FOLDER [CLK_ROOT_PERIOD_NS] > FOLDER/design.json
+
+RTL files that the patch added are listed too, in name order. A period
+given sets clk_root's period and target, so that the bench and gate-level
+runs see a grade's clock.
 """
 
 import json
@@ -20,14 +24,25 @@ def moved(path, folder):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         print(__doc__, file=sys.stderr)
         return 1
     design = json.loads(pathlib.Path(sys.argv[1]).read_text())
     folder = sys.argv[2].rstrip("/")
-    design["files"] = [moved(path, folder) for path in design["files"]]
+    files = [moved(path, folder) for path in design["files"]]
+    added = sorted(str(path) for path in pathlib.Path(folder, "rtl").glob("*.sv") if str(path) not in files)
+    if added:
+        files = sorted(files + added, key=lambda path: pathlib.Path(path).name)
+    design["files"] = files
     design["bench"]["files"] = [moved(path, folder) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"], folder)
+    if len(sys.argv) == 4:
+        period = float(sys.argv[3])
+        clocks = [clock for clock in design["clocks"] if clock["port"] == "clk_root"]
+        if len(clocks) != 1:
+            raise KeyError("no clk_root clock in the design description")
+        clocks[0]["period_ns"] = period
+        clocks[0]["target_ns"] = period
     print(json.dumps(design, indent=1))
     return 0
 

@@ -12,17 +12,20 @@ GRADE_CONFIG  := signoff/$(GRADE_NAME).toml
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL)" FLOW_VARIANT=1250 \
   XCHECK_TB=$(ECO_SOURCE)/tb/$(DESIGN)_xcheck_tb.sv QUIET_TB_DIR=$(ECO_SOURCE)/tb EARLY_CONFIG=$(GRADE_CONFIG) EARLY_OUT=build/signoff_1250_early
 
-.PHONY: grade_checks signoff_grade signoff_grade_ci
+.PHONY: grade_build grade_checks signoff_grade signoff_grade_ci
 
 # Any stage or check of the grade by its name with a prefix: grade_place,
 # grade_route_global, grade_gds, grade_equiv ...
 grade_%: $(ECO_SOURCE)/design.json FORCE
 	$(GRADE_MAKE) $*
 
-# the project's own checks of the grade's layout
-grade_checks: $(ECO_SOURCE)/design.json
+# the project's own checks of the grade's layout, and its port timing and
+# abstract against release 2.0's
+grade_build: $(ECO_SOURCE)/design.json
 	$(GRADE_MAKE) gds route_timing clock_report_route check_final netlist_final check_views chip_views \
 	  scan_flush xcheck_netlist
+
+grade_checks: grade_build
 	python3 eco/port_timing.py $(COMPACT_BUILD)/chip_views $(GRADE_BUILD)/chip_views > $(GRADE_BUILD)/reports/port_timing.txt
 	$(MAKE) --no-print-directory grade_drop_in
 

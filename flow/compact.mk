@@ -11,17 +11,20 @@ COMPACT_CONFIG  := signoff/$(COMPACT_NAME).toml
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) RTL_FILES="$(ECO_RTL)" FLOW_VARIANT=compact \
   XCHECK_TB=$(ECO_SOURCE)/tb/$(DESIGN)_xcheck_tb.sv QUIET_TB_DIR=$(ECO_SOURCE)/tb EARLY_CONFIG=$(COMPACT_CONFIG) EARLY_OUT=build/signoff_compact_early
 
-.PHONY: compact_checks signoff_compact signoff_compact_ci
+.PHONY: compact_build compact_checks signoff_compact signoff_compact_ci
 
 # Any stage or check of the derivative by its release name with a prefix:
 # compact_place, compact_route_global, compact_gds, compact_equiv ...
 compact_%: $(ECO_SOURCE)/design.json FORCE
 	$(COMPACT_MAKE) $*
 
-# the project's own checks of the derivative's layout
-compact_checks: $(ECO_SOURCE)/design.json
+# the project's own checks of the derivative's layout, and its port timing
+# against release 1.1's
+compact_build: $(ECO_SOURCE)/design.json
 	$(COMPACT_MAKE) gds route_timing clock_report_route check_final netlist_final check_views chip_views \
 	  scan_flush xcheck_netlist
+
+compact_checks: compact_build
 	python3 eco/port_timing.py $(ECO_BUILD)/chip_views $(COMPACT_BUILD)/chip_views > $(COMPACT_BUILD)/reports/port_timing.txt
 
 # sign-off of the derivative; only SIGNOFF PASS lets the target pass

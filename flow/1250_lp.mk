@@ -1,0 +1,78 @@
+# Release 3.1, the low-power 1,250 MHz grade: release 1.1's RTL with one
+# more patch (clock gates), on release 3.0's outline, pins and clocks.
+# Included by the Makefile after flow/1250.mk.
+
+LP_NAME    := $(DESIGN)_1250_lp
+LP_BUILD   := build/$(LP_NAME)
+LP_SOURCE  := $(LP_BUILD)/source
+LP_RESULTS := $(LP_BUILD)/results
+LP_REPORTS := $(LP_BUILD)/reports
+LP_LOGS    := $(LP_BUILD)/logs
+LP_STAMPS  := $(LP_BUILD)/stamps
+LP_PATCH   := eco/release_3_1.patch
+LP_CONFIG  := signoff/$(LP_NAME).toml
+LP_PERIOD_NS := $(shell awk '/^set clk_root_period / {print $$3 / 1000}' constraints/vicosa_cbr_1250.sdc)
+LP_RTL     := $(addprefix $(LP_SOURCE)/,$(sort $(RTL_FILES) \
+  $(shell sed -n 's|^+++ b/\(rtl/[a-z0-9_]*\.sv\).*|\1|p' $(LP_PATCH))))
+
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL)" FLOW_VARIANT=1250_lp \
+  XCHECK_TB=$(LP_SOURCE)/tb/$(DESIGN)_xcheck_tb.sv QUIET_TB_DIR=$(LP_SOURCE)/tb EARLY_CONFIG=$(LP_CONFIG) \
+  EARLY_OUT=build/signoff_1250_lp_early CLOCK_GATE_FAULT='u_merge/u_table/g_port[17].u_gate/u_cell'
+
+.PHONY: lp_source lp_build lp_checks lp_drop_in signoff_lp signoff_lp_ci
+
+lp_source: $(LP_SOURCE)/design.json
+
+$(LP_STAMPS):
+	mkdir -p $@
+
+# patched copy of the RTL and testbench
+# Release 1.1's patch and then this release's, each applied exactly. The
+# testbench is release 1.1's, and the design description runs it at the
+# grade's clk_root period (ns).
+$(LP_STAMPS)/source: FORCE | $(LP_STAMPS)
+	@$(STAMP) $@ $(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCH) $(LP_PATCH) eco/design.py \
+	  constraints/vicosa_cbr_1250.sdc
+
+$(LP_SOURCE)/design.json: $(LP_STAMPS)/source
+	rm -rf $(LP_SOURCE)
+	mkdir -p $(LP_SOURCE)
+	cp -r rtl tb $(LP_SOURCE)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SOURCE) < $(ECO_PATCH)
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SOURCE) < $(LP_PATCH)
+	python3 eco/design.py design.json $(LP_SOURCE) $(LP_PERIOD_NS) > $@.new
+	mv $@.new $@
+
+# Any stage or check of the release by its name with a prefix: lp_place,
+# lp_route_global, lp_gds, lp_equiv ...
+lp_%: $(LP_SOURCE)/design.json FORCE
+	$(LP_MAKE) $*
+
+# the project's own checks of the release's layout, and its port timing and
+# abstract against release 3.0's
+lp_build: $(LP_SOURCE)/design.json
+	$(LP_MAKE) gds route_timing clock_report_route check_final netlist_final check_views chip_views \
+	  scan_flush xcheck_netlist
+
+lp_checks: lp_build
+	python3 eco/port_timing.py $(GRADE_BUILD)/chip_views $(LP_BUILD)/chip_views > $(LP_REPORTS)/port_timing.txt
+	$(MAKE) --no-print-directory lp_drop_in
+
+# The chip takes this abstract in place of release 3.0's, which is release
+# 2.0's, so the files must be equal.
+LP_DROP_IN_FROM ?= $(GRADE_BUILD)/views
+
+lp_drop_in:
+	cmp $(LP_DROP_IN_FROM)/$(DESIGN).lef $(LP_BUILD)/views/$(DESIGN).lef
+	cmp $(LP_DROP_IN_FROM)/$(DESIGN)_pins.csv $(LP_BUILD)/views/$(DESIGN)_pins.csv
+	@echo "lp_drop_in: abstract and pin table equal to release 3.0's"
+
+# sign-off of the release; only SIGNOFF PASS lets the target pass
+signoff_lp: lp_checks
+	signoff run $(LP_CONFIG) -D results=$(LP_RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff_1250_lp 2>&1 | tee $(LP_LOGS)/signoff.log
+	test "$$(tail -n 1 $(LP_LOGS)/signoff.log | cut -d ' ' -f 1-2)" = "SIGNOFF PASS"
+
+# landing checks of the release's configuration
+signoff_lp_ci: $(LP_SOURCE)/design.json
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff_1250_lp_ci

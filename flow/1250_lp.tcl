@@ -1,0 +1,35 @@
+# Vicosa-CBR release 3.1, the low-power 1,250 MHz grade: settings over
+# flow/1250.tcl. Release 3.0's outline, pins, floorplan and period, with
+# clock gates in the RTL.
+source flow/1250.tcl
+
+# clock trees
+# Every tree runs on scan_clk in shift, and hclk's short tree took the edge
+# about 120 ps ahead of clk_root's (doc/design_review.rst, F2).
+set hclk_scan_balance 1
+
+# global route
+# The second trial missed by 1.9 ps at one register before repair on global
+# routes, and the full setup repair then left one gcell edge by bank 2's
+# SRAM a track over, as release 3.0's trial did. Steps that change a few
+# cells at a time, each timed, and no cell moves, close such a miss.
+set grt_setup_options {-few_cells -skip_cell_moves}
+
+# spare cells
+# Sized from the fix of review finding E1 (doc/plan.rst, Release 3.1): a
+# cluster beside each writer's capture logic and a grid of clusters over
+# the core.
+set spare_cluster {
+  DFFHQNx1_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L  2
+  NOR2x1_ASAP7_75t_L   2
+  INVx1_ASAP7_75t_L    2
+  AO21x1_ASAP7_75t_L   1
+  OR2x2_ASAP7_75t_L    1
+}
+set spare_near {u_writer0/cap_* u_writer1/cap_*}
+set spare_grid {4 3}
+
+# final check
+# The project's routed ceiling again
+set routed_utilization_max 0.70

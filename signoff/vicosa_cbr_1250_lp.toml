@@ -1,0 +1,26 @@
+# Vicosa-CBR sign-off configuration, release 3.1: the low-power 1,250 MHz grade
+include = ["signoff/vicosa_cbr_1250_lp.limits.toml", "signoff/vicosa_cbr_common.toml"]
+name = "vicosa_cbr_1250_lp"
+design = "build/vicosa_cbr_1250_lp/source/design.json"
+patience = 3
+
+[vars]
+results = "build/vicosa_cbr_1250_lp/results"
+
+[files]
+synth = "$results/1_synth.v"
+def = "$results/5_3_fill.def"
+gds = "$results/6_final.gds"
+
+# modes, with the grade's clock period read ahead of each mode's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/vicosa_cbr_1250.sdc", "constraints/vicosa_cbr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vicosa_cbr_1250.sdc", "constraints/vicosa_cbr_shift.sdc"]
+
+# The design description runs every bench at the grade's period.
+[power]
+workload = "test=workload,seed=1"
