@@ -25,6 +25,7 @@ proc read_constraints {} {
     tee -quiet -variable file_log [list read_sdc $file]
     append read_log $file_log
   }
+  shift_through_gates
   set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $read_log]
   if {[llength $warnings]} {
     error "constraints: $::sdc_files did not read cleanly:\n[join $warnings \n]"
@@ -47,6 +48,19 @@ proc read_constraints {} {
   if {[llength $untimed]} {
     error "constraints: untimed endpoints in $::sdc_file:\n[join $untimed \n]"
   }
+}
+
+# Shift mode holds scan_en at 1, and the timer passes no rising edge through
+# a clock gate whose test enable is constant, so every gated register would
+# lose its clock here (sign-off times them). With clock gates in the
+# netlist the flow holds the scan flops' SE pins at 1 in place of the port,
+# which leaves the gates' SE pins switching and their registers clocked.
+proc shift_through_gates {} {
+  if {$::mode ne "shift"} return
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+  if {![llength $gates]} return
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set_case_analysis 1 [get_pins -quiet -of_objects [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*" *] -filter "name == SE"]
 }
 
 # Cells kept out of repair, and the signal layers, for every stage that adds cells

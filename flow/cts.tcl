@@ -4,6 +4,11 @@ source flow/corners.tcl
 open_stage 3_4_scan_chains
 set block [ord::get_db_block]
 
+# spare cells
+if {[llength $spare_cluster]} {
+  source flow/spares.tcl
+}
+
 # port buffers
 # Sign-off wants a buffer at every input that switches. Placement leaves some
 # inputs on logic gates, and the ports under case analysis (scan_en,
@@ -108,17 +113,102 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # before the build. Afterwards each gets a leaf buffer of its own, a copy of
 # the leaf driver nearest to it on the same parent net, so that it sits at
 # register latency without the long wire of a leaf that serves registers too.
+# A gated macro keeps its gate, which stands in for that leaf buffer.
+proc gate_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set macro_pins {}
+set gated_macro_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]]} continue
+    if {[gate_driven $net]} {
+      lappend gated_macro_nets [$net getName]
+      continue
+    }
     lappend macro_pins [list $iterm $net]
     $iterm disconnect
   }
 }
 puts "macro clock pins taken off: [llength $macro_pins]"
+if {[llength $gated_macro_nets]} {
+  puts "gated macro clock pins: [llength $gated_macro_nets]"
+}
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clock gates
+# The builder reaches a gate's clock pin early by its guess of the depth
+# below it, and guesses badly: with the gates on their trees, clk_root's
+# registers came out 100 ps later with 388 ps of slew at one. Hung after
+# the build on the leaves' input nets, the gates overloaded the few
+# branches above the gated arrays (189 loads on one). So each gate steps
+# aside for the build: its registers go onto the tree net that it hangs
+# from, and the builder places its leaves among them. Afterwards each gate
+# takes its registers back and hangs on the input net of the leaf that
+# clocked most of them, one leaf delay ahead, beside that leaf, so that the
+# branch takes no long wire to it. A gate with more than
+# gate_tree_sinks registers is copied, one copy for each cluster of them,
+# since a gate that drove leaf buffers over a whole array clocked them up
+# to 228 ps after its clock pin. A gate that clocks an SRAM stands at the
+# macro's clock pin, where the copied leaf buffer of an ungated macro would
+# stand, and hangs above the leaf nearest to it.
+proc clusters {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] [clusters [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+set gated_nets {}
+set gate_roots [dict create]
+set gate_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  lappend gates $inst
+  set clock_input [$inst findITerm CLK]
+  set root_net [$clock_input getNet]
+  dict set gate_roots [$inst getName] [$root_net getName]
+  $clock_input disconnect
+  set gated_net [[$inst findITerm GCLK] getNet]
+  lappend gated_nets [$gated_net getName]
+  set loads [lsearch -all -inline -not [lmap iterm [$gated_net getITerms] {
+    expr {[$iterm isOutputSignal] ? "" : $iterm}}] {}]
+  if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    lassign [centre_of [[lindex $loads 0] getBBox]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    continue
+  }
+  set sinks {}
+  foreach iterm $loads {
+    lappend sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  dict set gate_sinks [$inst getName] $sinks
+}
+if {[llength $gates]} {
+  detailed_placement
+  puts "clock gates: [llength $gates], [dict size $gate_sinks] of them with their registers on the trees for the build"
+}
 
 # Trees are built on the register clock nets behind the scan muxes, so the
 # divider registers stay on the port net, next to the pin. Skew is bounded,
@@ -126,6 +216,9 @@ puts "macro clock pins taken off: [llength $macro_pins]"
 # aim of 70 ps at SS keeps the register clock pins near 50 ps at typical.
 set_max_transition -clock_path 70 [all_clocks]
 set tree_nets [lsearch -all -inline -not -exact [dict keys $clock_nets] [$divider_net getName]]
+foreach name [lsort -unique [concat $gated_macro_nets $gated_nets]] {
+  set tree_nets [lsearch -all -inline -not -exact $tree_nets $name]
+}
 puts "tree nets: $tree_nets"
 clock_tree_synthesis \
   -clk_nets $tree_nets \
@@ -143,8 +236,25 @@ proc driver_of {net} {
   return ""
 }
 
-proc centre_of {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# register and macro clock pins behind a gate's output, through the tree
+# that the builder put there
+proc gated_sinks {output} {
+  set sinks {}
+  set todo [list [$output getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst findITerm Y] ne "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend todo [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
 }
 
 # leaf drivers of a tree: buffers that drive register clock pins
@@ -207,6 +317,141 @@ foreach entry $macro_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# gates back on their registers
+set gate_copies 0
+set gate_clones {}
+foreach gate $gates {
+  set name [$gate getName]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {![dict exists $gate_sinks $name]} continue
+  set leaves [dict create]
+  set loads {}
+  foreach sink [dict get $gate_sinks $name] {
+    lassign $sink inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    set leaf [driver_of [$iterm getNet]]
+    if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+      dict incr leaves [$leaf getName]
+    }
+    $iterm disconnect
+    $iterm connect $gated_net
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    lappend loads [list "$inst_name/$pin" $x $y [expr {$leaf eq "" ? "" : [$leaf getName]}]]
+  }
+  if {![dict size $leaves]} {
+    error "cts: no leaf buffer clocked the registers of $name"
+  }
+  set groups [clusters $loads $gate_tree_sinks]
+  if {[llength $groups] > 1} {
+    set leaves [dict create]
+    foreach load [lindex $groups 0] {
+      dict incr leaves [lindex $load 3]
+    }
+  }
+  set leaf [$block findInst [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]]
+  [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+  $gate setLocation {*}[$leaf getLocation]
+
+  # A larger group is cut into clusters, and every cluster but the first
+  # gets a copy of the gate with the same enables, on the input net of the
+  # leaf that clocked most of its registers.
+  foreach cluster [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
+    set clone_net [odb::dbNet_create $block clock_gate_copy_${gate_copies}_gclk]
+    $clone_net setSigType CLOCK
+    foreach pin {ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    set cluster_leaves [dict create]
+    foreach load $cluster {
+      set iterm [$block findITerm [lindex $load 0]]
+      dict incr cluster_leaves [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    set cluster_leaf [$block findInst [lindex [lsort -integer -decreasing -stride 2 -index 1 $cluster_leaves] 0]]
+    [$clone findITerm CLK] connect [[$cluster_leaf findITerm A] getNet]
+    $clone setLocation {*}[$cluster_leaf getLocation]
+    $clone setPlacementStatus PLACED
+    lappend gate_clones $clone
+    incr gate_copies
+  }
+}
+set gates [concat $gates $gate_clones]
+
+# Leaf buffers that clocked only gated registers now drive nothing.
+set idle_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [$inst findITerm Y] eq "NULL"} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] {}]
+  if {![llength $loads] && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr idle_leaves
+  }
+}
+
+# gated macros, one level above the leaf nearest to each, since the gate
+# into an SRAM's clock pin takes 60 to 80 ps against a leaf's 35
+set leaves_of_root [dict create]
+foreach gate $gates {
+  if {![dict exists $gate_roots [$gate getName]] || [dict exists $gate_sinks [$gate getName]]} continue
+  set root [dict get $gate_roots [$gate getName]]
+  if {![dict exists $leaves_of_root $root]} {
+    dict set leaves_of_root $root [leaf_drivers [$block findNet $root]]
+  }
+  lassign [centre_of [$gate getBBox]] x y
+  set best ""
+  foreach leaf [dict get $leaves_of_root $root] {
+    lassign [centre_of [$leaf getBBox]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer on $root for [$gate getName]"
+  }
+  set hang [[$best findITerm A] getNet]
+  set parent [driver_of $hang]
+  if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+    set hang [[$parent findITerm A] getNet]
+  }
+  [$gate findITerm CLK] connect $hang
+}
+
+# gate sizes
+# Each gate takes the drive of its load: four for a macro or leaf buffers,
+# else by the registers that it drives.
+set gate_sizes {}
+foreach gate $gates {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set macro [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
+  if {$macro || [llength $loads] > $gate_fanout_x3} {
+    set drive 4
+  } elseif {[llength $loads] > $gate_fanout_x2} {
+    set drive 3
+  } else {
+    set drive 2
+  }
+  $gate swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
+  dict incr gate_sizes ICGx${drive}[expr {$macro ? " (macro)" : ""}]
+}
+if {[llength $gates]} {
+  puts "clock gates: $gate_sizes, $gate_copies of them copies, $idle_leaves idle leaves taken out"
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # tree balance
 # The crossings between clk_root and the divided clocks are one-period paths,
@@ -300,6 +545,58 @@ foreach clock {clk_d2 clk_d4} {
 }
 puts "mean arrival at SS after balance: $means ([join $balance_report {, }])"
 
+# scan clock into the hclk mux
+# In shift every tree runs on scan_clk, and hclk's few registers, on a
+# short tree, took the edge about 120 ps ahead of clk_root's, which cost
+# hold buffers on every shift path between them. With hclk_scan_balance set,
+# delay cells go between scan_clk and the hclk mux's scan input until the
+# hclk tree's registers meet clk_root's in shift, as far as the depths of
+# the two trees at SS tell.
+proc pin_arrival {name} {
+  with_output_to_variable text [list report_arrival -scene ss -digits 3 [get_pins $name]]
+  if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "cts: no arrival at $name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set scan_balance_report ""
+if {$hclk_scan_balance} {
+  set root_depth [expr {[lindex [tree_arrival clk_root] 0] - [pin_arrival u_clock_reset/u_mux_root/u_cell/Y]}]
+  set hclk_depth [expr {[lindex [tree_arrival hclk] 0] - [pin_arrival u_clock_reset/u_mux_h/u_cell/Y]}]
+  set aim [expr {[pin_arrival u_clock_reset/u_mux_root/u_cell/B1] + $root_depth - $hclk_depth}]
+  set mux [$block findInst u_clock_reset/u_mux_h/u_cell]
+  lassign [centre_of [$mux getBBox]] x y
+  set delay_cells 0
+  while {[pin_arrival u_clock_reset/u_mux_h/u_cell/B1] < $aim - $scan_balance_window} {
+    if {$delay_cells >= $scan_balance_limit} {
+      error "cts: the hclk scan input is still early after $delay_cells delay cells"
+    }
+    set input [$mux findITerm B1]
+    set source [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $scan_balance_cell] clkbuf_scan_hclk_$delay_cells]
+    set net [odb::dbNet_create $block clknet_scan_hclk_$delay_cells]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $source
+    [$cell findITerm Y] connect $net
+    $mux setDoNotTouch 0
+    $input disconnect
+    $input connect $net
+    $mux setDoNotTouch 1
+    $cell setLocation [expr {int($x)}] [expr {int($y)}]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    incr delay_cells
+  }
+  set scan_balance_report [format "hclk scan input: %d delay cells, %.1f ps at SS against an aim of %.1f\
+    (tree depths clk_root %.1f, hclk %.1f)" $delay_cells [pin_arrival u_clock_reset/u_mux_h/u_cell/B1] \
+    $aim $root_depth $hclk_depth]
+  puts $scan_balance_report
+}
+
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -310,4 +607,39 @@ report_clock_skew >> $report
 report_clock_skew -hold >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
+
+# The gates are kept from here on, as the other clock cells are. The tree
+# balance above inserts buffers ahead of them and must be free to.
+foreach gate $gates {
+  $gate setDoNotTouch 1
+}
+
+# gate lead
+# Each gate's clock pin against its registers' mean arrival at SS, the time
+# that its enable loses against a register's D pin
+if {[llength $gates] || $scan_balance_report ne ""} {
+  set channel [open $report a]
+  if {$scan_balance_report ne ""} {
+    puts $channel "\n$scan_balance_report"
+  }
+  if {[llength $gates]} {
+    puts $channel [format "\n%-60s %-18s %6s %10s %10s" "clock gate" cell sinks "clock (ps)" "lead (ps)"]
+    foreach gate $gates {
+      set name [$gate getName]
+      set times {}
+      foreach iterm [gated_sinks [$gate findITerm GCLK]] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        with_output_to_variable text [list report_arrival -scene ss -digits 3 [get_pins $pin]]
+        if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+          lappend times [expr {($early + $late) / 2.0}]
+        }
+      }
+      set clock [pin_arrival $name/CLK]
+      set lead [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] - $clock : 0.0}]
+      puts $channel [format "%-60s %-18s %6d %10.1f %10.1f" [string map {\\ {}} $name] [[$gate getMaster] getName] \
+                       [llength $times] $clock $lead]
+    }
+  }
+  close $channel
+}
 save_stage 4_1_cts

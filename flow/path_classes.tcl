@@ -4,6 +4,9 @@
 # start or end pin must match. A path goes to the first class that takes it.
 
 set path_classes {
+  {"clock-gate enables"          clk_root clk_root {} {/ENA$}}
+  {"clock-gate enables (clk_d2)" clk_d2   clk_d2   {} {/ENA$}}
+  {"clock-gate enables (clk_d4)" clk_d4   clk_d4   {} {/ENA$}}
   {"merge pick loop"             clk_root clk_root {^u_merge/} {^u_merge/entry_in_order}}
   {"other merge engine"          clk_root clk_root {^u_merge/} {^u_merge/}}
   {"bank crossbar, write data"   clk_root clk_root {} {^u_(buffer|writer[01])/}}

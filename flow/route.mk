@@ -32,7 +32,7 @@ $(RESULTS)/3_4_scan_chains.odb: $(STAMPS)/3_4_scan_chains
 
 # clock trees
 $(STAMPS)/4_1_cts: FORCE $(RESULTS)/3_4_scan_chains.odb
-	@$(STAMP) $@ $(RESULTS)/3_4_scan_chains.odb flow/cts.tcl $(ROUTE_COMMON) $(FUNC_SDC)
+	@$(STAMP) $@ $(RESULTS)/3_4_scan_chains.odb flow/cts.tcl flow/spares.tcl $(ROUTE_COMMON) $(FUNC_SDC)
 
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts
 	$(PNR) -log $(LOGS)/4_1_cts.log flow/cts.tcl

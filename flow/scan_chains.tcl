@@ -33,6 +33,24 @@ proc clock_label {net} {
   return [$net getName]
 }
 
+# A clock gate's output belongs to the tree of its clock input: the chains
+# group flops by tree, and a lockup latch goes only where a chain passes
+# from one tree to the next.
+proc tree_net {net} {
+  while 1 {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      return $net
+    }
+    set net [pin_net $gate CLK]
+  }
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -43,7 +61,7 @@ proc centre {inst} {
 set flops [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
-  set clock [[pin_net $inst CLK] getName]
+  set clock [[tree_net [pin_net $inst CLK]] getName]
   lassign [centre $inst] x y
   set stripe [expr {int($y / $stripe_height)}]
   set key [expr {$stripe % 2 ? -$x : $x}]
@@ -69,9 +87,48 @@ foreach inst [$block getInsts] {
 }
 set followers [lmap second [dict values $partner] {$second getName}]
 
+# Behind a clock gate a flop is clocked later than the ungated flops of its
+# tree, and a chain that passed from an ungated flop into a gated one took a
+# hold buffer at the scan input (about 7,000 of them in the first trial).
+# So each tree's gated flops come first, gate by gate in serpentine order of
+# the gates' centres, and its ungated flops after them.
+proc serpentine {entries} {
+  return [lsort -integer -index 0 [lsort -real -index 1 $entries]]
+}
+
+proc tree_order {entries} {
+  set ungated {}
+  set groups [dict create]
+  foreach entry $entries {
+    set net [pin_net [lindex $entry 2] CLK]
+    if {[tree_net $net] eq $net} {
+      lappend ungated $entry
+    } else {
+      dict lappend groups [$net getName] $entry
+    }
+  }
+  if {![dict size $groups]} {
+    return [serpentine $entries]
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set ys [lmap entry $members {lindex [centre [lindex $entry 2]] 1}]
+    set xs [lmap entry $members {lindex [centre [lindex $entry 2]] 0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set stripe [expr {int($y / $::stripe_height)}]
+    lappend centres [list $stripe [expr {$stripe % 2 ? -$x : $x}] $net]
+  }
+  set ordered {}
+  foreach centre [serpentine $centres] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $centre 2]]]
+  }
+  return [concat $ordered [serpentine $ungated]]
+}
+
 set order {}
 foreach clock $clock_order {
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $flops $clock]]] {
+  foreach entry [tree_order [dict get $flops $clock]] {
     set inst [lindex $entry 2]
     set name [$inst getName]
     if {$name in $followers} continue
@@ -112,7 +169,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $si disconnect
 
     # lockup latch, transparent while the launching clock is low
-    if {$previous_clock ne "" && $previous_clock ne $clock_net} {
+    if {$previous_clock ne "" && [tree_net $previous_clock] ne [tree_net $clock_net]} {
       set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
       set latch_net [odb::dbNet_create $block scan_lockup_${lockups}_q]
       [$latch findITerm D] connect $previous_net
@@ -130,7 +187,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_net [pin_net $inst QN]
     set previous_clock $clock_net
     set previous_inst $inst
-    set label [clock_label $clock_net]
+    set label [clock_label [tree_net $clock_net]]
     if {$label ni $chain_clocks} {
       lappend chain_clocks $label
     }
@@ -197,11 +254,43 @@ foreach inst [$block getInsts] {
 # does any net of this fanout. We walk that tree from the port and stop if it
 # is missing, leaves a scan flop off it or drives over enable_fanout loads.
 set enable_fanout 48
+set dbu [$block getDbUnitsPerMicron]
+
+# The clock gates' test enables join the flops on that tree, and a net that
+# they take over enable_fanout gets a buffer for the loads east of its
+# middle.
+set split 0
+set todo [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $todo]} {
+  set net [lindex $todo 0]
+  set todo [lrange $todo 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm Y] ne "NULL" && [[$iterm getMTerm] getName] ne "SE"} {
+      lappend todo [[$inst findITerm Y] getNet]
+    }
+    lappend loads [list [lindex [centre $inst] 0] [lindex [centre $inst] 1] "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {[llength $loads] <= $enable_fanout} continue
+  set east [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $east {lindex $load 0}]] / [llength $east] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $east {lindex $load 1}]] / [llength $east] / double($dbu)}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [lmap load $east {lindex $load 2}]] \
+    -location [list $x $y] -buffer_name scan_enable_split -net_name scan_enable_split
+  incr split
+}
+if {$split} {
+  detailed_placement
+}
+
 set level_nets [list [[$block findBTerm $scan_enable_port] getNet]]
 set depth 0
 set tree_cells 0
 set widest 0
 set reached 0
+set gates_reached 0
 while {[llength $level_nets]} {
   set next {}
   foreach net $level_nets {
@@ -210,7 +299,9 @@ while {[llength $level_nets]} {
       if {[$iterm isOutputSignal]} continue
       incr loads
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SE"} {
+      if {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* [[$inst getMaster] getName]]} {
+        incr gates_reached
+      } elseif {[[$iterm getMTerm] getName] eq "SE"} {
         incr reached
       } elseif {[[$inst getMaster] getName] ne "" && [$inst findITerm Y] ne "NULL"} {
         incr tree_cells
@@ -227,10 +318,16 @@ while {[llength $level_nets]} {
   }
 }
 set scan_flops [llength $order]
-if {$reached != $scan_flops || $widest > $enable_fanout} {
-  error "scan: scan_en tree reaches $reached of $scan_flops scan flops, widest fanout $widest"
+set gates [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] ICG*]]
+if {$reached != $scan_flops || $gates_reached != $gates || $widest > $enable_fanout} {
+  error "scan: scan_en tree reaches $reached of $scan_flops scan flops and $gates_reached of $gates clock gates,\
+    widest fanout $widest"
 }
-puts $report "scan_en tree: $tree_cells cells in $depth levels, widest fanout $widest, $reached scan flops"
+set line "scan_en tree: $tree_cells cells in $depth levels, widest fanout $widest, $reached scan flops"
+if {$gates} {
+  append line ", $gates clock gates"
+}
+puts $report $line
 close $report
 
 global_connect

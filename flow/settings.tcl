@@ -119,6 +119,32 @@ set rows_over_banks 1
 # buffer; repair in its later stages buffered such ports.
 set scan_input_buffers 0
 
+# A clock gate drives two, three or four by the registers on its output,
+# and a gate with more than gate_tree_sinks of them is copied.
+set gate_fanout_x2 12
+set gate_fanout_x3 24
+set gate_tree_sinks 24
+
+# With hclk_scan_balance set, delay cells go ahead of the hclk mux's scan
+# input until, in shift, hclk's registers are clocked within
+# scan_balance_window (ps) of clk_root's.
+set hclk_scan_balance 0
+set scan_balance_cell BUFx2_ASAP7_75t_L
+set scan_balance_window 10.0
+set scan_balance_limit 16
+
+# spare cells
+# Clusters of spare_cluster (cell, count) go at the centre of the cells
+# matching each pattern of spare_near and at the centres of a spare_grid
+# (columns, rows) over the core. Releases 1.0 to 3.0 have none.
+set spare_cluster {}
+set spare_near {}
+set spare_grid {0 0}
+
+# global route
+# options of the setup repair on global routes
+set grt_setup_options {}
+
 # routing
 # A grade may repair hold once more on the routed database, in each mode,
 # to this margin (ps). Releases 1.0 to 2.0 leave it empty and repair hold

@@ -39,7 +39,9 @@ set corners {ss ff}
 # trees
 # Every register and macro clock pin is given the tree of the scan mux whose
 # output it hangs from, found by walking forward through the tree's buffers
-# and inverters. Trees are named by their functional clock, in both modes.
+# and inverters, and through clock gates from their clock input to their
+# gated output. Only register and macro clock pins count as sinks. Trees
+# are named by their functional clock, in both modes.
 set block [ord::get_db_block]
 set tree_roots {
   clk_root u_clock_reset/u_mux_root/u_cell
@@ -49,6 +51,9 @@ set tree_roots {
 }
 set tree_of [dict create]
 set sinks [dict create]
+set gates [dict create]
+set gate_sinks [dict create]
+set gate_of_net [dict create]
 dict for {tree root} $tree_roots {
   set inst [$block findInst $root]
   if {$inst eq "NULL"} {
@@ -64,14 +69,28 @@ dict for {tree root} $tree_roots {
       set master [$load getMaster]
       set output [$load findITerm Y]
       if {![$master isBlock] && $output ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        if {[dict exists $gate_of_net [$net getName]]} {
+          dict set gate_of_net [[$output getNet] getName] [dict get $gate_of_net [$net getName]]
+        }
         lappend todo [$output getNet]
         continue
       }
+      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set gated [[$load findITerm GCLK] getNet]
+        dict set gates [$load getName] $tree
+        dict set gate_of_net [$gated getName] [$load getName]
+        lappend todo $gated
+        continue
+      }
+      if {![$master isBlock] && ![$master isSequential]} continue
       set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
       if {![llength $pin]} continue
       set name [get_full_name $pin]
       dict set tree_of $name $tree
       dict lappend sinks $tree $name
+      if {[dict exists $gate_of_net [$net getName]]} {
+        dict lappend gate_sinks [dict get $gate_of_net [$net getName]] $name
+      }
     }
   }
 }
@@ -96,6 +115,12 @@ foreach corner $corners {
       if {$time ne ""} {
         dict set arrivals $corner $pin $time
       }
+    }
+  }
+  foreach gate [dict keys $gates] {
+    set time [arrival [get_pins $gate/CLK] $corner]
+    if {$time ne ""} {
+      dict set arrivals $corner $gate/CLK $time
     }
   }
 }
@@ -145,6 +170,50 @@ foreach tree [dict keys $tree_roots] {
   }
 }
 puts $report ""
+
+# clock gates
+# A gate's lead is its registers' mean arrival less the arrival at its clock
+# pin, which its enable loses against a register's D pin. A gate whose
+# registers a tree walk misses, or that clocks nothing, fails.
+if {[dict size $gates]} {
+  puts $report [format "%-52s %-8s %-6s %6s %9s %9s %9s" "clock gate" tree corner sinks clock "lead" "skew"]
+  set leads [dict create]
+  foreach gate [lsort [dict keys $gates]] {
+    set tree [dict get $gates $gate]
+    if {![dict exists $gate_sinks $gate]} {
+      lappend failures "[string map {\\ {}} $gate]: clocks no register or macro"
+      continue
+    }
+    foreach corner $corners {
+      if {![dict exists $arrivals $corner $gate/CLK]} {
+        lappend failures "[string map {\\ {}} $gate] $corner: no clock arrival"
+        continue
+      }
+      set times {}
+      foreach pin [dict get $gate_sinks $gate] {
+        if {[dict exists $arrivals $corner $pin]} {
+          lappend times [dict get $arrivals $corner $pin]
+        }
+      }
+      if {![llength $times]} continue
+      set clock [dict get $arrivals $corner $gate/CLK]
+      set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $clock}]
+      dict lappend leads $corner $lead
+      puts $report [format "%-52s %-8s %-6s %6d %9.1f %9.1f %9.1f" [string map {\\ {}} $gate] $tree $corner \
+                      [llength $times] $clock $lead \
+                      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+  }
+  foreach corner $corners {
+    if {[dict exists $leads $corner]} {
+      set values [dict get $leads $corner]
+      puts $report [format "gates at %s: %d, lead %.1f to %.1f ps, mean %.1f" $corner [llength $values] \
+                      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+                      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    }
+  }
+  puts $report ""
+}
 
 # crossings
 # A crossing is a timed path from a register of one tree into a register or

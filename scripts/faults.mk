@@ -12,6 +12,9 @@ FAULT_NAMES := macro_orientation macro_row pin_pitch macro_halo slvt_share utili
 ifneq ($(ROUTED_HOLD),)
 FAULT_NAMES += routed_hold
 endif
+ifneq ($(CLOCK_GATE_FAULT),)
+FAULT_NAMES += clock_gate
+endif
 SLVT_LEF = $(shell echo 'source flow/settings.tcl; puts [lsearch -inline $$cell_lefs *_SL_*]' | tclsh)
 
 .PHONY: check_faults $(addprefix fault_,$(FAULT_NAMES))
@@ -105,6 +108,18 @@ $(FAULTS)/clock_insertion.verdict: FORCE
 	  MODE=func CLOCK_DB=$(FAULTS)/clock_insertion/5_2_route.odb CLOCK_REPORT=$(FAULTS)/clock_insertion/clock_func.txt \
 	  CLOCK_PARASITICS=$(FAULT_RESULTS)/5_2_route.spef $(PNR) -log $(FAULTS)/clock_insertion/check.log scripts/clock_report.tcl,\
 	  $(FAULTS)/clock_insertion/clock_func.txt,^FAILED)
+
+# Two delay cells go behind one clock gate (CLOCK_GATE_FAULT), which makes
+# its group of registers about 100 ps late, so the clk_root tree's skew must
+# fail at both corners.
+$(FAULTS)/clock_gate.verdict: FORCE
+	$(call catch,clock_gate,FAULT_SOURCE=$(FAULT_RESULTS)/5_2_route.odb FAULT_DB=$(FAULTS)/clock_gate/5_2_route.odb \
+	  FAULT_ROOT='$(CLOCK_GATE_FAULT)' FAULT_PIN=GCLK FAULT_STAGES=$(FAULT_CLOCK_STAGES) FAULT_MASTER=$(FAULT_CLOCK_MASTER) \
+	  $(PNR) -log $(FAULTS)/clock_gate/plant.txt tests/faults/clock_delay_chain.tcl > /dev/null \
+	  && printf '%s\n' 'clk_root ss: skew' 'clk_root ff: skew',\
+	  MODE=func CLOCK_DB=$(FAULTS)/clock_gate/5_2_route.odb CLOCK_REPORT=$(FAULTS)/clock_gate/clock_func.txt \
+	  CLOCK_PARASITICS=$(FAULT_RESULTS)/5_2_route.spef $(PNR) -log $(FAULTS)/clock_gate/check.log scripts/clock_report.tcl,\
+	  $(FAULTS)/clock_gate/clock_func.txt,^FAILED)
 
 # route timing
 # The routed layout is timed with clk_root at 700 ps, which no release meets,
