@@ -3,17 +3,20 @@
 # clock gates in the RTL.
 source flow/1250.tcl
 
+# ECO taps
+# Each writer's captures hang on root_phase[0], which synthesis shares
+# between both writers, the gearbox and the clock block. The fix of review
+# finding E1 must reach one writer's 352 loads alone (doc/design_review.rst,
+# P3).
+set eco_taps {
+  {u_clock_reset/root_phase[0]$_DFF_P_} u_writer0/ eco_tap_writer0
+  {u_clock_reset/root_phase[0]$_DFF_P_} u_writer1/ eco_tap_writer1
+}
+
 # clock trees
 # Every tree runs on scan_clk in shift, and hclk's short tree took the edge
 # about 120 ps ahead of clk_root's (doc/design_review.rst, F2).
 set hclk_scan_balance 1
-
-# global route
-# The second trial missed by 1.9 ps at one register before repair on global
-# routes, and the full setup repair then left one gcell edge by bank 2's
-# SRAM a track over, as release 3.0's trial did. Steps that change a few
-# cells at a time, each timed, and no cell moves, close such a miss.
-set grt_setup_options {-few_cells -skip_cell_moves}
 
 # spare cells
 # Sized from the fix of review finding E1 (doc/plan.rst, Release 3.1): a

@@ -162,7 +162,8 @@ proc centre_of {box} {
 # since a gate that drove leaf buffers over a whole array clocked them up
 # to 228 ps after its clock pin. A gate that clocks an SRAM stands at the
 # macro's clock pin, where the copied leaf buffer of an ungated macro would
-# stand, and hangs above the leaf nearest to it.
+# stand, and hangs on the input net of the leaf nearest to it. Hung one
+# level higher, the stores' clocks came 98 ps ahead of their writers'.
 proc clusters {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
@@ -321,6 +322,7 @@ estimate_parasitics -placement
 # gates back on their registers
 set gate_copies 0
 set gate_clones {}
+set copy_roots [dict create]
 foreach gate $gates {
   set name [$gate getName]
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -358,6 +360,7 @@ foreach gate $gates {
   # leaf that clocked most of its registers.
   foreach cluster [lrange $groups 1 end] {
     set clone [odb::dbInst_create $block [$gate getMaster] clock_gate_copy_$gate_copies]
+    dict set copy_roots clock_gate_copy_$gate_copies [dict get $gate_roots $name]
     set clone_net [odb::dbNet_create $block clock_gate_copy_${gate_copies}_gclk]
     $clone_net setSigType CLOCK
     foreach pin {ENA SE} {
@@ -395,8 +398,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# gated macros, one level above the leaf nearest to each, since the gate
-# into an SRAM's clock pin takes 60 to 80 ps against a leaf's 35
+# gated macros, on the input net of the leaf nearest to each
 set leaves_of_root [dict create]
 foreach gate $gates {
   if {![dict exists $gate_roots [$gate getName]] || [dict exists $gate_sinks [$gate getName]]} continue
@@ -417,12 +419,100 @@ foreach gate $gates {
   if {$best eq ""} {
     error "cts: no leaf buffer on $root for [$gate getName]"
   }
-  set hang [[$best findITerm A] getNet]
-  set parent [driver_of $hang]
-  if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
-    set hang [[$parent findITerm A] getNet]
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+}
+
+# The gates' clock pins (about 2 fF each) and wires came to about 30 on
+# each branch above the leaves, which the builder had sized without them,
+# and layout A's ungated registers came out 60 ps later than release 3.0's.
+# So the gates of a branch move to copies of that branch's driver, BUFx24
+# beside it: one on the driver's own input net, which gives a gate the
+# branch's arrival, and one a level higher, which gives it the arrival one
+# level earlier, beside the upper driver so that the trunk above takes no
+# long wire. Each register gate takes the copy that brings its registers
+# nearer the tree's mean ungated arrival, by its own delay (lead) measured
+# where it now hangs; an SRAM gate stays on its branch. All arrivals are
+# read before any gate moves.
+proc clock_arrival {iterm} {
+  with_output_to_variable text [list report_arrival -scene ss -digits 3 \
+    [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
   }
-  [$gate findITerm CLK] connect $hang
+  return ""
+}
+
+proc mean_of {values} {
+  set values [lsearch -all -inline -not $values {}]
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : ""}]
+}
+
+if {[llength $gates]} {
+  estimate_parasitics -placement
+  set ungated [dict create]
+  foreach root [lsort -unique [dict values $gate_roots]] {
+    set times {}
+    foreach leaf [leaf_drivers [$block findNet $root]] {
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend times [clock_arrival $iterm]
+        }
+      }
+    }
+    dict set ungated $root [mean_of $times]
+  }
+  set branches [dict create]
+  foreach gate $gates {
+    set net [[$gate findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set name [$gate getName]
+    set root [expr {[dict exists $gate_roots $name] ? [dict get $gate_roots $name] : [dict get $copy_roots $name]}]
+    set clock [clock_arrival [$gate findITerm CLK]]
+    set lead [expr {[mean_of [lmap iterm [gated_sinks [$gate findITerm GCLK]] {clock_arrival $iterm}]] - $clock}]
+    set upper [clock_arrival [$driver findITerm A]]
+    set aim [dict get $ungated $root]
+    set macro [[[lindex [gated_sinks [$gate findITerm GCLK]] 0] getInst] getMaster]
+    set level [expr {![$macro isBlock] && abs($upper + $lead - $aim) < abs($clock + $lead - $aim) ? "upper" : "branch"}]
+    dict lappend branches [$net getName] [list $gate $level]
+  }
+  set gate_feeds 0
+  set upper_gates 0
+  dict for {name members} $branches {
+    set driver [driver_of [$block findNet $name]]
+    set feeds [dict create]
+    foreach member $members {
+      lassign $member gate level
+      set source [[$driver findITerm A] getNet]
+      set place $driver
+      if {$level eq "upper"} {
+        set above [driver_of $source]
+        if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+          set level branch
+        } else {
+          set source [[$above findITerm A] getNet]
+          set place $above
+        }
+      }
+      if {![dict exists $feeds $level]} {
+        set feed [odb::dbInst_create $block [[ord::get_db] findMaster $gate_feed_buffer] clkbuf_gate_feed_$gate_feeds]
+        set feed_net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect $source
+        [$feed findITerm Y] connect $feed_net
+        $feed setLocation {*}[$place getLocation]
+        $feed setPlacementStatus PLACED
+        dict set feeds $level $feed_net
+        incr gate_feeds
+      }
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [dict get $feeds $level]
+      if {$level eq "upper"} {
+        incr upper_gates
+      }
+    }
+  }
+  puts "clock gates on $gate_feeds branch copies over [dict size $branches] branches, $upper_gates a level up"
 }
 
 # gate sizes

@@ -30,7 +30,7 @@ puts $summary [slack_summary]
 # It runs only where some setup slack is negative. On a design that meets
 # every clock here it resized thousands of cells for area and slack alone,
 # and the legalisation after it crowded a bank channel until one gcell edge
-# over the SRAMs overflowed. A level may narrow it (grt_setup_options).
+# over the SRAMs overflowed.
 set worst_setup [lmap path [find_timing_paths -path_delay max -scene ss -sort_by_slack -group_path_count 1] {
   get_property $path slack
 }]
@@ -38,7 +38,7 @@ set setup_misses [expr {[llength $worst_setup] && [tcl::mathfunc::min {*}$worst_
 global_route -start_incremental
 repair_electrical
 if {$setup_misses} {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal {*}$grt_setup_options
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 5
 detailed_placement

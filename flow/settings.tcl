@@ -99,6 +99,9 @@ set core_margin 2.16
 set site_width 0.054
 set row_height 0.27
 
+# ECO taps: register, load prefix, buffer name (flow/floorplan.tcl)
+set eco_taps {}
+
 # macros
 # Channels are the gaps between the pin edges of a bank pair. A gap narrower
 # than narrow_gap that no pin edge faces gets a soft blockage. The strip of
@@ -124,6 +127,7 @@ set scan_input_buffers 0
 set gate_fanout_x2 12
 set gate_fanout_x3 24
 set gate_tree_sinks 24
+set gate_feed_buffer BUFx24_ASAP7_75t_L
 
 # With hclk_scan_balance set, delay cells go ahead of the hclk mux's scan
 # input until, in shift, hclk's registers are clocked within
@@ -140,10 +144,6 @@ set scan_balance_limit 16
 set spare_cluster {}
 set spare_near {}
 set spare_grid {0 0}
-
-# global route
-# options of the setup repair on global routes
-set grt_setup_options {}
 
 # routing
 # A grade may repair hold once more on the routed database, in each mode,
