@@ -186,12 +186,12 @@ SIGNOFF_JOBS ?= 8
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci
 
-# The layout stages of releases 1.0 and 2.0 are left to make signoff,
-# whose byte comparison shows that they have not moved; the 1,250 MHz
-# grade's run here, and the four-state check and the long quiet run on the
-# patched RTL that releases 1.1 to 3.0 ship.
-CI_STEPS := ci-signoff signoff_eco_ci signoff_compact_ci signoff_grade_ci xcheck_rtl xcheck_fault \
-  grade_xcheck_rtl grade_quiet_test grade_place grade_equiv grade_scan_chains grade_early grade_check
+# The layout stages of releases 1.0 to 3.0 are left to make signoff, whose
+# byte comparison shows that they have not moved. Release 3.1's run here
+# through global placement, with the four-state check and the long quiet
+# run on its patched RTL.
+CI_STEPS := ci-signoff signoff_eco_ci signoff_compact_ci signoff_grade_ci signoff_lp_ci xcheck_rtl xcheck_fault \
+  lp_xcheck_rtl lp_quiet_test lp_place lp_equiv lp_scan_chains lp_early lp_check
 
 ci:
 	@for step in $(CI_STEPS); do \
