@@ -6,7 +6,8 @@ QUIET_DIR   := $(BUILD)/quiet
 QUIET_CELLS := $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)/verilog/stdcell
 QUIET_TB_DIR ?= tb
 QUIET_FILES := $(sort $(wildcard models/*.sv)) $(QUIET_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-  $(QUIET_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(QUIET_TB_DIR)/cbr_ref_model.sv $(QUIET_TB_DIR)/$(DESIGN)_tb.sv
+  $(QUIET_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(QUIET_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(QUIET_TB_DIR)/cbr_ref_model.sv $(QUIET_TB_DIR)/$(DESIGN)_tb.sv
 QUIET_SIM    = poppy sim --top $(DESIGN)_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS) \
   --timescale 1ns/1ps +test=quiet +seed=1
 QUIET_FAULT_SED ?= tests/cases/aligner_quiet_wrap.sed

@@ -7,8 +7,9 @@ XCHECK_MODELS  := $(sort $(wildcard models/*.sv))
 XCHECK_SIM      = poppy sim --top $(DESIGN)_xcheck_tb --seed 1 --threads $(THREADS) --build-threads $(THREADS) \
   --timescale 1ns/1ps
 
+# The sequential models hold the clock gate of release 3.1's RTL.
 XCHECK_RTL_FILES := $(RTL_FILES) $(XCHECK_MODELS) $(XCHECK_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-  $(XCHECK_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(XCHECK_TB)
+  $(XCHECK_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v $(XCHECK_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(XCHECK_TB)
 XCHECK_KIT_MODELS := $(addprefix $(XCHECK_CELLS)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
   OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v)
 
