@@ -161,9 +161,11 @@ proc centre_of {box} {
 # gate_tree_sinks registers is copied, one copy for each cluster of them,
 # since a gate that drove leaf buffers over a whole array clocked them up
 # to 228 ps after its clock pin. A gate that clocks an SRAM stands at the
-# macro's clock pin, where the copied leaf buffer of an ungated macro would
-# stand, and hangs on the input net of the leaf nearest to it. Hung one
-# level higher, the stores' clocks came 98 ps ahead of their writers'.
+# macro's clock pin, gate_macro_offset out from the pin edge, since its
+# three inputs at the pin crowded that edge's gcells one track over on
+# layouts B and D, and hangs on the input net of the leaf nearest to it.
+# Hung one level higher, the stores' clocks came 98 ps ahead of their
+# writers'.
 proc clusters {loads limit} {
   if {[llength $loads] <= $limit} {
     return [list $loads]
@@ -194,7 +196,9 @@ foreach inst [$block getInsts] {
     expr {[$iterm isOutputSignal] ? "" : $iterm}}] {}]
   if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
     lassign [centre_of [[lindex $loads 0] getBBox]] x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    lassign [centre_of [[[lindex $loads 0] getInst] getBBox]] macro_x
+    set offset [expr {int($gate_macro_offset * $dbu) * ($x < $macro_x ? -1 : 1)}]
+    $inst setLocation [expr {int($x) + $offset}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     continue
   }
@@ -272,7 +276,7 @@ proc leaf_drivers {net} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
         lappend todo [$output getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
         set drives_register 1
       }
     }
@@ -422,101 +426,8 @@ foreach gate $gates {
   [$gate findITerm CLK] connect [[$best findITerm A] getNet]
 }
 
-# The gates' clock pins (about 2 fF each) and wires came to about 30 on
-# each branch above the leaves, which the builder had sized without them,
-# and layout A's ungated registers came out 60 ps later than release 3.0's.
-# So the gates of a branch move to copies of that branch's driver, BUFx24
-# beside it: one on the driver's own input net, which gives a gate the
-# branch's arrival, and one a level higher, which gives it the arrival one
-# level earlier, beside the upper driver so that the trunk above takes no
-# long wire. Each register gate takes the copy that brings its registers
-# nearer the tree's mean ungated arrival, by its own delay (lead) measured
-# where it now hangs; an SRAM gate stays on its branch. All arrivals are
-# read before any gate moves.
-proc clock_arrival {iterm} {
-  with_output_to_variable text [list report_arrival -scene ss -digits 3 \
-    [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-  if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-proc mean_of {values} {
-  set values [lsearch -all -inline -not $values {}]
-  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : ""}]
-}
-
-if {[llength $gates]} {
-  estimate_parasitics -placement
-  set ungated [dict create]
-  foreach root [lsort -unique [dict values $gate_roots]] {
-    set times {}
-    foreach leaf [leaf_drivers [$block findNet $root]] {
-      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend times [clock_arrival $iterm]
-        }
-      }
-    }
-    dict set ungated $root [mean_of $times]
-  }
-  set branches [dict create]
-  foreach gate $gates {
-    set net [[$gate findITerm CLK] getNet]
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-    set name [$gate getName]
-    set root [expr {[dict exists $gate_roots $name] ? [dict get $gate_roots $name] : [dict get $copy_roots $name]}]
-    set clock [clock_arrival [$gate findITerm CLK]]
-    set lead [expr {[mean_of [lmap iterm [gated_sinks [$gate findITerm GCLK]] {clock_arrival $iterm}]] - $clock}]
-    set upper [clock_arrival [$driver findITerm A]]
-    set aim [dict get $ungated $root]
-    set macro [[[lindex [gated_sinks [$gate findITerm GCLK]] 0] getInst] getMaster]
-    set level [expr {![$macro isBlock] && abs($upper + $lead - $aim) < abs($clock + $lead - $aim) ? "upper" : "branch"}]
-    dict lappend branches [$net getName] [list $gate $level]
-  }
-  set gate_feeds 0
-  set upper_gates 0
-  dict for {name members} $branches {
-    set driver [driver_of [$block findNet $name]]
-    set feeds [dict create]
-    foreach member $members {
-      lassign $member gate level
-      set source [[$driver findITerm A] getNet]
-      set place $driver
-      if {$level eq "upper"} {
-        set above [driver_of $source]
-        if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
-          set level branch
-        } else {
-          set source [[$above findITerm A] getNet]
-          set place $above
-        }
-      }
-      if {![dict exists $feeds $level]} {
-        set feed [odb::dbInst_create $block [[ord::get_db] findMaster $gate_feed_buffer] clkbuf_gate_feed_$gate_feeds]
-        set feed_net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
-        $feed_net setSigType CLOCK
-        [$feed findITerm A] connect $source
-        [$feed findITerm Y] connect $feed_net
-        $feed setLocation {*}[$place getLocation]
-        $feed setPlacementStatus PLACED
-        dict set feeds $level $feed_net
-        incr gate_feeds
-      }
-      [$gate findITerm CLK] disconnect
-      [$gate findITerm CLK] connect [dict get $feeds $level]
-      if {$level eq "upper"} {
-        incr upper_gates
-      }
-    }
-  }
-  puts "clock gates on $gate_feeds branch copies over [dict size $branches] branches, $upper_gates a level up"
-}
-
 # gate sizes
-# Each gate takes the drive of its load: four for a macro or leaf buffers,
+# Each gate takes the drive of its load: four for a macro,
 # else by the registers that it drives.
 set gate_sizes {}
 foreach gate $gates {
@@ -542,6 +453,158 @@ if {[llength $gates]} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# The gates' clock pins (about 2 fF each) and wires came to about 30 on
+# each branch above the leaves, which the builder had sized without them,
+# and layout A's ungated registers came out 60 ps later than release 3.0's.
+# So the gates of a branch move to copies of that branch's driver, BUFx24
+# at the centre of the gates they drive: one on the driver's own input net,
+# which gives a gate the branch's arrival, and one a level higher, which
+# gives it the arrival one level earlier. Which one a gate takes is settled
+# in rounds on measured arrivals below, since a one-shot guess from each
+# gate's lead put gated groups on both sides of the ungated registers
+# (layouts D and E, 258 to 424 ps against 278 to 324).
+proc clock_arrival {iterm} {
+  with_output_to_variable text [list report_arrival -scene ss -digits 3 \
+    [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+  if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+proc mean_of {values} {
+  set values [lsearch -all -inline -not $values {}]
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : ""}]
+}
+
+# tree aims: each root net's mean register arrival, gated registers left out
+proc tree_aims {roots} {
+  set aims [dict create]
+  foreach root $roots {
+    set times {}
+    foreach leaf [leaf_drivers [$::block findNet $root]] {
+      foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+            && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          lappend times [clock_arrival $iterm]
+        }
+      }
+    }
+    dict set aims $root [mean_of $times]
+  }
+  return $aims
+}
+
+# the copy of a branch's driver for one level, made on first use
+proc feed_net {branch level} {
+  global feeds gate_feeds gate_feed_buffer block
+  if {[dict exists $feeds $branch,$level]} {
+    return [dict get $feeds $branch,$level]
+  }
+  set driver [driver_of [$block findNet $branch]]
+  set source [[$driver findITerm A] getNet]
+  if {$level eq "upper"} {
+    set above [driver_of $source]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+      return ""
+    }
+    set source [[$above findITerm A] getNet]
+  }
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $gate_feed_buffer] clkbuf_gate_feed_$gate_feeds]
+  set net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
+  $net setSigType CLOCK
+  [$feed findITerm A] connect $source
+  [$feed findITerm Y] connect $net
+  $feed setLocation {*}[$driver getLocation]
+  $feed setPlacementStatus PLACED
+  dict set feeds $branch,$level $net
+  incr gate_feeds
+  return $net
+}
+
+# feeds to the centre of the gates they drive
+proc centre_feeds {} {
+  global feeds block
+  dict for {key net} $feeds {
+    set xs {}
+    set ys {}
+    set feed ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set feed [$iterm getInst]
+        continue
+      }
+      lassign [centre_of [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$feed ne "" && [llength $xs]} {
+      $feed setLocation [expr {int([mean_of $xs])}] [expr {int([mean_of $ys])}]
+    }
+  }
+}
+
+if {[llength $gates]} {
+  set feeds [dict create]
+  set gate_feeds 0
+  set gate_branch [dict create]
+  set gate_level [dict create]
+  set gate_root [dict create]
+  foreach gate $gates {
+    set name [$gate getName]
+    set net [[$gate findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    dict set gate_branch $name [$net getName]
+    dict set gate_level $name branch
+    dict set gate_root $name [expr {[dict exists $gate_roots $name] ? [dict get $gate_roots $name] : [dict get $copy_roots $name]}]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [feed_net [$net getName] branch]
+  }
+  centre_feeds
+  detailed_placement
+
+  # Rounds of balance: a register gate whose registers come more than
+  # gate_late_max after its tree's mean ungated arrival goes to its branch's
+  # upper copy, and one that comes that much before goes back. All arrivals
+  # of a round are read before any gate moves, since each move makes the
+  # timer update the whole design again. SRAM gates stay on their branch.
+  set roots [lsort -unique [dict values $gate_root]]
+  for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set aims [tree_aims $roots]
+    set moves {}
+    foreach gate $gates {
+      set name [$gate getName]
+      if {![dict exists $gate_branch $name]} continue
+      set sinks [gated_sinks [$gate findITerm GCLK]]
+      if {[[[[lindex $sinks 0] getInst] getMaster] isBlock]} continue
+      set late [expr {[mean_of [lmap iterm $sinks {clock_arrival $iterm}]] - [dict get $aims [dict get $gate_root $name]]}]
+      if {$late > $gate_late_max && [dict get $gate_level $name] eq "branch"} {
+        lappend moves [list $gate upper]
+      } elseif {$late < -$gate_late_max && [dict get $gate_level $name] eq "upper"} {
+        lappend moves [list $gate branch]
+      }
+    }
+    set moved 0
+    foreach move $moves {
+      lassign $move gate level
+      set net [feed_net [dict get $gate_branch [$gate getName]] $level]
+      if {$net eq ""} continue
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $net
+      dict set gate_level [$gate getName] $level
+      incr moved
+    }
+    centre_feeds
+    detailed_placement
+    puts "gate balance, round $round: $moved gates moved"
+    if {!$moved} break
+  }
+  puts "clock gates on $gate_feeds branch copies"
+}
+
 
 # tree balance
 # The crossings between clk_root and the divided clocks are one-period paths,

@@ -87,9 +87,48 @@ foreach inst [$block getInsts] {
 }
 set followers [lmap second [dict values $partner] {$second getName}]
 
+# Behind a clock gate a flop is clocked later than the ungated flops of its
+# tree, and a chain that passed from an ungated flop into a gated one took a
+# hold buffer at the scan input (about 7,000 of them in the first trial).
+# So each tree's gated flops come first, gate by gate in serpentine order of
+# the gates' centres, and its ungated flops after them.
+proc serpentine {entries} {
+  return [lsort -integer -index 0 [lsort -real -index 1 $entries]]
+}
+
+proc tree_order {entries} {
+  set ungated {}
+  set groups [dict create]
+  foreach entry $entries {
+    set net [pin_net [lindex $entry 2] CLK]
+    if {[tree_net $net] eq $net} {
+      lappend ungated $entry
+    } else {
+      dict lappend groups [$net getName] $entry
+    }
+  }
+  if {![dict size $groups]} {
+    return [serpentine $entries]
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set ys [lmap entry $members {lindex [centre [lindex $entry 2]] 1}]
+    set xs [lmap entry $members {lindex [centre [lindex $entry 2]] 0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set stripe [expr {int($y / $::stripe_height)}]
+    lappend centres [list $stripe [expr {$stripe % 2 ? -$x : $x}] $net]
+  }
+  set ordered {}
+  foreach centre [serpentine $centres] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $centre 2]]]
+  }
+  return [concat $ordered [serpentine $ungated]]
+}
+
 set order {}
 foreach clock $clock_order {
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $flops $clock]]] {
+  foreach entry [tree_order [dict get $flops $clock]] {
     set inst [lindex $entry 2]
     set name [$inst getName]
     if {$name in $followers} continue

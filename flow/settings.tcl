@@ -128,6 +128,9 @@ set gate_fanout_x2 12
 set gate_fanout_x3 24
 set gate_tree_sinks 24
 set gate_feed_buffer BUFx24_ASAP7_75t_L
+set gate_late_max 30.0
+set gate_balance_rounds 3
+set gate_macro_offset 5.0
 
 # With hclk_scan_balance set, delay cells go ahead of the hclk mux's scan
 # input until, in shift, hclk's registers are clocked within
