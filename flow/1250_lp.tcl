@@ -33,6 +33,12 @@ set spare_cluster {
 set spare_near {u_writer0/cap_* u_writer1/cap_*}
 set spare_grid {4 3}
 
+# routing
+# Repaired to 12 ps, the first routed layout's functional round left one
+# clk_d2 path at 11.95 ps at FF once the 2,248 new buffers were routed, so
+# the rounds repair to 14 ps and check the 12 ps margin as before.
+set routed_hold_repair_margin 14
+
 # final check
 # The project's routed ceiling again
 set routed_utilization_max 0.70

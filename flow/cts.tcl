@@ -163,7 +163,8 @@ proc centre_of {box} {
 # to 228 ps after its clock pin. A gate that clocks an SRAM stands at the
 # macro's clock pin, gate_macro_offset out from the pin edge, since its
 # three inputs at the pin crowded that edge's gcells one track over on
-# layouts B and D, and hangs on the input net of the leaf nearest to it.
+# layouts B and D, and 5 um out still did on two later builds; it hangs on
+# the input net of the leaf nearest to it.
 # Hung one level higher, the stores' clocks came 98 ps ahead of their
 # writers'.
 proc clusters {loads limit} {
@@ -478,7 +479,10 @@ proc mean_of {values} {
   return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : ""}]
 }
 
-# tree aims: each root net's mean register arrival, gated registers left out
+# Tree aims: the middle of each root net's register arrivals, gated
+# registers left out, between the 1st and the 99th percentile. Skew is
+# judged from the earliest to the latest sink, so the gated groups aim at
+# the middle of the ungated spread rather than at its mean.
 proc tree_aims {roots} {
   set aims [dict create]
   foreach root $roots {
@@ -491,34 +495,52 @@ proc tree_aims {roots} {
         }
       }
     }
-    dict set aims $root [mean_of $times]
+    set times [lsort -real [lsearch -all -inline -not $times {}]]
+    set last [expr {[llength $times] - 1}]
+    set low [lindex $times [expr {int(0.01 * $last)}]]
+    set high [lindex $times [expr {int(0.99 * $last)}]]
+    dict set aims $root [expr {($low + $high) / 2.0}]
   }
   return $aims
 }
 
 # the copy of a branch's driver for one level, made on first use
-proc feed_net {branch level} {
-  global feeds gate_feeds gate_feed_buffer block
-  if {[dict exists $feeds $branch,$level]} {
-    return [dict get $feeds $branch,$level]
+proc feed_net {branch level {gate ""}} {
+  global feeds gate_feeds gate_feed_buffer gate_delay_buffer block
+  set key [expr {[string match *+* $level] ? "$branch,$level,$gate" : "$branch,$level"}]
+  if {[dict exists $feeds $key]} {
+    return [dict get $feeds $key]
   }
-  set driver [driver_of [$block findNet $branch]]
-  set source [[$driver findITerm A] getNet]
-  if {$level eq "upper"} {
-    set above [driver_of $source]
-    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+  # A level with delay cells: one more cell after the level below it. Each
+  # gate has delay cells of its own, since a cell shared by the gates of a
+  # branch took their clock pins and slowed with each gate that joined it.
+  if {[regexp {^(\w+)\+(\d+)$} $level -> base count]} {
+    set source [feed_net $branch [expr {$count == 1 ? $base : "$base+[expr {$count - 1}]"}] $gate]
+    if {$source eq ""} {
       return ""
     }
-    set source [[$above findITerm A] getNet]
+    set driver [driver_of $source]
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_buffer] clkbuf_gate_delay_$gate_feeds]
+    set net [odb::dbNet_create $block clknet_gate_delay_$gate_feeds]
+  } else {
+    set driver [driver_of [$block findNet $branch]]
+    set source [[$driver findITerm A] getNet]
+    if {$level eq "upper"} {
+      set above [driver_of $source]
+      if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} {
+        return ""
+      }
+      set source [[$above findITerm A] getNet]
+    }
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $gate_feed_buffer] clkbuf_gate_feed_$gate_feeds]
+    set net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
   }
-  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $gate_feed_buffer] clkbuf_gate_feed_$gate_feeds]
-  set net [odb::dbNet_create $block clknet_gate_feed_$gate_feeds]
   $net setSigType CLOCK
   [$feed findITerm A] connect $source
   [$feed findITerm Y] connect $net
   $feed setLocation {*}[$driver getLocation]
   $feed setPlacementStatus PLACED
-  dict set feeds $branch,$level $net
+  dict set feeds $key $net
   incr gate_feeds
   return $net
 }
@@ -565,32 +587,90 @@ if {[llength $gates]} {
   centre_feeds
   detailed_placement
 
-  # Rounds of balance: a register gate whose registers come more than
-  # gate_late_max after its tree's mean ungated arrival goes to its branch's
-  # upper copy, and one that comes that much before goes back. All arrivals
-  # of a round are read before any gate moves, since each move makes the
-  # timer update the whole design again. SRAM gates stay on their branch.
+  # Rounds of balance. Each gate's registers (or macro) come its lead after
+  # its clock pin, so on any level they would come at that level's arrival
+  # plus the lead. The levels are the branch's copy and the upper copy, each
+  # with up to gate_delay_cells delay cells after it. A gate goes to the
+  # level that brings its sinks nearest its tree's aim,
+  # when they are more than gate_late_max from that mean and the new level
+  # is nearer by gate_move_gain. A level not yet built is guessed from the
+  # driver that its copy would copy, gate_delay_step for each delay cell.
+  # All arrivals of a round are read before any gate moves, since each move
+  # makes the timer update the whole design again. Toggling each gate
+  # between two levels on its own lateness left about 150 gates of the last
+  # round on the wrong level (groups from 244 to 372 ps at this stage,
+  # ungated registers from 295 to 355), and with the two levels alone the
+  # step between them (60 to 80 ps) left groups up to 53 ps from the mean
+  # and the SRAMs of bank 3 at 384 ps. An SRAM's gate takes no delay cell:
+  # with them, and the gate 5 um off the pin edge, the top of bank 1's pin
+  # edge came one track over at global route (7 on 6).
+  proc level_arrival {branch level gate} {
+    global feeds block gate_delay_step
+    set key [expr {[string match *+* $level] ? "$branch,$level,$gate" : "$branch,$level"}]
+    if {[dict exists $feeds $key]} {
+      return [clock_arrival [[driver_of [dict get $feeds $key]] findITerm Y]]
+    }
+    if {[regexp {^(\w+)\+(\d+)$} $level -> base count]} {
+      set below [level_arrival $branch [expr {$count == 1 ? $base : "$base+[expr {$count - 1}]"}] $gate]
+      return [expr {$below eq "" ? "" : $below + $gate_delay_step}]
+    }
+    set feed [driver_of [$block findNet $branch]]
+    if {$level eq "upper"} {
+      set feed [driver_of [[$feed findITerm A] getNet]]
+      if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} {
+        return ""
+      }
+    }
+    return [clock_arrival [$feed findITerm Y]]
+  }
+  set levels {}
+  foreach base {upper branch} {
+    lappend levels $base
+    for {set count 1} {$count <= $gate_delay_cells} {incr count} {
+      lappend levels $base+$count
+    }
+  }
   set roots [lsort -unique [dict values $gate_root]]
-  for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+  for {set round 1} {$round <= $gate_balance_rounds + 1} {incr round} {
     estimate_parasitics -placement
     set aims [tree_aims $roots]
     set moves {}
+    set worst 0.0
     foreach gate $gates {
       set name [$gate getName]
       if {![dict exists $gate_branch $name]} continue
       set sinks [gated_sinks [$gate findITerm GCLK]]
-      if {[[[[lindex $sinks 0] getInst] getMaster] isBlock]} continue
-      set late [expr {[mean_of [lmap iterm $sinks {clock_arrival $iterm}]] - [dict get $aims [dict get $gate_root $name]]}]
-      if {$late > $gate_late_max && [dict get $gate_level $name] eq "branch"} {
-        lappend moves [list $gate upper]
-      } elseif {$late < -$gate_late_max && [dict get $gate_level $name] eq "upper"} {
-        lappend moves [list $gate branch]
+      set aim [dict get $aims [dict get $gate_root $name]]
+      set clock [clock_arrival [$gate findITerm CLK]]
+      set lead [expr {[mean_of [lmap iterm $sinks {clock_arrival $iterm}]] - $clock}]
+      set late [expr {$clock + $lead - $aim}]
+      set worst [expr {max($worst, abs($late))}]
+      if {abs($late) <= $gate_late_max || $round > $gate_balance_rounds} continue
+      set best ""
+      set best_late $late
+      set macro [[[[lindex $sinks 0] getInst] getMaster] isBlock]
+      foreach level $levels {
+        if {$level eq [dict get $gate_level $name] || ($macro && [string match *+* $level])} continue
+        set other_clock [level_arrival [dict get $gate_branch $name] $level $name]
+        if {$other_clock eq ""} continue
+        set other_late [expr {$other_clock + $lead - $aim}]
+        if {abs($other_late) < abs($best_late)} {
+          set best $level
+          set best_late $other_late
+        }
       }
+      if {$best ne "" && abs($late) - abs($best_late) > $gate_move_gain} {
+        lappend moves [list $gate $best]
+      }
+    }
+    if {$round > $gate_balance_rounds} {
+      puts [format "gate balance, after %d rounds: worst %.1f ps from the aim" $gate_balance_rounds $worst]
+      break
     }
     set moved 0
     foreach move $moves {
       lassign $move gate level
-      set net [feed_net [dict get $gate_branch [$gate getName]] $level]
+      set net [feed_net [dict get $gate_branch [$gate getName]] $level [$gate getName]]
       if {$net eq ""} continue
       [$gate findITerm CLK] disconnect
       [$gate findITerm CLK] connect $net
@@ -599,10 +679,31 @@ if {[llength $gates]} {
     }
     centre_feeds
     detailed_placement
-    puts "gate balance, round $round: $moved gates moved"
+    puts [format "gate balance, round %d: worst %.1f ps from the aim, %d gates moved" $round $worst $moved]
     if {!$moved} break
   }
-  puts "clock gates on $gate_feeds branch copies"
+
+  # copies and delay cells that were left with no load go
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach key [dict keys $feeds] {
+      set net [dict get $feeds $key]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads} continue
+      odb::dbInst_destroy [driver_of $net]
+      odb::dbNet_destroy $net
+      dict unset feeds $key
+      incr removed
+    }
+  }
+  set delay_cells [llength [lsearch -all [dict keys $feeds] *,*+*]]
+  puts "clock gates on [expr {[dict size $feeds] - $delay_cells}] branch copies and $delay_cells delay cells"
 }
 
 

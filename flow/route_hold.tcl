@@ -36,7 +36,8 @@ foreach inst [$block getInsts] {
 # Hold buffers only. Setup is left as routed, and repair may not spend it:
 # a buffer that would take a path's setup slack below zero is not placed.
 global_route -start_incremental
-repair_timing -hold -hold_margin $routed_hold_margin -setup_margin 0
+set repair_margin [expr {$routed_hold_repair_margin eq "" ? $routed_hold_margin : $routed_hold_repair_margin}]
+repair_timing -hold -hold_margin $repair_margin -setup_margin 0
 
 # Only the new buffers move in legalisation.
 set locked {}

@@ -127,10 +127,21 @@ set scan_input_buffers 0
 set gate_fanout_x2 12
 set gate_fanout_x3 24
 set gate_tree_sinks 24
+# Gates hang on copies of their branch's driver (gate_feed_buffer), at the
+# branch's level or one above, each with up to gate_delay_cells delay cells
+# (gate_delay_buffer, guessed at gate_delay_step ps each) after it. In up to
+# gate_balance_rounds rounds a gate whose sinks come more than
+# gate_late_max (ps) from its tree's aim changes level
+# where that brings them gate_move_gain nearer. An SRAM's gate stands
+# gate_macro_offset (um) out from its pin edge.
 set gate_feed_buffer BUFx24_ASAP7_75t_L
-set gate_late_max 30.0
-set gate_balance_rounds 3
-set gate_macro_offset 5.0
+set gate_delay_buffer BUFx2_ASAP7_75t_L
+set gate_delay_cells 2
+set gate_delay_step 20.0
+set gate_late_max 32.0
+set gate_move_gain 10.0
+set gate_balance_rounds 4
+set gate_macro_offset 10.0
 
 # With hclk_scan_balance set, delay cells go ahead of the hclk mux's scan
 # input until, in shift, hclk's registers are clocked within
@@ -153,6 +164,10 @@ set spare_grid {0 0}
 # to this margin (ps). Releases 1.0 to 2.0 leave it empty and repair hold
 # on placement estimates only.
 set routed_hold_margin {}
+# The routed hold rounds repair to this margin (ps), or to
+# routed_hold_margin where it is empty, and check routed_hold_margin once the
+# new buffers are routed.
+set routed_hold_repair_margin {}
 
 # power grid
 # pitch of the M8 and M9 mesh, whose M9 straps are the supply pins
