@@ -39,6 +39,14 @@ set spare_grid {4 3}
 # the rounds repair to 14 ps and check the 12 ps margin as before.
 set routed_hold_repair_margin 14
 
+# Clock gates sized by their count of registers gave up to 96 ps of slew at
+# TT on layout T7, over sign-off's 60 ps. The functional round can step
+# them up and split the worst (routed_gate_slew_max 75.0), but each layout
+# built so came one track over at an SRAM pin edge in a hold round's fresh
+# global route, so it is left off and the slew stands open
+# (runs/1250lp-2.rst, signoff/pending).
+set routed_gate_slew_max {}
+
 # final check
 # The project's routed ceiling again
 set routed_utilization_max 0.70

@@ -168,6 +168,15 @@ set routed_hold_margin {}
 # routed_hold_margin where it is empty, and check routed_hold_margin once the
 # new buffers are routed.
 set routed_hold_repair_margin {}
+# With routed_gate_slew_max set (ps, SS, extracted wires), the functional
+# routed hold round first steps each clock gate whose clock pins see more
+# than that up gate_drives, splits the registers of a gate still over at
+# the largest with a copy of it, and routes the gates' nets again before it
+# repairs hold. The kit's wider ICGs (2.6 um) are not in gate_drives: they
+# moved far enough in legalisation that writer 0's FIFO area came one track
+# over.
+set routed_gate_slew_max {}
+set gate_drives {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # power grid
 # pitch of the M8 and M9 mesh, whose M9 straps are the supply pins
