@@ -73,6 +73,30 @@ signoff_lp: lp_checks
 	  --out build/signoff_1250_lp 2>&1 | tee $(LP_LOGS)/signoff.log
 	test "$$(tail -n 1 $(LP_LOGS)/signoff.log | cut -d ' ' -f 1-2)" = "SIGNOFF PASS"
 
+# Power by group of a sign-off run's power check, as doc/plan.rst tables it:
+# make lp_power_groups (release 3.1), or POWER_OUT=build/so_1250_power for
+# a power run of release 3.0.
+POWER_OUT ?= build/signoff_1250_lp
+POWER_GROUPS ?= $(LP_REPORTS)/power_groups.txt
+
+.PHONY: lp_power_groups
+lp_power_groups:
+	mkdir -p $(dir $(POWER_GROUPS))
+	python3 scripts/power_groups.py $(POWER_OUT) > $(POWER_GROUPS).new
+	mv $(POWER_GROUPS).new $(POWER_GROUPS)
+	cat $(POWER_GROUPS)
+
+# Pictures for the docs, from the filled DEF: the layout for the README
+# (flow/picture.tcl) and where the spare cells sit (scripts/spare_picture.py).
+# Both PNG files are generated and committed with these commands.
+LP_PLATFORM_LEFS = $(wildcard $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+  $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)/lef/fake*.lef)
+
+.PHONY: lp_pictures
+lp_pictures: $(LP_SOURCE)/design.json
+	$(LP_MAKE) picture PICTURE_SOURCE=$(LP_RESULTS)/5_3_fill.def
+	python3 scripts/spare_picture.py $(LP_RESULTS)/5_3_fill.def doc/spares.png $(LP_PLATFORM_LEFS)
+
 # landing checks of the release's configuration
 signoff_lp_ci: $(LP_SOURCE)/design.json
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff_1250_lp_ci
