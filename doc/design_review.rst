@@ -589,3 +589,156 @@ releases 1.0 and 2.0 as they were (-145.9 and -90.0 ps before repair).
      - low
      - The plan says so.
      - the final check (``5_6_check.txt``)
+
+Release 3.1 review
+------------------
+
+The plan of the low-power grade (``plan.rst``, Low-power grade) was
+reviewed after its trial, from the requirements, the block's specification
+and limits, the plan, the clock-gating patch, the flow changes and the
+trial's reports. The review recomputed the figures it quotes from the RTL,
+the Liberty files and the reports, and timed a small netlist of one gate
+and two flops with the shift constraint to see the premise of the flow's
+shift view. Findings P1 to P5 follow, and P6 to P10 are the five hazards
+that the release's brief names, each with the run that shows it handled.
+P11 was found later, by sign-off, and is listed with them.
+The review also found these sound: the patch loads every gated group on
+exactly the condition of its old hold multiplexer, the block pool and bank
+data keep port 0's priority, and the CSR counters and the gearbox word take
+``!rst_n`` into their enables, so the counters still clear within one
+``clk_root`` edge of ``rst_n`` and stay 0 while it is asserted; the groups
+without a reset had none before; the enable budget (about 657 ps to an
+enable against the trial's +27.0 ps at SS and +51.2 ps at FF); the area of
+the gates (1,060 gates and copies, 305.5 um2) and spares (154 cells,
+17.35 um2), and the 53.8 um that no core point is further from a spare
+cluster; and a gate whose test enable is held at 1 leaves its flops
+unclocked in the open timer, which the flow's shift view works round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The ``clk_root`` insertion came out about 100 ps later than release
+       3.0's even with the gates taken aside for the build: the latest
+       register at the tree stage was at 459.7 ps on the trial and 437.9 ps
+       on a later build, against 336.3 ps for release 3.0, and layout A
+       routed at 358.4 ps with 103.3 ps of skew. The gates' clock pins had
+       loaded the branches above the leaves (about 30 on each) that the
+       builder sized without them.
+     - serious
+     - The gates hang on copies of their branch's driver, at the branch's
+       level or one above, each gate with up to two delay cells of its own,
+       chosen in rounds on measured arrivals so that each group comes
+       within 32 ps of the middle of its tree's ungated registers
+       (``flow/cts.tcl``). Layout T7 routed at 276.5 to 347.8 ps (71.2 ps)
+       at SS.
+     - the clock report after routing (``5_4_clock_func.rpt``) of layout T7,
+       ``runs/1250lp-2.rst``
+   * - P2
+     - Skew at the crossing registers with gated leaves was not measured.
+       ``clk_root``'s latest sink grew by 101.5 ps at the tree stage, while
+       ``clk_d2`` grew by 30.0 ps and ``clk_d4`` by 7.8 ps, and release
+       3.0's routed crossing skews of 23 to 34 ps leave under 50 ps.
+     - medium
+     - The clock report walks through the gates, so the crossings into and
+       out of gated registers and the stores' ``wclk`` pins are measured on
+       every routed layout, and a planted fault behind one gate must fail
+       it at both corners.
+     - ``make lp_clock_report_route``; ``make lp_check_faults``
+       (``clock_gate``)
+   * - P3
+     - The E1 fix could not be made by reconnecting one writer's capture
+       net, since synthesis shares ``root_phase[0]``'s buffer tree between
+       both writers (352 loads each), the gearbox and the clock block, and
+       18 of its nets carried loads of both writers.
+     - serious
+     - The floorplan stage gives each writer an ECO tap, a kept BUFx4 on
+       ``root_phase[0]``'s output that takes the writer's 352 loads (those
+       behind an inverter through its own inverter). The fix moves the
+       tap's input pin to a spare gate's output (``plan.rst``, Spare cells).
+     - the floorplan log (``ECO tap eco_tap_writer0: 352 loads``); the
+       equivalence and sign-off runs of layout T7 (``equiv`` 6 of 6)
+   * - P4
+     - The plan did not show that register gating alone saves the 18.4 mW
+       needed. If the 16,500 gated flops never clocked they would save at
+       most 23.6 mW, and the 1,060 gates and copies cost about 2.0 mW.
+     - medium
+     - Sign-off's power run gives each group: on layout A the registers,
+       their tree and the gates saved 22.8 mW net of the gates (1.86 mW),
+       so 110 mW holds without the SRAM share (105.3 mW).
+     - sign-off ``power`` on layouts A and T7: on T7 the register gates
+       save 20.7 mW net, and without the SRAM share the release draws
+       107.5 mW (``runs/1250lp-1.rst``, ``runs/1250lp-2.rst``)
+   * - P5
+     - The plan sent the reader to a run record that did not exist, so the
+       hold-buffer counts of the two chain orders were recorded nowhere.
+     - low
+     - ``runs/1250lp-1.rst`` records the trial and layouts A and B, with a
+       row in ``runs/runs.rst``.
+     - ``runs/1250lp-1.rst``
+   * - P6
+     - A gate's clock pin counted as a leaf in the clock report, so gated
+       registers and macros were never measured, crossings into them
+       dropped out, and the stores' crossing set (the ``wclk`` pins among
+       ``clk_root``'s sinks) came out empty.
+     - serious
+     - The report walks from a gate's clock input to its gated output,
+       counts only register and macro clock pins as sinks, and gives each
+       gate's lead. The tree stage builds through the gates as in P1.
+     - ``make lp_clock_report_route``; fault ``clock_gate`` in
+       ``make lp_check_faults``
+   * - P7
+     - The gates, their copies, lockup latches and spares add area to a
+       layout that was 0.3 points over the project's 70% ceiling.
+     - medium
+     - The gates take the hold multiplexer out of every gated flop, which
+       takes synthesis from 20,794 to 18,471 um2. The final check holds the
+       release to 70% from its settings.
+     - the final check (``5_6_check.txt``) of layout T7: 64.7% of 70.0%
+   * - P8
+     - A spare flop with its clock tied off stops every stage's constraint
+       check, and one placed before stitching joins a chain.
+     - medium
+     - The spares go in at the start of the tree stage, after stitching,
+       with their flops on the ``clk_root`` register net ahead of the build
+       and every input on a tie-low cell. No exception names them.
+     - every stage's constraint read after the tree; ``make lp_scan_flush``
+       (16 chains)
+   * - P9
+     - A gate whose enable left out a synchronous reset would keep stale
+       state through ``rst_n`` (a ``known`` entry still 1, say).
+     - serious
+     - Every gated group with a synchronous reset has ``!rst_n`` in its
+       enable (the gearbox word and the CSR counters); the other groups had
+       no reset before the patch.
+     - the locked bench's reset cases (``reset_datapath``, ``reset_min``,
+       ``reset_ahb``) on the RTL and both netlists in sign-off's ``bench``
+       and ``gatesim``; ``make lp_xcheck_rtl``, ``lp_xcheck_netlist``
+   * - P10
+     - The SRAM share of the saving rests on the abstracts' 1.345 pJ on
+       every clock edge, which is an estimate.
+     - medium
+     - The plan and the runs give the power with and without the SRAM
+       share, and mark that share as an estimate.
+     - sign-off ``power`` by group (``runs/1250lp-2.rst``)
+   * - P11
+     - Found by sign-off after the review: gates sized by their count of
+       registers (``ICGx3`` for 13 to 24) gave up to 93.1 ps of clock slew
+       at TT on layout T7, over the 60 ps limit, at 345 clock pins behind
+       52 gates whose registers stand far apart (writer 0's FIFO copies).
+     - serious
+     - The functional routed hold round steps each gate whose clock pins
+       see over 75 ps at SS on the extracted wires up a drive, to
+       ``ICGx5`` at most, splits the registers of a gate still over between
+       it and a copy, and routes the gates' nets again before it repairs
+       hold (``routed_gate_slew_max``). Each layout built so came one
+       track over at an SRAM pin edge, so the step is off and the slew is
+       open (``signoff/pending``).
+     - open; sign-off ``clocks`` of layout T7, and the attempts T9 to T12
+       (``runs/1250lp-2.rst``)

@@ -451,6 +451,202 @@ current to 0.9% x 128.4 / 118.7 = 0.97%, so the two add up to 2.65%, within
 the 3% of each rail. The split holds up to 131.9 mW per block, where the
 chip's share reaches 1.0%.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with clock gating and spare cells, for lower
+power: the same function (release 1.1's, ``ID`` 0x43425202), outline,
+pins, clocks and SDC files, closed at 800 ps (``doc/plan.rst``, Low-power
+grade). ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
+whose ``views`` folder holds the same files under the same names. ``make
+lp_drop_in`` compares its abstract and pin table with release 3.0's, byte
+for byte, so the chip keeps its floorplan and routing to the block and
+replaces the other views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 3.1 against release 3.0
+   * - ``vicosa_cbr.lef``, ``vicosa_cbr_pins.csv``
+     - unchanged, equal byte for byte (``make lp_drop_in``)
+   * - ports, clocks, ``vicosa_cbr_func.sdc`` and ``vicosa_cbr_shift.sdc``
+     - unchanged ports and clocks; the SDC files are written from the same
+       constraints, with release 3.1's reference registers for the port
+       budgets
+   * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
+     - changed: a new layout of the patched RTL, with 1,060 clock gates
+       (``ICGx2`` to ``ICGx4``), 1,222 clock delay cells, 154 spare cells
+       and 90,632 logic cells (release 3.0: 113,742)
+   * - the six Liberty views
+     - changed arcs, same pins and functions; the views carry no power
+       figures, so the chip's power estimate takes the figure below
+   * - the clock reports
+     - changed figures, same targets met (``clk_root`` 276.5 to 347.8 ps at
+       SS, skew 71.2 ps)
+
+The neighbours' budgets do not change. Mean register arrivals from the
+bare ``clk_root`` pin (``make lp_chip_views``, release 3.0 in parentheses)
+are later, since the gated registers hang a gate below the tree's
+branches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_root``
+     - 304.7 (271.9)
+     - 230.1 (205.2)
+     - 188.6 (167.1)
+   * - ``clk_d2``, ingress registers
+     - 321.0 (301.3)
+     - 240.4 (224.9)
+     - 195.6 (181.5)
+   * - ``clk_d4``, egress registers
+     - 281.5 (255.8)
+     - 211.1 (190.3)
+     - 172.2 (154.2)
+   * - ``hclk``, from the ``hclk`` pin
+     - 120.0 (136.6)
+     - 92.0 (104.5)
+     - 76.3 (86.7)
+
+The port slacks below come from the flat runs of the routed block in ``make
+lp_chip_views``, against release 3.0's, worst over each group
+(``build/vicosa_cbr_1250_lp/reports/port_timing.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - group
+     - setup (ps), 3.0 and 3.1
+     - hold (ps), 3.0 and 3.1
+   * - func SS
+     - AHB inputs
+     - 1,015.8 and 1,071.2
+     - 45.6 and 51.7
+   * - func SS
+     - AHB outputs
+     - 1,427.5 and 1,583.0
+     - 267.1 and 152.8
+   * - func SS
+     - ingress
+     - 609.7 and 574.7
+     - -10.2 and -2.8
+   * - func SS
+     - egress
+     - 1,206.0 and 1,212.4
+     - 127.6 and 146.6
+   * - func SS
+     - ``eg_ready``
+     - 1,064.3 and 1,039.5
+     - 98.1 and 64.5
+   * - func SS
+     - ``div_sync``
+     - 155.4 and 106.0
+     - 44.8 and 63.6
+   * - func FF
+     - ingress
+     - 729.9 and 716.5
+     - -10.7 and -5.0
+   * - shift SS
+     - scan inputs
+     - 6,401.6 and 6,329.7
+     - 22.7 and 51.6
+   * - shift FF
+     - scan inputs
+     - 6,542.9 and 6,534.2
+     - 4.6 and 4.6
+
+``div_sync`` keeps 106.0 ps of setup at SS, 49.4 ps less than in release
+3.0, within the same budget. The ingress hold is still negative without a driver, less so than before, and
+the neighbour's clock-to-output must cover it (Port budgets).
+
+Power and supplies
+~~~~~~~~~~~~~~~~~~
+
+Release 3.1 draws 80.3 mW on the workload at 1,250 MHz (sign-off's
+estimate, with the specification's macro figures), against 128.4 mW for
+release 3.0. Of the 48.1 mW saved, 27.2 mW come from gating the SRAM
+clocks and rest on the abstracts' energy per clock edge, an estimate;
+without them the block would draw 107.5 mW. The Liberty views carry no
+power figures, so the chip's budget takes these.
+
+The block's own static drop, fed over its M9 straps, is 1.709% (11.97 mV)
+on the worst rail at 80.3 mW, held to 2.0%. The chip's drop down to the
+straps was planned at 0.9% for 118.7 mW per block and scales with the
+current to 0.9% x 80.3 / 118.7 = 0.61%, so the two add up to 2.32%, within
+the 3% of each rail. Should the SRAM estimate fail entirely (107.5 mW), the
+chip's share would be 0.82%, and the block's own drop, if it grew in
+proportion, about 2.29%, over its 2.0%; that case is not analysed.
+
+Test
+~~~~
+
+Every gate is the kit's ICG with its test enable on ``scan_en``, so shift
+clocks every flop, and ``make lp_scan_flush`` shifts all 16 chains of the
+routed netlist through the gates. In capture (``scan_en`` low) a gate
+passes the clock only where its enable is high, as in function. The gates
+add these stuck-at faults, counted from the final netlist's 1,060 gates
+(605 in the RTL and 455 copies) and not by a fault simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - faults
+     - seen by
+   * - ``SE`` stuck-at-0
+     - 1,060
+     - shift: the group's flops clock only where their enable happens to be
+       high, which a chain flush sees
+   * - ``SE`` stuck-at-1
+     - 1,060
+     - capture only: the group loads in a cycle where its enable is low,
+       with new data at D
+   * - ``ENA`` stuck-at-1
+     - 1,060
+     - capture only, as ``SE`` stuck-at-1
+   * - ``ENA`` stuck-at-0
+     - 1,060
+     - capture only: the group holds in a cycle where its enable is high
+       and D differs from Q
+
+So 3,180 gate faults cannot be seen by shift and need capture patterns
+that set each enable low and high with changing data, and the 455 copies'
+enables share their original gate's logic, so their faults can only be
+told apart by the copy's own registers. The latches inside the gates are
+transparent while the clock is low and are set by the first low phase in
+reset; the four-state checks of the RTL and of the routed netlist (``make
+lp_xcheck_rtl``, ``lp_xcheck_netlist``) see every output known after reset.
+
+Spare cells
+~~~~~~~~~~~
+
+154 spare cells stand in 14 clusters of 11 (two ``DFFHQNx1``, two each of
+``NAND2x1``, ``NOR2x1`` and ``INVx1``, one ``AO21x1``, one ``OR2x2`` and a
+tie-low cell): one at each writer's capture registers and twelve on a 4 x 3
+grid over the core (``doc/plan.rst``, Spare cells). Their inputs are tied
+low, their outputs open, and their flops are clocked by ``clk_root`` and
+are on no scan chain. A later fix in the metal layers reconnects them; the
+fix of review finding E1 needs one flop and four gates in each writer's
+cluster, and moves the input of that writer's ECO tap
+(``eco_tap_writer0``, ``eco_tap_writer1``), which carries its 352 loads of
+``root_phase[0]``.
+
+.. image:: spares.png
+   :width: 480px
+   :alt: the core with the 14 spare clusters in red, the writers' capture
+         registers in green and the ECO taps in blue
+
+The picture (``make lp_pictures``, from the filled DEF of layout T7) shows
+the twelve grid clusters, the two clusters at the writers' capture
+registers (green) and the two ECO taps with writer 1's inverter (blue).
+
 Pins
 ----
 

@@ -1013,3 +1013,421 @@ proportion, so it stays within 1.0%, and the two within 3%, up to
 workload at the grade's period (``power.workload`` in
 ``signoff/vicosa_cbr_1250.toml``), and its figures are in
 ``runs/1250-2.rst``.
+
+Low-power grade (release 3.1)
+-----------------------------
+
+Eight ports of release 3.0 at 128.4 mW each take about 1.03 W, and the chip
+allows 110 mW per port at 1,250 MHz on the same workload and floorplan.
+Release 3.1 is release 3.0 with clock gating: release 1.1's function with
+``eco/release_3_1.patch`` on top of ``eco/release_1_1.patch``, release
+3.0's die, pins, clocks and SDC files, every limit of release 3.0, power on
+the workload of at most 110.0 mW, and the project's routed ceiling of 70%
+again. It also carries spare cells for a later fix in the metal layers
+alone. Its settings are ``flow/1250_lp.tcl``, read over release 3.0's, and
+it builds in ``build/vicosa_cbr_1250_lp``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's sign-off power run, on the workload at 800 ps at TT, lists
+each instance (``power/instances.tsv``). Grouped by
+``scripts/power_groups.py`` (``make lp_power_groups
+POWER_OUT=build/so_1250_power``, on ``signoff run
+signoff/vicosa_cbr_1250.toml --only power`` of release 3.0's rebuilt
+layout, byte for byte its release run's), it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - internal (mW)
+     - switching (mW)
+     - leakage (mW)
+     - total (mW)
+   * - SRAM macros (Liberty)
+     - 11
+     - 43.84
+     - 0.07
+     - 1.42
+     - 45.32
+   * - flops and latches
+     - 24,446
+     - 34.23
+     - 0.77
+     - 0.06
+     - 35.07
+   * - clock tree buffers
+     - 611
+     - 2.82
+     - 9.07
+     - 0.00
+     - 11.90
+   * - other logic
+     - 79,446
+     - 1.99
+     - 4.82
+     - 0.08
+     - 6.89
+   * - hold buffers
+     - 9,239
+     - 0.33
+     - 0.12
+     - 0.00
+     - 0.44
+   * - specification's macro figure
+     - 11
+     -
+     -
+     -
+     - 28.80
+
+The instances sum to 99.6 mW, and with the fixed 28.8 mW to the 128.4 mW of
+sign-off. Each finding of the release's brief holds. The macros' internal
+power is the abstracts' 1.345 pJ on each clock edge, charged whatever
+``ce_in`` is: 13 clock pins x 2 x 1.345 pJ x 1.25 GHz = 43.7 mW. The flops'
+power is almost all clock-pin power, about 1.4 uW a flop, spent every cycle
+on flops that mostly hold their value. The clock tree's is mostly the
+switching of its nets. The datapath logic takes under 7 mW.
+
+So 110 mW needs 18.4 mW off the instances. Gating the SRAM clocks by their
+access can give about half of the macros' 43.7 mW, but all of that rests
+on the abstracts' energy, which is an estimate. The register gates must
+carry their own share: the flops of the arrays below and the tree leaves
+above them. Every figure that rests on the SRAM abstracts is marked as an
+estimate below and in the runs.
+
+Power of the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout T7 (``runs/1250lp-2.rst``), grouped the same way from its sign-off
+power run (``make lp_power_groups``), against release 3.0 (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 3.0
+     - release 3.1 (T7)
+     - change
+     - lever
+   * - SRAM macros (Liberty; estimate)
+     - 45.32
+     - 18.12
+     - -27.20
+     - SRAM clock gates
+   * - flops and latches
+     - 35.07
+     - 15.15
+     - -19.92
+     - register gates
+   * - clock tree buffers (with the gates' copies and delay cells)
+     - 11.90
+     - 9.84
+     - -2.06
+     - register gates
+   * - clock gates
+     - 0
+     - 1.32
+     - +1.32
+     - register and SRAM gates
+   * - hold buffers
+     - 0.44
+     - 0.63
+     - +0.19
+     -
+   * - other logic
+     - 6.89
+     - 6.44
+     - -0.45
+     - hold multiplexers taken out
+   * - specification's macro figure
+     - 28.80
+     - 28.80
+     - 0
+     -
+   * - total (sign-off ``power_mw``)
+     - 128.42
+     - 80.30
+     - -48.12
+     -
+
+The register gates save 20.7 mW net of their own 1.3 mW (flops, tree and
+gates), the SRAM clock gates 27.2 mW, all of which rests on the abstracts'
+1.345 pJ a clock edge and is an estimate. Without the SRAM share the
+release would draw 80.30 + 27.20 = 107.5 mW, still within 110.0 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is the kit's ICG behind ``rtl/cbr_clock_gate.sv``, with its test
+enable on ``scan_en``, so that every flop shifts in scan. A gated register
+loads unconditionally on its gated clock, so its hold multiplexer goes out
+of the D path. The gate's enable is the group's load enable, or that enable
+or ``!rst_n`` where the group has a synchronous reset, so that no register
+keeps its state through a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - registers
+     - flops
+     - enable
+     - reset seen
+     - gates in RTL
+   * - ``cbr_merge_table``
+     - ``expected[p]``
+     - 4,096
+     - ``write_hot[p]``
+     - none
+     - 256
+   * - ``cbr_block_pool``
+     - ``link[b]``
+     - 2,048
+     - ``link_hit0[b] || link_hit1[b]``
+     - none
+     - 256
+   * - ``cbr_writer`` (each)
+     - FIFO entry ``k``: bank, row, data, tag, index
+     - 1,248
+     - ``push && write_pointer == k``
+     - none
+     - 8
+   * - ``cbr_parser`` (each)
+     - queue entry ``i``
+     - 1,512
+     - ``write_enable[i]``
+     - none
+     - 8
+   * - ``cbr_parser`` (each)
+     - ``tail``; ``prior_data``, ``prior_cw_fail``; fragment fields
+     - 168
+     - ``in_valid``; ``word_valid``; ``accept``
+     - none
+     - 3
+   * - ``cbr_gearbox``
+     - ``in_mem[k]``; ``out_mem[k]``
+     - 1,632
+     - ``in_push && in_tail == k``; ``out_push && out_tail == k``
+     - none
+     - 6
+   * - ``cbr_gearbox``
+     - ``word``
+     - 512
+     - ``!rst_n || (m_valid && advance)``
+     - synchronous ``rst_n``
+     - 1
+   * - ``cbr_buffer``
+     - ``bank_data[bank]``
+     - 512
+     - ``write0_hit || write1_hit``
+     - none
+     - 4
+   * - ``cbr_merge``
+     - input stages ``i1_*``, ``i2_*``; entry fields ``[i]``
+     - 1,393
+     - ``accept``; ``i1_valid``; ``i2_valid && insert_slot[i]``
+     - none
+     - 18
+   * - ``cbr_csr``
+     - ``counter[index]``
+     - 416
+     - ``!rst_n || increment[index] != 0``
+     - synchronous ``rst_n``
+     - 13
+   * - SRAM clocks
+     - 8 bank halves (``en``), 2 stores (``wclk`` by ``wr_en``, ``rclk``
+       by ``rd_en``), context (``en``)
+     - 11 macros
+     - the macro's own enable
+     - none
+     - 13
+
+That is 592 register gates over 16,500 flops, two thirds of them, and 13
+SRAM gates. The macro models act on an edge only when their enable is
+high, so a clock gated by that enable changes nothing at their outputs.
+Left as they were: the merge pick loop (``older``, ``follows``, the entry
+selection), the crossing registers of the 128-bit transfers and of the
+gearbox (``xfer_*``, the writers' ``cap_*``, the parsers' ``hd_*`` and
+``sl_*``), the egress skid (its enable needs ``eg_ready``), the gearbox's
+``r_*`` and ``m_*`` stages (enabled almost every cycle), groups of one to
+eight flops per enable (``known[]``, ``link_valid``, ``end_flag``,
+``abort_flag``, ``bank_row``), and ``set_port``/``set_seq``, whose enable
+comes late through ``fresh``.
+
+Enable budget
+~~~~~~~~~~~~~
+
+The gate's clock pin sees the edge ahead of its registers by the gate's
+own delay, the lead, and the enable must be set up at the gate's latch
+before that edge. At 800 ps, with 24 ps of setup uncertainty, 5% late
+derate on the data path and the launch clock, and the gate's setup time,
+the enable has
+
+    800 - 24 - lead - t_setup(ICG) - 0.05 x (launch latency + path)
+
+against a register's D pin, which has the same less its own setup and
+without the lead. With a launch latency near 330 ps, a lead of 35 to 80 ps
+(median 51 ps on the trial's tree) and a gate setup of about 20 ps at SS,
+an enable has about 630 ps of logic after its launch register's
+clock-to-output, some 60 to 100 ps less than a D pin. Every enable above
+comes from registers through at most a few gates of decode, or through
+logic that already closed at 800 ps with that much to spare. The enables
+that came closest, through the parsers' header decision chain and
+``entry_count`` at ``clk_d2``, have 1,600 ps. The class tables of global
+route and route timing give the clock-gate enables classes of their own
+(``clock-gate enables`` for ``clk_root``, ``clk_d2`` and ``clk_d4``). The
+trial's worst was +27.0 ps at the context SRAM's gate, and on the routed
+layout T7 the enables keep +55.3 ps (``clk_root``, the context SRAM's gate
+again) and +169.9 ps (``clk_d2``) at SS, and +54.0 ps of hold at FF
+(``runs/1250lp-2.rst``).
+
+Trees through the gates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder reaches a gate's clock pin early by its guess of the
+depth below it. With every gate on its tree, the first trial's ``clk_root``
+tree came out 100 ps later than release 3.0's, with 388 ps of slew at one
+register; with leaf buffers below the gates its registers came at 0.9 to
+1.0 ns. So ``flow/cts.tcl`` builds the trees without the gates: every
+gated register stays on the tree net that its gate hangs from, and the
+builder places leaves among them as for any register. After the build each
+gate takes its registers back and stands beside the leaf that clocked most
+of them. A gate with more than 24 registers is copied with the same
+enables, one copy for each cluster of up to 24, since one gate that drove
+leaf buffers across a whole array clocked them up to 228 ps after its clock
+pin. Each gate drives two, three or four by its load, and leaves that clock
+only gated registers go. A gate into an SRAM clock pin stands at the pin,
+10 um out from the pin edge: at the edge, and at 5 um, its three inputs
+crowded the top of the pin edge one track over at global route.
+
+Hung on the leaves' input nets, the gates' clock pins loaded each branch
+above the leaves with about 30 more pins, which the builder had sized
+without, and layout A's ungated registers came 60 ps later than release
+3.0's. So the gates hang on copies of their branch's driver (BUFx24), one
+at the branch's level and one a level higher, each at the centre of the
+gates it drives. A gate on its branch's copy clocks its registers about 40
+ps after the branch's leaves do (its own delay against a leaf's, and the
+copy's wider net), and on the upper copy about 30 ps before them, so
+neither level alone puts every group within the skew limit. Each gate may
+therefore take one or two delay cells of its own (BUFx2) after either copy.
+In four rounds, each gate whose registers come more than 32 ps from its
+tree's aim (the middle of its ungated registers' arrivals, 1st to 99th
+percentile) moves to the level that brings them nearest it, where that
+gains at least 10 ps. All arrivals of a round are read before any gate
+moves. SRAM gates take the copies alone, without delay cells. A delay cell
+shared by the gates of a branch slowed with each gate that joined it and
+the rounds diverged, so each gate has its own. The runs of these choices
+are in ``runs/1250lp-2.rst``.
+
+``scripts/clock_report.tcl`` walks a tree through a gate from its clock
+input to its gated output, counts only register and macro clock pins as
+sinks, and gives each gate's lead at SS and FF. Crossings into and out of
+gated registers and the stores' ``wclk`` pins are found through the gates
+as before. A planted fault, two delay cells behind one merge-table gate
+(``make lp_check_faults``, fault ``clock_gate``), must fail the
+``clk_root`` skew at both corners.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+The gates pass the clock while ``scan_en`` is high, so shift clocks every
+flop. The chains group flops by tree through the gates, so a gate's output
+costs no lockup latch, and within a tree the gated flops come first, gate
+by gate, ahead of the ungated ones. A gated flop is clocked later than its
+tree's ungated flops, and a chain that passed from an ungated flop into a
+gated one took a hold buffer at the scan input: about 7,000 of the first
+trial's 12,053 functional hold buffers were such scan inputs. Passing from
+late to early flops costs nothing, since shift setup has 10 ns.
+
+The timer passes no rising edge through a gate whose test enable is held
+at 1, so in the flow's shift mode every gated register would have no clock
+(sign-off times them). With gates in the netlist, the flow's constraint
+read holds the scan flops' SE pins at 1 in place of ``scan_en``
+(``shift_through_gates`` in ``flow/common.tcl``). This is the flow's own
+view of shift; sign-off reads the shift SDC as it stands.
+
+The gate's latch is transparent while its clock is low. Under reset the
+enables of the gated groups with a synchronous reset are high, and the
+other enables come from registers that the reset clears, so every latch
+holds a known value after the first low phase of its clock in reset. The
+four-state checks of the RTL and the routed netlist (``make lp_xcheck_rtl``,
+``lp_xcheck_netlist``) must see every output known.
+
+A gate's enable reaches no flop, so a stuck-at fault on it is seen only
+through the registers it gates. Stuck-at-1 on an enable leaves the group
+loading every cycle, which shift cannot tell from the good circuit, and
+only a capture cycle with the enable low and new data at D shows it.
+Stuck-at-0 stops the group in capture but not in shift (``scan_en``
+overrides it). The integration notes count them.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are sized from the fix of review finding E1: a ``div_sync``
+pulse that moves the phase makes ``capture = !root_phase[0]`` true in two
+consecutive ``clk_root`` cycles, and each writer's captures take the same
+parser word twice. The fix, in each writer, is a flop that remembers a
+capture in the last cycle and blocks the next one:
+
+    taken  <= capture_new && rst_n        (one flop on clk_root)
+    capture_new = !root_phase[0] && !taken
+
+With the kit's DFFHQN, whose output is inverted, that is one flop, one
+NOR2 for ``capture_new`` (``root_phase[0]`` and the inverted flop output),
+one INV on the flop output, and one NAND2 and one INV for the reset term:
+a flop and four gates per writer. ``capture_new`` takes over the loads of
+the writer's present ``capture`` net, which a metal change reconnects.
+
+Each spare cluster holds two DFFHQNx1, two NAND2x1, two NOR2x1, two INVx1,
+one AO21x1, one OR2x2 and a tie-low cell (1.24 um2). One cluster stands at
+the centre of each writer's ``cap_*`` registers, within about 20 um of
+every capture register, so the fix adds at most about 40 um of wire to a
+net that today has over 100 ps to spare. Twelve more stand at the centres
+of a 4 x 3 grid over the core, 58.8 um by 48.8 um apart, so any point of
+the core has a cluster within about 54 um, a fix of up to two flops and
+eight gates. Fourteen clusters are 154 cells and 17.4 um2.
+
+The spares go in at the start of the clock tree stage, after stitching, so
+no chain takes a spare flop. Each spare flop's clock is on the ``clk_root``
+register net ahead of the build, so the tree clocks it like any register
+and every check sees a timed register with a clock. Its D and every spare
+gate input are on the cluster's tie-low cell, and the outputs are open: no
+path starts at a spare, no endpoint is added that lacks a clock, and no
+exception names them. They are kept out of repair (dont_touch). Sign-off
+judges them as any cell: equivalence sees registers that drive nothing,
+LVS sees their cells and ties, and power counts their clock pins (about
+28 x 1.4 uW).
+``doc/spares.png`` (``make lp_pictures``) shows where they sit on layout
+T7, beside the writers' capture registers and their ECO taps.
+
+Area
+~~~~
+
+Layout H is at 70.3% of the core (about 24,199 of 34,422.7 um2), so
+release 3.1 must come back at least 103 um2 before it adds gates, latches
+and spares. The gates remove the hold multiplexer of every gated flop:
+synthesis of the patched RTL gives 18,471 um2 against release 3.0's
+20,794 (cells 70,546 against 97,407), 2,323 um2 less with the 605 gates
+in. The tree stage copies gates for the larger groups and adds the spares
+(17.4 um2), and the balance of the trees adds a delay cell or two to many
+gates (1,222 BUFx2 on layout T7, 89.1 um2). The chains' gated-first
+order costs no lockup latch (three, as in release 3.0). Layout T7 routed
+at 64.7% of the core (``runs/1250lp-2.rst``), well under the 70% ceiling.
+
+Hold
+~~~~
+
+The routed hold rounds keep release 3.0's 12 ps margin. The gaps between
+the flow's routed hold and sign-off's were 11.2 ps on layout F, 2.6 ps on
+layout G and 1.4 ps on layout H, and 12 ps still covers the largest. The
+rounds repair to 14 ps and then check 12 ps: repaired to 12 ps, one
+``clk_d2`` path of release 3.1's first routed layout came out at 11.95 ps
+once the round's 2,248 new buffers were routed.
+``hclk``'s scan input now has a delay line, which the tree stage sizes so
+that in shift ``hclk``'s registers are clocked with ``clk_root``'s (F2):
+BUFx2 cells between ``scan_clk`` and the ``hclk`` mux's scan input until
+the ``hclk`` tree's registers come within 10 ps of ``clk_root``'s by the
+depths of the two trees at SS (nine cells on the trial).

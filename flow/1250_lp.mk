@@ -86,15 +86,16 @@ lp_power_groups:
 	mv $(POWER_GROUPS).new $(POWER_GROUPS)
 	cat $(POWER_GROUPS)
 
-# Pictures for the docs, from the filled DEF: the layout for the README
-# (flow/picture.tcl) and where the spare cells sit (scripts/spare_picture.py).
+# Pictures for the docs: the routed layout before fill for the README
+# (flow/picture.tcl), and where the spare cells sit in the filled DEF
+# (scripts/spare_picture.py).
 # Both PNG files are generated and committed with these commands.
 LP_PLATFORM_LEFS = $(wildcard $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
   $(shell echo 'source flow/settings.tcl; puts $$platform_dir' | tclsh)/lef/fake*.lef)
 
 .PHONY: lp_pictures
 lp_pictures: $(LP_SOURCE)/design.json
-	$(LP_MAKE) picture PICTURE_SOURCE=$(LP_RESULTS)/5_3_fill.def
+	$(LP_MAKE) picture PICTURE_SOURCE=$(LP_RESULTS)/5_2_route.def
 	python3 scripts/spare_picture.py $(LP_RESULTS)/5_3_fill.def doc/spares.png $(LP_PLATFORM_LEFS)
 
 # landing checks of the release's configuration

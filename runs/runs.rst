@@ -369,3 +369,51 @@ are not measured yet.
      - release 3.0 as layout H: 113,742 cells, 70.3% routed, 128.4 mW, IR
        drop 1.679%
      - ``1250-2.rst``
+   * - release 3.1, trial and layouts A and B (clock gates, gated-first
+       chains)
+     - ``d575120`` and before
+     - trial to global route; A routed to GDS with sign-off ``power``
+       alone; B to global route
+     - +15.0 (trial, global route)
+     - 0
+     - +7.0 at FF (trial, global route)
+     - 0 (trial, A); 1 to 2 edges at bank 1's pin edge (B)
+     - not run
+     - 70,546 synthesized cells; A 66.6% routed, 78.1 mW, clock report
+       failed (358.4 ps, skew 103.3 ps)
+     - ``1250lp-1.rst``
+   * - release 3.1, layout G and tree variants T1 to T8
+     - ``15e206c``, then the tree stage edited in turn
+     - G routed, failed in the shift hold round and the clock report (skew
+       118.4 ps); variants to the tree stage or global route
+     - +0.3 (G, global route)
+     - 0
+     - 11.95 at FF (G, under the 12 ps margin)
+     - 0 to 6 edges, at SRAM pin edges (table in the record)
+     - not judged
+     - tree spreads 62.5 to 127.0 ps at the tree stage
+     - ``1250lp-2.rst``
+   * - release 3.1, layout T7 (gates balanced by level and own delay
+       cells)
+     - ``a99d713``
+     - full sign-off: FAIL on ``clocks`` (slew 93.1 ps at TT) and
+       ``record``, 27 passed; own checks and planted faults pass
+     - +23.9 (route timing), +29.1 (sign-off)
+     - 0
+     - +14.1 at FF (route timing), +12.3 (sign-off)
+     - 0 before and after repair; 0 in both hold rounds
+     - 0
+     - 90,632 cells, 15,725 um2, 64.7% routed, SLVT 5.4%, 80.3 mW, IR
+       drop 1.709%
+     - ``1250lp-2.rst``
+   * - release 3.1, clock slew attempts T9 to T12
+     - flow of ``a99d713`` with the stage edited in turn
+     - each stopped on one track over at an SRAM pin edge, in a hold
+       round's fresh global route or at global route
+     - not routed to the end
+     - 0
+     - +14.3 at FF after the round (T11)
+     - 1 to 2 edges each
+     - 0
+     - gates met 75 ps at SS on the routes (T10, T11)
+     - ``1250lp-2.rst``
