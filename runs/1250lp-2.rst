@@ -284,3 +284,100 @@ registers at the tree stage: the writers' FIFO copies take 16 to 20
 registers that stand far apart, and smaller clusters there (a lower
 ``gate_tree_sinks`` for those groups) would cut their wires rather than
 drive them harder.
+
+Sign-off of the release layout
+------------------------------
+
+The release layout is T7, built again by ``make THREADS=8 signoff_lp
+SIGNOFF_FLAGS=--record`` on the flow of ``79a5196`` (with
+``routed_gate_slew_max`` empty), byte for byte as T7: the same clock report
+(276.5 to 347.8 ps), the same power to the hundredth of a milliwatt. The
+run wrote release 3.1's row of ``runs/signoff.csv`` and shows the slew as
+open through ``signoff/pending``::
+
+   OPEN  clocks       17 of 19 items passed, 3853 s
+         fail slew/func/TT: 93.113 ps (at most 60), u_writer0/g_entry[3].data[75]$_DFF_P_/CLK; 345 of 24474 pins over [open: ...]
+         fail slew/shift/TT: 93.113 ps (at most 60), ... [open: ...]
+   SIGNOFF OPEN vicosa_cbr_1250_lp (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It ran beside ``make release_sums``, which rebuilt releases 1.0, 1.1, 2.0
+and 3.0 with the same flow, passed their own checks and matched all eight
+sums of ``signoff/releases.sha256``.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 3.0 from its release run (``runs/1250-2.rst``), release 3.1 from
+the run above and layout T7's own reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0
+     - release 3.1
+   * - power on the workload (mW)
+     - 128.4
+     - 80.3 (107.5 without the SRAM share, an estimate)
+   * - power by group (mW): macros, flops, tree, gates, hold buffers, other
+     - 45.32, 35.07, 11.90, 0, 0.44, 6.89
+     - 18.12, 15.15, 9.84, 1.32, 0.63, 6.44
+   * - setup, ``func`` at SS / TT / FF (ps)
+     - +38.0 / +190.8 / +223.9
+     - +29.1 / +165.0 / +207.7
+   * - setup, ``shift`` at SS / TT / FF (ps)
+     - +579.5 / - / -
+     - +577.3 / +640.8 / +677.4
+   * - hold, ``func`` at SS / TT / FF (ps)
+     - +33.1 / +20.2 / +10.8
+     - +22.7 / +21.3 / +12.3
+   * - hold, ``shift`` at SS / TT / FF (ps)
+     - +33.1 / +20.2 / +10.8
+     - +22.7 / +16.5 / +12.3
+   * - worst setup per clock, route timing (ps): ``clk_root``, ``clk_d2``,
+       ``clk_d4``, ``hclk``
+     - +31.0, +172.5, +275.4, +463.3
+     - +23.9, +169.9, +243.2, +404.0
+   * - worst setup per class, route timing (ps): merge pick loop, other
+       merge, AHB-Lite and counters, clock-gate enables
+     - +60.5, +35.8, +31.0, no gates
+     - +52.6, +23.9, +28.1, +55.3
+   * - ``clk_root`` insertion and skew at SS (ps)
+     - 293.4 latest
+     - 347.8 latest, 71.2 skew
+   * - worst crossing skew (ps)
+     - 47.0 (``shift``), 33.7 (``func``)
+     - 50.1 (store writes, ``func``)
+   * - clock slew at TT (ps, limit 60)
+     - within the limit
+     - 93.1 at 345 pins (open)
+   * - hold buffers (instances named ``hold*``)
+     - 9,239
+     - 12,156
+   * - SLVT share of logic cells
+     - 4.1%
+     - 5.4%
+   * - synthesized cells, placed cells, cell area
+     - 97,396, 113,742, 17,645.6 um2
+     - 70,535, 90,632, 15,725.0 um2
+   * - clock gates, delay cells, spare cells
+     - none
+     - 1,060, 1,222, 154 (17.35 um2)
+   * - routed utilization
+     - 70.3%
+     - 64.7%
+   * - wire length
+     - 697,109 um
+     - 671,967 um
+   * - static IR drop, worst rail
+     - 1.679%
+     - 1.709% (11.97 mV)
+   * - bench latency
+     - 28 cycles
+     - 30 cycles
+
+Not checked on the release layout: a clean-clone ``make THREADS=8
+signoff`` of all five releases and ``signoff run
+signoff/vicosa_cbr_1250_lp.toml --release``; the TT slew of the routed
+resizing (T10, T11 were not signed off); a fault simulation of the gates'
+enables; the drop at 107.5 mW.
