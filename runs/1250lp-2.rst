@@ -381,3 +381,15 @@ signoff`` of all five releases and ``signoff run
 signoff/vicosa_cbr_1250_lp.toml --release``; the TT slew of the routed
 resizing (T10, T11 were not signed off); a fault simulation of the gates'
 enables; the drop at 107.5 mW.
+
+CI
+--
+
+``.ci/run`` from a clean clone of ``e0e76de`` under ``env -i`` with an empty
+``HOME``, alone on the machine, passed with ``make ci`` in 1,176 s and
+about 19.6 minutes for the whole script, the package step included: within
+the 20 minutes, with little to spare. The longest steps were release 1.1's
+bench, coverage and mutants (548 s) and release 3.1's early sign-off
+(370 s); release 3.1's placement took 39 s, its equivalence 29 s
+(EQUIVALENT) and its stitching 31 s. A first run of the same checks beside
+a sign-off and a layout build took 1,582 s.
