@@ -19,6 +19,46 @@ set summary [open $report w]
 puts $summary "$mode mode on extracted wires, before repair"
 puts $summary [slack_summary]
 
+# Legalisation moves only the cells in moving: every other placed cell is
+# locked for it and released after.
+proc legalize_only {moving} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# The nets whose wires were taken off are routed again; any router
+# violation left stops the stage.
+proc route_again {drc_report what} {
+  global signal_layers top_signal_layer
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
+    -verbose 1
+  if {[file size $drc_report] > 0} {
+    error "routed hold: router violations left$what, see $drc_report"
+  }
+}
+
+# wires extracted into spef and read at both corners
+proc extract_wires {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Clock gate drives, in the functional round where routed_gate_slew_max is
 # set: each gate whose clock pins see more slew than that on the extracted
 # wires steps up gate_drives until they see less, or it has the largest.
@@ -120,18 +160,11 @@ if {$mode eq "func" && $routed_gate_slew_max ne ""} {
 # old wires of those nets, one clk_root path came out at 11.5 ps at FF.
 if {[llength $resized]} {
   global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  set moving [dict create]
+  foreach name $resized {
+    dict set moving $name 1
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  legalize_only $moving
   set rerouted 0
   foreach name $resized {
     foreach iterm [[$block findInst $name] getITerms] {
@@ -144,23 +177,12 @@ if {[llength $resized]} {
       }
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $reports_dir/${stage}_gates_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
-    -verbose 1
-  if {[file size $reports_dir/${stage}_gates_drc.rpt] > 0} {
-    error "routed hold: router violations left after the gates' drives, see $reports_dir/${stage}_gates_drc.rpt"
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/${stage}_gates.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $results_dir/${stage}_gates.spef
-  }
+  route_again $reports_dir/${stage}_gates_drc.rpt " after the gates' drives"
+  extract_wires $results_dir/${stage}_gates.spef
   puts $summary "$rerouted nets of the resized gates routed again\n"
   puts $summary "$mode mode on extracted wires, after the gates' drives"
   puts $summary [slack_summary]
 }
-
 
 # pins of every net before repair
 set block [ord::get_db_block]
@@ -183,18 +205,13 @@ set repair_margin [expr {$routed_hold_repair_margin eq "" ? $routed_hold_margin 
 repair_timing -hold -hold_margin $repair_margin -setup_margin 0
 
 # Only the new buffers move in legalisation.
-set locked {}
+set moving [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $original [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $original [$inst getName]]} {
+    dict set moving [$inst getName] 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_only $moving
 
 # Nets that gained or lost a pin lose their wires, and the router lays them
 # again from new guides.
@@ -211,13 +228,7 @@ foreach net [$block getNets] {
   incr touched
 }
 set added [expr {[llength [$block getInsts]] - [dict size $original]}]
-global_route -end_incremental
-detailed_route -output_drc $reports_dir/${stage}_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
-  -verbose 1
-if {[file size $reports_dir/${stage}_drc.rpt] > 0} {
-  error "routed hold: router violations left, see $reports_dir/${stage}_drc.rpt"
-}
+route_again $reports_dir/${stage}_drc.rpt ""
 set antennas [check_antennas -report_file $reports_dir/${stage}_antennas.rpt]
 if {$antennas > 0} {
   error "routed hold: $antennas antenna violations, see $reports_dir/${stage}_antennas.rpt"
@@ -225,11 +236,7 @@ if {$antennas > 0} {
 save_stage $stage
 
 # timing on extracted wires again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/$stage.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $results_dir/$stage.spef
-}
+extract_wires $results_dir/$stage.spef
 puts $summary "\n$added hold buffers, $touched nets routed again"
 puts $summary "\n$mode mode on extracted wires, after repair"
 puts $summary [slack_summary]
