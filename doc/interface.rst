@@ -150,6 +150,8 @@ begins at byte 0 of a word with ``chC_frame_start``, and XGEM frames follow
 back to back from there, crossing word boundaries freely. Each XGEM frame is
 an 8-byte header and a payload of ``PLI`` bytes padded with zeros to a
 multiple of 4 and to at least 8 bytes. A frame with ``PLI`` 0 is 8 bytes long.
+The two channels' superframe counts (``chC_sfc``) must lie within 31 of each
+other.
 
 .. list-table:: XGEM header, bit 63 first on the wire
    :header-rows: 1
@@ -180,46 +182,58 @@ A header is taken when its HEC is clean. A header with a HEC error, or one
 that begins in a word with ``chC_cw_fail``, stops the channel until its next
 ``chC_frame_start`` and counts in ``HEC_FAIL``. A header with PLI 0 is an idle
 frame of 8 bytes, whatever its Port-ID. A header with Port-ID 0xFFFF and a
-non-zero PLI is skipped with its payload. A Port-ID whose high byte is not
-``PORT_BASE`` is skipped with its payload and counted in ``FILTERED``. Any
-other header starts a fragment of the Port-ID, which is identified by its low
-byte.
+non-zero PLI is skipped with its payload and is never counted in ``FILTERED``.
+A Port-ID whose high byte is not ``PORT_BASE`` is skipped with its payload and
+counted in ``FILTERED``. A header that the next ``chC_frame_start`` cuts short
+is dropped without counting. Any other header starts a fragment of the
+Port-ID, which is identified by its low byte.
 
 A channel disabled in ``CTRL`` goes on delineating, but skips every header
 with its payload without counting it, so a channel that is enabled again takes
 fragments from its next header on. A header that fails its HEC still counts
 in ``HEC_FAIL`` on a disabled channel, as a failed word does in ``CW_FAIL``.
 
-A fragment is aborted, counts in ``ABORTED`` and is treated as lost when its
-payload is cut short: ``chC_frame_start`` arrives before its last byte,
-``chC_valid`` is low for ``PAYLOAD_TIMEOUT`` ``clk_d2`` cycles inside it, or a
-payload word has ``chC_cw_fail``. After a timeout the channel waits for its
-next ``chC_frame_start``. After a ``cw_fail`` abort it goes on with the next
-header, whose place the PLI gives. A fragment that finds the buffer, its
-channel's descriptor store or the parser's output queue full at its header is
-dropped whole and counts in ``NO_ROOM``. A fragment that finds no free block
-in mid-payload is aborted. ``chC_valid`` low between frames, or for fewer than
-``PAYLOAD_TIMEOUT`` cycles inside one, is harmless.
+A fragment is aborted and counts in ``ABORTED`` when its payload is cut
+short: ``chC_frame_start`` arrives before its last byte, ``chC_valid`` is low
+for ``PAYLOAD_TIMEOUT`` ``clk_d2`` cycles inside it, or a payload word has
+``chC_cw_fail``. A failed word that holds only a fragment's padding does not
+abort it. An aborted fragment still commits and counts in ``COMMITTED``. It
+counts in ``DROPPED`` only when its Port-ID is dropping, and never in
+``LOSS``. After a timeout the channel waits for its next ``chC_frame_start``.
+After a ``cw_fail`` abort it goes on with the next header, whose place the PLI
+gives. A fragment that finds the buffer, its channel's descriptor store or the
+parser's output queue full at its header is dropped whole and counts in
+``NO_ROOM``. A fragment that finds no free block in mid-payload is aborted.
+``chC_valid`` low is harmless for any time between frames, inside a header or
+inside the payload of a skipped frame, and for fewer than ``PAYLOAD_TIMEOUT``
+cycles inside a fragment's payload.
 
 Sequence order
 --------------
 
 Fragments of one Port-ID leave in sequence-number order, whatever channel they
 came on and however the channels are skewed, as long as the disorder fits the
-window (``WINDOW`` entries, 16). Fragments of different Port-IDs keep no order
-between them.
+window (``WINDOW`` entries, 16). The aligner holds a channel only at
+superframe boundaries, so skew inside a superframe is absorbed only while the
+fragments that the leading channel delivers ahead of the lagging one fit the
+window. While the other channel is enabled but has neither reached the
+superframe nor gone quiet for ``ALIGN_TIMEOUT``, a channel's own disorder is
+absorbed only up to 15 - ``LEAD_FREE`` fragments. Fragments of different
+Port-IDs keep no order between them.
 
 Each Port-ID has an expected sequence number and a valid bit. After ``rst_n``
 and after a ``CMD`` invalidate, the Port-ID is invalid. The first fragment
 that reaches the window while it is invalid is in order, whatever its number,
-and sets the expected value. Because a fragment does not show whether it
-begins an SDU, the Port-ID then drops its fragments, counted in ``DROPPED``,
-up to and including the first one with LF, and its first SDU leaves with the
-next fragment. A fragment numbered before the first one that arrives after it
-is late. A fragment whose number equals the expected
-value is in order and commits. A fragment ahead of it waits. A fragment
-behind it (the 16-bit difference, read as signed, is negative) is late,
-dropped and counted in ``LATE``.
+and sets the expected value. It commits and counts in ``COMMITTED`` and in
+``DROPPED``. Because a fragment does not show whether it begins an SDU, the
+Port-ID goes on dropping its fragments, counted in ``DROPPED``, up to and
+including the first one with LF, and its first SDU leaves with the next
+fragment. A fragment numbered before the first one that arrives after it is
+late. A fragment whose number equals the expected value is in order and
+commits. A fragment ahead of it waits. A fragment behind it (the 16-bit
+difference, read as signed, is negative) is late, dropped and counted in
+``LATE``. A sender must not repeat a sequence number of a Port-ID. A repeat is
+late once the first copy has committed.
 
 A fragment that waits is released by loss when nothing can commit and the
 window, a descriptor store or the buffer is full, or when the oldest waiting
@@ -247,13 +261,15 @@ aborted, or it grows past ``MAX_SDU`` bytes. The SDU then ends at once with an
 neighbour's frame check rejects, and ``TRUNCATED`` counts one. If the bytes so
 far fill their word, the filler goes alone into a new word. An aborted
 fragment leaves an unspecified prefix of its bytes in the SDU ahead of the
-filler. After a loss or
-abort on a Port-ID, its fragments are dropped and counted in ``DROPPED`` up to
-and including the next fragment with LF, whether or not an SDU was open. An
+filler. An aborted fragment that has put no byte out leaves nothing at the
+egress and is not counted in ``TRUNCATED``. After a loss or abort on a
+Port-ID, its fragments are dropped and counted in ``DROPPED`` up to and
+including the next fragment with LF, whether or not an SDU was open. An
 aborted fragment that has LF itself ends its SDU, so no dropping follows it.
 An SDU that grows past ``MAX_SDU`` keeps a prefix of at most ``MAX_SDU`` bytes
-ahead of the filler, and the rest of it is dropped up to and including its
-fragment with LF.
+ahead of the filler. The fragments after the one that passes it, up to and
+including the fragment with LF, are dropped and counted in ``DROPPED``, but
+the fragment that passes it is not counted there.
 
 The egress follows valid/ready. A word is transferred at a ``clk_d4`` edge
 where ``eg_valid`` and ``eg_ready`` are both 1. While ``eg_valid`` is 1 and
@@ -266,8 +282,8 @@ asserts.
 From the same edge ``eg_start``, ``eg_end``, ``eg_empty`` and ``eg_port_id``
 read 0 until the first word after the reset. After that, while ``eg_valid``
 is 0, they and ``eg_data`` keep the last word's values. ``eg_data`` has no
-reset and is unknown until the first word after power-up, so a chip-level
-simulation must qualify it by ``eg_valid``.
+reset, and after ``rst_n`` it is undefined until the first word, so a
+chip-level simulation must qualify it by ``eg_valid``.
 
 Throughput and latency
 ----------------------
@@ -280,12 +296,19 @@ captures its first word to the ``clk_d4`` edge that presents its first egress
 word, with ``eg_ready`` high and no other traffic, whether or not the other
 channel is skewed.
 
+At full input rate, a long burst of payloads of 16k+1 to 16k+4 bytes (17 to
+20, 33 to 36 and so on) gives more slot words than input words and fills the
+parser's queue, so fragments are dropped and counted in ``NO_ROOM``.
+
 Registers
 ---------
 
 Registers are 32 bits wide, at word addresses. Only word accesses
-(``ahb_hsize`` 2) are served. Any other size gets an ERROR response. An
-unused address reads 0 and ignores writes, with an OKAY response.
+(``ahb_hsize`` 2) are served. Any other size gets the two-cycle ERROR response
+with no wait state, at any address. An unused address reads 0 and ignores
+writes, with an OKAY response. Bits outside a register's fields read 0 and
+ignore writes. A write to ``ID``, ``STATUS`` or a counter is ignored, with
+OKAY and no wait state. A read of ``CMD`` returns 0 with no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +422,8 @@ unused address reads 0 and ignores writes, with an OKAY response.
      - ``DROPPED``
      - RO, ``clk_root``
      - 0
-     - fragments dropped after a loss, up to the next LF
+     - fragments dropped while their Port-ID drops (after its first fragment,
+       a loss, an abort or ``MAX_SDU``), up to and including the next LF
    * - 0x06C
      - ``CW_FAIL0``
      - RO, ``clk_root``
@@ -450,22 +474,26 @@ Access timing
 A read or write of a register marked RO or RW without ``clk_root`` completes
 with no wait state. A read of a counter, or a write of ``CMD``, holds
 ``ahb_hreadyout`` low until the ``clk_root`` side has answered (4 ``hclk``
-cycles at the nominal clocks, finding E4), then gives the data with OKAY. While the datapath is in
-reset (``STATUS`` bit 0), such an access gets the two-cycle ERROR response
+cycles at the nominal clocks for an access alone, and at most 5 for one that
+directly follows another), then gives the data with OKAY. While the datapath
+is in reset (``STATUS`` bit 0), such an access gets the two-cycle ERROR response
 instead, and one that is waiting when ``rst_n`` asserts ends with it too.
 Because ``STATUS`` bit 0 follows ``rst_n`` through a synchronizer, such an
 access can also get ERROR in the first 3 ``hclk`` cycles after ``rst_n`` is
 released. Every other access is served from the first ``hclk`` cycle after
 ``hresetn`` is released.
-``STATUS`` bit 0 is set within 3 ``hclk`` cycles of ``rst_n`` asserting and
-cleared within 3 ``hclk`` cycles of its release.
+A ``STATUS`` read whose address phase ends at the fourth ``hclk`` edge after
+``rst_n`` asserts or is released, or later, shows the change in bit 0.
 
-A configuration write takes effect in ``clk_root`` about 8 ``hclk`` cycles
-later, all fields at once, while ``STATUS`` bit 1 is set. Traffic runs on
-meanwhile. A parser applies a new ``PORT_BASE`` or channel enable from its
-next header on, and a fragment already accepted is finished under the old
-values. After ``rst_n`` is released the configuration is kept, since only
-``hresetn`` resets it.
+A configuration write takes effect in ``clk_root`` with all fields at once.
+``STATUS`` bit 1 reads 1 from the access after a configuration write until the
+new values apply in ``clk_root``, at most 8 ``hclk`` cycles at the nominal
+clocks. Traffic runs on meanwhile. A parser applies a new ``PORT_BASE`` or
+channel enable from its next header on, and a fragment already accepted is
+finished under the old values. The sequence and SDU state is kept per low
+byte of the Port-ID, so a ``PORT_BASE`` change is followed by a ``CMD``
+invalidate of every Port-ID. After ``rst_n`` is released the configuration is
+kept, since only ``hresetn`` resets it.
 
 Requests that meet
 ------------------

@@ -185,9 +185,10 @@ high byte differs from ``PORT_BASE`` is filtered: its payload is skipped and
 it is counted. A disabled channel keeps delineating and skips every header
 without counting it. Every other header starts a fragment, unless the
 parser's output queue (8 entries) holds 6 or more, when the fragment is
-skipped and counted as no room. Fragments of 17 to 20 bytes give more slot
-words than input words, so a long burst of them at full input rate can fill
-the queue.
+skipped and counted as no room. Every payload of 16k+1 to 16k+4 bytes (17 to
+20, 33 to 36 and so on) gives more slot words than input words, so a long
+burst of them at full input rate can fill the queue. A full-rate burst of
+33-to-36-byte payloads on both channels had 14% of its fragments dropped.
 
 The payload is shifted by whole 4-byte lanes so that its first byte is byte 0
 of a 16-byte slot word, and the parser emits one slot word per ``clk_d2``
@@ -481,9 +482,13 @@ parsers with their output queues 9,000 each against 5,500. The expected
 table alone is 4,352 registers and a 256-to-1 read multiplexer. The run
 record ``runs/window-choice.rst`` has the figures by unit.
 
-A window of 16 still holds the disorder that the aligner lets through, because
-the aligner holds the leading channel by superframe under load and releases it
-early only while the window has more than ``LEAD_FREE`` (8) free entries.
+Across superframes, a window of 16 holds the disorder that the aligner lets
+through, because the aligner holds the leading channel by superframe under
+load and releases it early only while the window has more than ``LEAD_FREE``
+(8) free entries. The aligner does not hold a channel inside a superframe, so
+the window holds the disorder there only up to 16 fragments. At a third of
+full rate, with 16-byte frames striped in order, 56 words of skew inside a
+superframe gave 64 losses.
 
 Floorplan
 ---------

@@ -79,4 +79,4 @@ scheme = "other"
 from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "scan_out shows the last register of each chain, which the tester reads only in shift; in functional mode scan_en holds the chains still"
+reason = "scan_out shows the last flop of each chain, which runs on its functional data while scan_en is 0; the tester reads scan_out only in shift"
