@@ -187,8 +187,7 @@ without counting it. Every other header starts a fragment, unless the
 parser's output queue (8 entries) holds 6 or more, when the fragment is
 skipped and counted as no room. Every payload of 16k+1 to 16k+4 bytes (17 to
 20, 33 to 36 and so on) gives more slot words than input words, so a long
-burst of them at full input rate can fill the queue. A full-rate burst of
-33-to-36-byte payloads on both channels had 14% of its fragments dropped.
+burst of them at full input rate can fill the queue.
 
 The payload is shifted by whole 4-byte lanes so that its first byte is byte 0
 of a 16-byte slot word, and the parser emits one slot word per ``clk_d2``
@@ -486,9 +485,7 @@ Across superframes, a window of 16 holds the disorder that the aligner lets
 through, because the aligner holds the leading channel by superframe under
 load and releases it early only while the window has more than ``LEAD_FREE``
 (8) free entries. The aligner does not hold a channel inside a superframe, so
-the window holds the disorder there only up to 16 fragments. At a third of
-full rate, with 16-byte frames striped in order, 56 words of skew inside a
-superframe gave 64 losses.
+the window holds the disorder there only up to 16 fragments.
 
 Floorplan
 ---------
