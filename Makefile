@@ -182,7 +182,7 @@ early: $(RESULTS)/3_4_scan_chains.odb
 SIGNOFF_JOBS ?= 8
 
 # Release 1.0's RTL is frozen, so its coverage and mutants stand as they
-# were; those of the patched RTL of release 1.1 run in their place.
+# were; those of release 3.1's patched RTL run in their place.
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci
 

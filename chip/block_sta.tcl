@@ -22,7 +22,11 @@ read_constraints_after_tree
 # The chip cuts hresetn into clk_root (chip/vicosa_cbr_chip.sdc), so the
 # block's run leaves it out too, and hresetn compares its AHB paths alone.
 if {$mode eq "func"} {
-  set_false_path -from [get_ports hresetn] -to [get_pins u_clock_reset/u_reset_cfg/stage*/RESETN]
+  set cfg_reset_pins [get_pins -quiet u_clock_reset/u_reset_cfg/stage*/RESETN]
+  if {![llength $cfg_reset_pins]} {
+    set cfg_reset_pins [get_pins u_clock_reset/u_sync_cfg/meta*/D]
+  }
+  set_false_path -from [get_ports hresetn] -to $cfg_reset_pins
 }
 
 # the registers that the budgets were just referred to, chosen again

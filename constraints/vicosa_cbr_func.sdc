@@ -57,12 +57,17 @@ set_max_delay $clk_root_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # hresetn into clk_root
-# hresetn also clears the configuration's reset synchronizer on clk_root,
+# hresetn also enters the configuration's reset synchronizer on clk_root,
 # which is asynchronous to hclk. The path starts at the fabric's hclk edge, so
 # the bound is the AHB input budget plus one clk_root period. Hold is left out
-# by the hclk to clk_root entry below.
+# by the hclk to clk_root entry below. Up to release 3.0 hresetn clears that
+# synchronizer's stages, and from release 3.1 on its first stage samples it.
+set cfg_reset_pins [get_pins -quiet u_clock_reset/u_reset_cfg/stage*/RESETN]
+if {![llength $cfg_reset_pins]} {
+  set cfg_reset_pins [get_pins u_clock_reset/u_sync_cfg/meta*/D]
+}
 set_max_delay [expr {2000 + $clk_root_period}] -ignore_clock_latency -from [get_ports hresetn] \
-  -to [get_pins u_clock_reset/u_reset_cfg/stage*/RESETN]
+  -to $cfg_reset_pins
 
 # hclk into clk_root
 # The AHB request and the configuration transfer register are taken through

@@ -261,13 +261,15 @@ aborted, or it grows past ``MAX_SDU`` bytes. The SDU then ends at once with an
 neighbour's frame check rejects, and ``TRUNCATED`` counts one. If the bytes so
 far fill their word, the filler goes alone into a new word. An aborted
 fragment leaves an unspecified prefix of its bytes in the SDU ahead of the
-filler. An aborted fragment that has put no byte out leaves nothing at the
-egress and is not counted in ``TRUNCATED``. After a loss or abort on a
+filler. An aborted fragment that starts an SDU and has put no byte out
+leaves nothing at the egress and is not counted in ``TRUNCATED``. After a loss or abort on a
 Port-ID, its fragments are dropped and counted in ``DROPPED`` up to and
 including the next fragment with LF, whether or not an SDU was open. An
 aborted fragment that has LF itself ends its SDU, so no dropping follows it.
 An SDU that grows past ``MAX_SDU`` keeps a prefix of at most ``MAX_SDU`` bytes
-ahead of the filler. The fragments after the one that passes it, up to and
+ahead of the filler, in whole 16-byte slots, so an SDU whose first slot
+passes it is one word with ``eg_start`` and ``eg_end`` that holds the filler
+alone. The fragments after the one that passes it, up to and
 including the fragment with LF, are dropped and counted in ``DROPPED``, but
 the fragment that passes it is not counted there.
 
@@ -490,7 +492,8 @@ A configuration write takes effect in ``clk_root`` with all fields at once.
 new values apply in ``clk_root``, at most 8 ``hclk`` cycles at the nominal
 clocks. Traffic runs on meanwhile. A parser applies a new ``PORT_BASE`` or
 channel enable from its next header on, and a fragment already accepted is
-finished under the old values. The sequence and SDU state is kept per low
+finished under the old values. Every egress word carries the Port-ID of its
+bytes' header, whatever ``PORT_BASE`` is written or reset meanwhile. The sequence and SDU state is kept per low
 byte of the Port-ID, so a ``PORT_BASE`` change is followed by a ``CMD``
 invalidate of every Port-ID. After ``rst_n`` is released the configuration is
 kept, since only ``hresetn`` resets it.
@@ -522,7 +525,13 @@ Requests that meet
        merge engine and reassembly from the cycle of the copy. No fragment is
        split between two configurations in a parser.
    * - a ``CMD`` invalidate of a Port-ID that has fragments in the window
+       or an SDU open
      - the fragments in the window keep their order flags. The next fragment
-       inserted is taken as the first of the Port-ID.
+       inserted is taken as the first of the Port-ID, and the waiting
+       fragments numbered behind it leave as late (``LATE``). A waiting
+       fragment that follows it in sequence commits in order. An open SDU of
+       the Port-ID ends with an ``eg_end`` word whose last valid byte is the
+       filler (``TRUNCATED`` counts one) before the Port-ID's next SDU
+       begins.
    * - ``rst_n`` and ``hresetn`` together
      - each side resets as when alone. No order between them is needed.

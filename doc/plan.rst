@@ -121,7 +121,10 @@ an ``hclk`` edge, so the slave takes it directly as a synchronous reset and
 can serve a transfer in the first cycle after it. At the port it has the
 budget of the AHB inputs, 2.0 ns after the fabric's ``hclk`` edge, and its
 setup and hold are checked at the slave's registers like theirs. Its copy in
-``clk_root`` goes through a synchronizer. In ``scan_mode`` the synchronizers are bypassed,
+``clk_root`` goes through a two-register synchronizer for both edges, because
+the configuration copy keeps running and takes it as a synchronous reset, so
+every configuration register enters and leaves reset at one ``clk_root``
+edge. In ``scan_mode`` the synchronizers are bypassed,
 so that the reset port controls every register directly. The bypass selects
 are kit cells (an AO22 and an inverter) rather than logic for synthesis to
 map. A mapped mux took a consensus term, through which the timer still saw
@@ -267,7 +270,7 @@ Descriptor
    * - 13:8
      - superframe count, low 6 bits
    * - 7:0
-     - 0
+     - Port-ID high byte, the ``PORT_BASE`` applied at the header
 
 Deskew aligner
 --------------
@@ -278,16 +281,26 @@ circular buffers with their pointers in ``clk_root``. Each channel keeps the
 superframe count of its last ``chC_frame_start``. The aligner releases a
 channel's head descriptor of superframe S when:
 
-* the other channel has reached S (modular 6-bit distance from S to its
-  count is below 32), or
+* the other channel has reached S, or
 * the other channel is disabled in ``CTRL``, or has sent no frame start for
   ``ALIGN_TIMEOUT`` cycles, or
 * the other channel's store is empty and the window has more than
   ``LEAD_FREE`` free entries.
 
+The two counts lie within 31 of each other, so the other channel has reached
+S when its count is not behind the channel's own (modular 6-bit distance
+below 32), when the head is 32 or more superframes behind its own channel's
+count, or else when the modular 6-bit distance from S to the other channel's
+count is below 32. Descriptors carry only 6 bits of S, so each channel counts
+its held descriptors in three age classes that move down whenever its count
+crosses a multiple of 32, and a head of the oldest class is one that has
+waited 32 superframes or more. After a long ``eg_ready`` stall such heads go
+out at once.
+
 The last rule keeps a lone in-order fragment from waiting for the skew
-(finding R7). Of two releasable heads the one of the older superframe goes
-first, otherwise the channels alternate. A descriptor is released only when
+(finding R7). Of two releasable heads one that is 32 or more superframes
+behind its channel goes first, otherwise the one of the older superframe,
+otherwise the channels alternate. A descriptor is released only when
 the window has a free entry counting the ones in the insertion stages.
 
 Sequence merge engine
@@ -310,6 +323,10 @@ it. Stage I2 decides:
   whether this fragment begins an SDU, so reassembly starts the Port-ID in the
   dropping state and delivers from the SDU after the first fragment with LF.
   A fragment that was sent before the first one but arrives after it is late.
+  Two cycles after the first fragment writes the table, the waiting entries
+  of its Port-ID that lie behind the new expected value become drop entries
+  (late), so that none of them commits after the newer SDUs. A waiting entry
+  that follows the first fragment in sequence still commits in order.
 * If its sequence equals the expected value it is in order.
 * If it lies behind the expected value by modular 16-bit distance (the
   difference, read as a signed number, is negative), it is late (finding R5).
@@ -346,12 +363,14 @@ skipping past that entry would put a loss event ahead of a fragment that
 commits later. Other Port-IDs may go on committing meanwhile. The engine then stops
 releases and commits and lets the insertion stages drain. If a fragment that
 arrives in the drain is in order, the loss is given up. Otherwise the engine
-finds the smallest sequence number ahead of the expected value among
-the entries of the oldest entry's Port-ID, sets the expected value to it,
-marks that entry in order and puts a loss event for the Port-ID into the
-commit queue. It takes at most ``WINDOW`` + 6 cycles. If the search finds
-the expected number itself in the window, that entry is marked in order and no
-loss event is sent.
+finds the smallest sequence number ahead of the expected value (the 16-bit
+difference, read as signed, is zero or more) among the entries of the oldest
+entry's Port-ID, sets the expected value to it, marks that entry in order and
+puts a loss event for the Port-ID into the commit queue. The entries of the
+Port-ID behind the expected value become drop entries. It takes at most
+``WINDOW`` + 7 cycles. If the search finds the expected number itself in the
+window, that entry is marked in order and no loss event is sent, and if no
+entry lies ahead, nothing is skipped and no loss event is sent.
 
 The expected table has one write port. A first fragment in I2 writes it, so
 the commit of that cycle is held, and throughput is one commit a cycle except
@@ -381,15 +400,23 @@ state in registers meanwhile.
 
 * A fragment of a Port-ID that is dropping is discarded. If it has LF set,
   the Port-ID stops dropping after it.
+* A first fragment starts its Port-ID in the dropping state. The Port-ID's
+  word is read for it too, and an SDU that it shows open (left by a ``CMD``
+  invalidate) is first closed with the filler and counted as truncated. The
+  context SRAM has no reset, so a 256-bit register that ``rst_n`` clears
+  tells which words have been written since the reset.
 * A loss event, an aborted fragment or an SDU that grows past ``MAX_SDU``
   closes an open SDU at once with an ``eg_end`` word that carries one filler
   byte (0x00), so the neighbour's frame check rejects it, and sets the
   dropping state, unless the fragment in hand has LF and so ends the SDU
   anyway. The SDU is counted as truncated. ``MAX_SDU`` is checked per slot,
-  and the slot that would pass it is dropped with the rest of the SDU.
+  the first slot of an SDU included, and the slot that would pass it is
+  dropped with the rest of the SDU. An SDU whose first slot passes it is one
+  word with ``eg_start`` and ``eg_end`` that holds the filler alone.
 * Otherwise the fragment's bytes go to the gearbox. The first word of an SDU
   has ``eg_start``, the word that holds an LF fragment's last byte has
-  ``eg_end``.
+  ``eg_end``. Each word carries the whole Port-ID of its bytes' header to
+  ``eg_port_id``, and a filler word the Port-ID of the bytes it closes.
 
 Gearbox and egress
 ------------------

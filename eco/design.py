@@ -2,11 +2,12 @@
 """Write the design description of a patched copy: design.json with its RTL
 and testbench paths moved into the copy's folder.
 
-Usage: design.py DESIGN_JSON FOLDER [CLK_ROOT_PERIOD_NS] > FOLDER/design.json
+Usage: design.py DESIGN_JSON FOLDER [CLK_ROOT_PERIOD_NS [TEST ...]] > FOLDER/design.json
 
 RTL files that the patch added are listed too, in name order. A period
 given sets clk_root's period and target, so that the bench and gate-level
-runs see a grade's clock.
+runs see a grade's clock. Each test named after it is added to the bench
+runs with seed 1, for tests that the patch added to the testbench.
 """
 
 import json
@@ -24,7 +25,7 @@ def moved(path, folder):
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    if len(sys.argv) < 3:
         print(__doc__, file=sys.stderr)
         return 1
     design = json.loads(pathlib.Path(sys.argv[1]).read_text())
@@ -36,13 +37,18 @@ def main():
     design["files"] = files
     design["bench"]["files"] = [moved(path, folder) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"], folder)
-    if len(sys.argv) == 4:
+    if len(sys.argv) >= 4:
         period = float(sys.argv[3])
         clocks = [clock for clock in design["clocks"] if clock["port"] == "clk_root"]
         if len(clocks) != 1:
             raise KeyError("no clk_root clock in the design description")
         clocks[0]["period_ns"] = period
         clocks[0]["target_ns"] = period
+    for test in sys.argv[4:]:
+        run = f"+test={test} +seed=1"
+        if run in design["bench"]["plusargs"]:
+            raise ValueError(f"the bench already runs {test}")
+        design["bench"]["plusargs"].append(run)
     print(json.dumps(design, indent=1))
     return 0
 

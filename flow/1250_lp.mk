@@ -9,7 +9,8 @@ LP_RESULTS := $(LP_BUILD)/results
 LP_REPORTS := $(LP_BUILD)/reports
 LP_LOGS    := $(LP_BUILD)/logs
 LP_STAMPS  := $(LP_BUILD)/stamps
-LP_PATCH   := eco/release_3_1.patch
+LP_PATCH   := eco/release_3_1.patch eco/release_3_1_fixes.patch
+LP_TESTS   := port_base_held invalidate_waiting invalidate_open stall_long max_sdu_small
 LP_CONFIG  := signoff/$(LP_NAME).toml
 LP_PERIOD_NS := $(shell awk '/^set clk_root_period / {print $$3 / 1000}' constraints/vicosa_cbr_1250.sdc)
 LP_RTL     := $(addprefix $(LP_SOURCE)/,$(sort $(RTL_FILES) \
@@ -27,9 +28,10 @@ $(LP_STAMPS):
 	mkdir -p $@
 
 # patched copy of the RTL and testbench
-# Release 1.1's patch and then this release's, each applied exactly. The
-# testbench is release 1.1's, and the design description runs it at the
-# grade's clk_root period (ns).
+# Release 1.1's patch and then this release's two, each applied exactly: its
+# clock gates, then its fixes of the datapath and of the hresetn crossing
+# with their tests. The testbench is release 1.1's with those tests, and the
+# design description runs it at the grade's clk_root period (ns).
 $(LP_STAMPS)/source: FORCE | $(LP_STAMPS)
 	@$(STAMP) $@ $(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCH) $(LP_PATCH) eco/design.py \
 	  constraints/vicosa_cbr_1250.sdc
@@ -39,8 +41,10 @@ $(LP_SOURCE)/design.json: $(LP_STAMPS)/source
 	mkdir -p $(LP_SOURCE)
 	cp -r rtl tb $(LP_SOURCE)/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SOURCE) < $(ECO_PATCH)
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SOURCE) < $(LP_PATCH)
-	python3 eco/design.py design.json $(LP_SOURCE) $(LP_PERIOD_NS) > $@.new
+	for file in $(LP_PATCH); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(LP_SOURCE) < $$file || exit 1; \
+	done
+	python3 eco/design.py design.json $(LP_SOURCE) $(LP_PERIOD_NS) $(LP_TESTS) > $@.new
 	mv $@.new $@
 
 # Any stage or check of the release by its name with a prefix: lp_place,
@@ -98,6 +102,7 @@ lp_pictures: $(LP_SOURCE)/design.json
 	$(LP_MAKE) picture PICTURE_SOURCE=$(LP_RESULTS)/5_2_route.def
 	python3 scripts/spare_picture.py $(LP_RESULTS)/5_3_fill.def doc/spares.png $(LP_PLATFORM_LEFS)
 
-# landing checks of the release's configuration
+# landing checks of the release's configuration, and its bench, coverage
+# and mutants on its patched RTL
 signoff_lp_ci: $(LP_SOURCE)/design.json
-	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design --out build/signoff_1250_lp_ci
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_1250_lp_ci

@@ -1,5 +1,5 @@
 # Vicosa-CBR sign-off configuration, release 1.0
-include = ["signoff/vicosa_cbr.limits.toml", "signoff/vicosa_cbr_common.toml"]
+include = ["signoff/vicosa_cbr.limits.toml", "signoff/vicosa_cbr_common.toml", "signoff/vicosa_cbr_until_3_0.toml"]
 design = "design.json"
 patience = 3
 

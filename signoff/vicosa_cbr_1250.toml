@@ -1,5 +1,5 @@
 # Vicosa-CBR sign-off configuration, release 3.0: the 1,250 MHz grade of release 2.0
-include = ["signoff/vicosa_cbr_1250.limits.toml", "signoff/vicosa_cbr_common.toml"]
+include = ["signoff/vicosa_cbr_1250.limits.toml", "signoff/vicosa_cbr_common.toml", "signoff/vicosa_cbr_until_3_0.toml"]
 name = "vicosa_cbr_1250"
 design = "build/vicosa_cbr_eco/source/design.json"
 patience = 3

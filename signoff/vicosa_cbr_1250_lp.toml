@@ -21,6 +21,14 @@ sdc = ["constraints/vicosa_cbr_1250.sdc", "constraints/vicosa_cbr_func.sdc"]
 name = "shift"
 sdc = ["constraints/vicosa_cbr_1250.sdc", "constraints/vicosa_cbr_shift.sdc"]
 
+# hresetn into clk_root
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+to = ["u_clock_reset.u_sync_cfg.meta"]
+modes = ["func"]
+reason = "AHB reset into clk_root for the configuration copy, sampled by a two-register synchronizer so that it asserts and releases at a clk_root edge, where every configuration register takes its default at once"
+
 # The design description runs every bench at the grade's period.
 [power]
 workload = "test=workload,seed=1"

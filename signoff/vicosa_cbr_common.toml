@@ -1,5 +1,5 @@
 # Vicosa-CBR sign-off: macros, scan, structure and crossings, shared by
-# release 1.0, its ECO releases, the compact derivative and its speed grade.
+# release 1.0, its ECO releases, the compact derivative and its speed grades.
 # Each configuration names its own modes, since a grade reads its clock
 # period ahead of the mode's constraints.
 
@@ -53,13 +53,6 @@ from = ["rst_n"]
 to = ["u_clock_reset.u_reset_d2.stage", "u_clock_reset.u_reset_d4.stage", "u_clock_reset.u_reset_root.stage"]
 modes = ["func"]
 reason = "datapath reset, asserted asynchronously and released through a synchronizer in each of its three domains"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_clock_reset.u_reset_cfg.stage"]
-modes = ["func"]
-reason = "AHB reset into clk_root for the configuration copy, through its own synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,5 +1,5 @@
 # Vicosa-CBR sign-off configuration, release 2.0: release 1.1's RTL on the compact outline
-include = ["signoff/vicosa_cbr_compact.limits.toml", "signoff/vicosa_cbr_common.toml"]
+include = ["signoff/vicosa_cbr_compact.limits.toml", "signoff/vicosa_cbr_common.toml", "signoff/vicosa_cbr_until_3_0.toml"]
 name = "vicosa_cbr_compact"
 design = "build/vicosa_cbr_eco/source/design.json"
 patience = 3

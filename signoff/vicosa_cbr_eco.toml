@@ -1,5 +1,5 @@
 # Vicosa-CBR sign-off configuration, release 1.1: the ECO on release 1.0's routed database
-include = ["signoff/vicosa_cbr.limits.toml", "signoff/vicosa_cbr_common.toml", "signoff/vicosa_cbr_eco_frozen.toml"]
+include = ["signoff/vicosa_cbr.limits.toml", "signoff/vicosa_cbr_common.toml", "signoff/vicosa_cbr_until_3_0.toml", "signoff/vicosa_cbr_eco_frozen.toml"]
 name = "vicosa_cbr-eco1"
 design = "build/vicosa_cbr_eco/source/design.json"
 patience = 3
