@@ -3,6 +3,42 @@
 # clock gates in the RTL.
 source flow/1250.tcl
 
+# clock gates
+# On layout T7 the gates of 16 to 24 registers, sized ICGx3 by their count,
+# gave 61 to 96 ps of slew at TT where their registers stood far apart
+# (writer 0's FIFO), against sign-off's 60 ps, and the ICGx2 gates of up to
+# 12 registers at most 53 ps. So a gate with more than 12 registers is
+# copied, one copy for each cluster, and each copy drives a shorter net.
+set gate_tree_sinks 12
+
+# With the fixes' netlist and the smaller clusters, four balance rounds
+# moving a gate for a gain of 10 ps ended from 37 to 130 ps off the aim, and
+# rounds 5 to 8 moved 160 to 180 gates each while the worst grew again. A
+# gain of 15 ps settles in eight rounds (5 and 4 gates in the last two,
+# 32.8 ps off the aim).
+set gate_balance_rounds 8
+set gate_move_gain 15.0
+
+# floorplan
+# On layout T7's flow every change of the netlist or the trees left one
+# track over the derated capacity at one or two gcell edges 2 to 5 um below
+# bank 1's low SRAM and bank 2's high SRAM (x 110 to 137 um), where the
+# banks' read data runs along the row towards the middle. A strip of 3 um
+# below them is kept free of cells. Ended at the SRAMs' edges it moved the
+# miss to its east end, at the foot of bank 2's pin edge, so it reaches
+# 10 um into both channels, to their middle.
+set bank_foot_height 3.0
+set bank_foot_reach 10.0
+
+# Then the top of bank 2's channel, where the address and control wires
+# cross between its halves, came one track over in five layouts (x 146 to
+# 154 um, y 137 to 144 um), in global route or a hold round. The rows there
+# are kept free of cells for 4 um below the SRAMs' top edge. The same strip
+# in bank 1's channel too put the SRAM gates of bank 0 on a late feed and
+# left the gate balance 130 ps off its aim.
+set channel_top_height 4.0
+set channel_top_banks {2}
+
 # ECO taps
 # Each writer's captures hang on root_phase[0], which synthesis shares
 # between both writers, the gearbox and the clock block. The fix of review
@@ -39,13 +75,9 @@ set spare_grid {4 3}
 # the rounds repair to 14 ps and check the 12 ps margin as before.
 set routed_hold_repair_margin 14
 
-# Clock gates sized by their count of registers gave up to 96 ps of slew at
-# TT on layout T7, over sign-off's 60 ps. The functional round can step
-# them up and split the worst (routed_gate_slew_max 75.0), but each layout
-# built so came one track over at an SRAM pin edge in a hold round's fresh
-# global route, so it is left off and the slew stands open
-# (runs/1250lp-2.rst, signoff/pending).
-set routed_gate_slew_max {}
+# The functional round steps up each gate whose clock pins see more than
+# 70 ps at SS on the routes, about 52 ps at TT against sign-off's 60 ps.
+set routed_gate_slew_max 70.0
 
 # final check
 # The project's routed ceiling again

@@ -631,6 +631,7 @@ if {[llength $gates]} {
     }
   }
   set roots [lsort -unique [dict values $gate_root]]
+  set best_worst ""
   for {set round 1} {$round <= $gate_balance_rounds + 1} {incr round} {
     estimate_parasitics -placement
     set aims [tree_aims $roots]
@@ -663,6 +664,11 @@ if {[llength $gates]} {
         lappend moves [list $gate $best]
       }
     }
+    if {$best_worst eq "" || $worst < $best_worst} {
+      set best_worst $worst
+      set best_round [expr {$round - 1}]
+      set best_levels $gate_level
+    }
     if {$round > $gate_balance_rounds} {
       puts [format "gate balance, after %d rounds: worst %.1f ps from the aim" $gate_balance_rounds $worst]
       break
@@ -681,6 +687,23 @@ if {[llength $gates]} {
     detailed_placement
     puts [format "gate balance, round %d: worst %.1f ps from the aim, %d gates moved" $round $worst $moved]
     if {!$moved} break
+  }
+
+  # The rounds need not improve on each other, so the gates go back to the
+  # levels that measured best.
+  if {$worst > $best_worst} {
+    foreach name [dict keys $best_levels] {
+      set level [dict get $best_levels $name]
+      if {$level eq [dict get $gate_level $name]} continue
+      set gate [$block findInst $name]
+      set net [feed_net [dict get $gate_branch $name] $level $name]
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $net
+      dict set gate_level $name $level
+    }
+    centre_feeds
+    detailed_placement
+    puts [format "gate balance: back to the levels after round %d, worst %.1f ps from the aim" $best_round $best_worst]
   }
 
   # copies and delay cells that were left with no load go

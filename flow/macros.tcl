@@ -278,6 +278,36 @@ if {$pin_strip_width > 0} {
   }
 }
 
+# strip below the middle banks
+# The read data of all four banks leaves the channels at their foot and runs
+# along the row to the buffer's read side in the middle, so below bank 1's
+# low SRAM and bank 2's high SRAM a strip is kept free of cells and leaves
+# its horizontal tracks to those wires. It is soft, because the taps that
+# come later stand in it and a partial blockage may not cover them.
+if {$bank_foot_height > 0} {
+  set west [[dict get $banks 1 low] getBBox]
+  set east [[dict get $banks 2 high] getBBox]
+  set y2 [expr {double([$west yMin]) / $dbu - $macro_halo}]
+  block_gap [expr {double([$west xMin]) / $dbu - $bank_foot_reach}] [expr {$y2 - $bank_foot_height}] \
+    [expr {double([$east xMax]) / $dbu + $bank_foot_reach}] $y2
+}
+
+# channel tops
+# The address and control pins stand at the top of each pin edge, and their
+# wires cross the channel there between the two halves of a bank. In the
+# channels of channel_top_banks the rows at that height between the pin-edge
+# strips are kept free of cells.
+if {$channel_top_height > 0} {
+  foreach index $channel_top_banks {
+    set high [[dict get $banks $index high] getBBox]
+    set low [[dict get $banks $index low] getBBox]
+    set y2 [expr {double([$high yMax]) / $dbu}]
+    block_gap [expr {double([$high xMax]) / $dbu + $macro_halo + 0.5 + $pin_strip_width}] \
+      [expr {$y2 - $channel_top_height}] \
+      [expr {double([$low xMin]) / $dbu - $macro_halo - 0.5 - $pin_strip_width}] $y2
+  }
+}
+
 # area free for cells
 # The rows left by the halos, less what soft blockages take of them; a
 # partial blockage takes the share of its area that it keeps free.

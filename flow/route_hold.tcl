@@ -80,6 +80,7 @@ proc clock_pin_slew {gate} {
 # A gate still over at the largest drive has its registers split in two by
 # place, along the wider side of their spread, and the second half goes to
 # a copy of it with the same inputs; each stands at the centre of its half.
+# An SRAM's gate has one sink and stays whole.
 proc split_gate {gate} {
   global block gate_splits
   set net [[$gate findITerm GCLK] getNet]
@@ -89,6 +90,9 @@ proc split_gate {gate} {
       set box [[$iterm getInst] getBBox]
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+  }
+  if {[llength $sinks] < 2} {
+    return ""
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -148,8 +152,10 @@ if {$mode eq "func" && $routed_gate_slew_max ne ""} {
     }
     if {$slew > $routed_gate_slew_max} {
       set copy [split_gate $inst]
-      lappend resized $copy
-      puts $summary "clock gate [$inst getName]: registers split with $copy"
+      if {$copy ne ""} {
+        lappend resized $copy
+        puts $summary "clock gate [$inst getName]: registers split with $copy"
+      }
     }
   }
   puts $summary "\n[expr {[llength $resized] - $gate_splits}] clock gates up $steps drive steps for slew over $routed_gate_slew_max ps, $gate_splits split"

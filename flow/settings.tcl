@@ -115,6 +115,14 @@ set store_bottom_share 0.30
 set context_bottom_share 0.28
 set pin_strip_width 0.0
 set pin_strip_density 0
+# A strip of bank_foot_height (um) below the two middle banks, reaching
+# bank_foot_reach (um) past their outer edges, can be kept free of cells.
+set bank_foot_height 0.0
+set bank_foot_reach 0.0
+# The top channel_top_height (um) of the channels of channel_top_banks can be
+# kept free of cells.
+set channel_top_height 0.0
+set channel_top_banks {}
 set rows_over_banks 1
 
 # clock trees
