@@ -742,3 +742,137 @@ unclocked in the open timer, which the flow's shift view works round.
        open (``signoff/pending``).
      - open; sign-off ``clocks`` of layout T7, and the attempts T9 to T12
        (``runs/1250lp-2.rst``)
+
+Release 3.1 fixes
+-----------------
+
+The fixes of release 3.1 (``eco/release_3_1_fixes.patch``) change the
+plan's descriptor, aligner, loss, insertion and reassembly rules and the
+``hresetn`` synchronizer, so those sections were reviewed again, from the
+requirements, the plan and the interface alone. Findings Q1 to Q15 follow.
+The review also found these sound: a 7-bit count of held descriptors covers
+a store of 64 and the prefetch queue, a count that wraps from 65,535 to 0
+crosses a multiple of 32 as it should, the three release rules are exact
+while the counts lie within 31 of each other, and ``hresetn``'s minimum of
+8 ns is nine ``clk_root`` cycles, more than the synchronizer's two stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - After a ``CMD`` invalidate a waiting entry ahead of the new first
+       fragment stays. With ``PORT_BASE`` changed and every Port-ID
+       invalidated, an old entry of low byte 0x05 at sequence 20,000 waits
+       while the new flow starts at 10. At ``LOSS_TIMEOUT`` the loss skips
+       to 20,000, truncates the new SDU and makes the new flow late. An old
+       entry at 11 would join the new flow.
+     - high
+     - None in this release. The interface keeps the order flags of the
+       fragments in the window, and a waiting fragment that follows the
+       first one in sequence commits. Turning every entry of the Port-ID
+       into a drop at the invalidate would remove the case.
+     - open; no test
+   * - Q2
+     - An old in-order entry held back by a full commit queue commits after
+       the first fragment has written the expected table, and moves the
+       expected value past the new flow.
+     - medium
+     - None in this release, as Q1.
+     - open; no test
+   * - Q3
+     - Two fragments of an invalid Port-ID released in consecutive cycles:
+       stage I1 forwards a commit or skip in flight, and the plan does not
+       say that it forwards a first fragment's write, so the second could be
+       taken as a first fragment too.
+     - medium
+     - To be settled against the RTL and stated in the plan.
+     - open; no test
+   * - Q4
+     - "The smallest sequence number ahead" read by value or by distance
+       gives different skips across the wrap (expected 65,530 with 65,535
+       and 3 waiting).
+     - medium
+     - The plan and the interface say the nearest ahead, by the least
+       16-bit difference.
+     - text; no test across the wrap
+   * - Q5
+     - A loss search on a Port-ID that a ``CMD`` invalidate makes invalid
+       in its course: whether the skip sets the valid bit is not stated.
+     - medium
+     - To be stated in the interface's requests that meet.
+     - open; no test
+   * - Q6
+     - The interface did not give the late drops of a loss nor the case
+       with nothing ahead, and "the oldest fragment" could be an in-order
+       one.
+     - low
+     - The interface now gives both and says the oldest waiting fragment.
+     - text; ``invalidate_waiting`` counts ``LOSS`` 0 and ``LATE``
+   * - Q7
+     - The filler of an SDU left open must carry the Port-ID high byte of
+       its bytes, and the plan's context word had no place for it.
+     - medium
+     - The context word holds it (26 of its 32 bits used).
+     - ``port_base_held``, ``invalidate_open``
+   * - Q8
+     - One SDU can take a fragment under the old and one under the new
+       ``PORT_BASE`` before the invalidate lands, and the plan does not
+       say whether a word closes on a change of the high byte.
+     - low
+     - The gearbox closes a word on a change of the whole Port-ID; the
+       interface asks for the invalidate after a ``PORT_BASE`` change.
+     - open; no test
+   * - Q9
+     - A first fragment of the Port-ID held in registers: read from the
+       SRAM alone, its open SDU would be missed.
+     - medium
+     - The state is read from the registers for the current Port-ID.
+     - ``invalidate_open`` (one Port-ID open at the invalidate)
+   * - Q10
+     - An SDU left open by an invalidate closes only when its low byte comes
+       again, which after a ``PORT_BASE`` change may be never.
+     - low
+     - None in this release.
+     - open; no test
+   * - Q11
+     - After a stall with the counts 30 apart, the rule that a head 32 or
+       more behind goes first releases channel 0's superframes 60 to 68
+       ahead of channel 1's 50 to 60, and a striped Port-ID fills the
+       window with later numbers and loses.
+     - medium
+     - None in this release. Ordering the heads by their superframes from
+       the count difference and each head's age would remove it.
+     - open; no test
+   * - Q12
+     - A quiet channel's age classes follow only its own count, so once the
+       other count is 32 or more ahead, its held heads read as not
+       reached, and "such heads go out at once" fails.
+     - medium
+     - None in this release; the interface asks for counts within 31.
+     - open; no test
+   * - Q13
+     - "32 or more behind its own count" can be read as the oldest class
+       alone or also a younger head with a 6-bit lag of 32 or more, and the
+       class of a descriptor written in a crossing cycle is not stated.
+     - medium
+     - To be stated in the plan from the RTL.
+     - open; ``stall_long`` covers one case
+   * - Q14
+     - The interface does not define a slot, so "whole 16-byte slots"
+       gives two readings for fragments under 16 bytes (``MAX_SDU`` 20 with
+       12-byte fragments).
+     - medium
+     - To be defined in the interface.
+     - ``max_sdu_small`` (single fragments of 6 to 17 bytes)
+   * - Q15
+     - An SDU that begins with an aborted fragment whose first slot passes
+       ``MAX_SDU`` may or may not put out a filler, by the reader's timing.
+     - low
+     - To be stated as free in the interface.
+     - open; no test

@@ -238,10 +238,13 @@ late once the first copy has committed.
 A fragment that waits is released by loss when nothing can commit and the
 window, a descriptor store or the buffer is full, or when the oldest waiting
 fragment has waited ``LOSS_TIMEOUT`` cycles in the window while no fragment of
-its Port-ID is in order. The Port-ID of the oldest
-fragment then skips to the smallest waiting sequence number ahead of it,
-``LOSS`` counts one, and the Port-ID's open SDU is truncated (below). A
-fragment with the skipped number that comes later is late.
+its Port-ID is in order. The Port-ID of the oldest waiting fragment then
+skips to the nearest waiting sequence number ahead of its expected value
+(the least 16-bit difference that, read as signed, is not negative),
+``LOSS`` counts one, and the Port-ID's open SDU is truncated (below). Its
+waiting fragments behind the expected value leave as late. If none of its
+waiting fragments lies ahead, nothing is skipped and ``LOSS`` does not
+count. A fragment with the skipped number that comes later is late.
 
 SDUs and the egress
 -------------------

@@ -363,9 +363,9 @@ skipping past that entry would put a loss event ahead of a fragment that
 commits later. Other Port-IDs may go on committing meanwhile. The engine then stops
 releases and commits and lets the insertion stages drain. If a fragment that
 arrives in the drain is in order, the loss is given up. Otherwise the engine
-finds the smallest sequence number ahead of the expected value (the 16-bit
-difference, read as signed, is zero or more) among the entries of the oldest
-entry's Port-ID, sets the expected value to it, marks that entry in order and
+finds the nearest sequence number ahead of the expected value (the least
+16-bit difference that, read as signed, is zero or more) among the entries
+of the oldest waiting entry's Port-ID, sets the expected value to it, marks that entry in order and
 puts a loss event for the Port-ID into the commit queue. The entries of the
 Port-ID behind the expected value become drop entries. It takes at most
 ``WINDOW`` + 7 cycles. If the search finds the expected number itself in the
@@ -393,16 +393,18 @@ Reassembly
 ----------
 
 Reassembly keeps, per Port-ID, whether an SDU is open, whether fragments are
-being dropped after a loss, and the SDU's byte count, in one 32-bit word of
-the ``fakeram7_256x32``. It reads the word when the Port-ID changes and
+being dropped after a loss, the SDU's byte count and the Port-ID high byte of
+its last bytes, in one 32-bit word of the ``fakeram7_256x32`` (26 bits
+used). It reads the word when the Port-ID changes and
 writes it back when the next change comes, and holds the current Port-ID's
 state in registers meanwhile.
 
 * A fragment of a Port-ID that is dropping is discarded. If it has LF set,
   the Port-ID stops dropping after it.
 * A first fragment starts its Port-ID in the dropping state. The Port-ID's
-  word is read for it too, and an SDU that it shows open (left by a ``CMD``
-  invalidate) is first closed with the filler and counted as truncated. The
+  state is read for it too (from the registers when it is the current
+  Port-ID), and an SDU that it shows open (left by a ``CMD`` invalidate) is
+  first closed with the filler and counted as truncated. The
   context SRAM has no reset, so a 256-bit register that ``rst_n`` clears
   tells which words have been written since the reset.
 * A loss event, an aborted fragment or an SDU that grows past ``MAX_SDU``
