@@ -1055,8 +1055,18 @@ Release 3.1 is release 3.0 with clock gating: release 1.1's function with
 3.0's die, pins, clocks and SDC files, every limit of release 3.0, power on
 the workload of at most 110.0 mW, and the project's routed ceiling of 70%
 again. It also carries spare cells for a later fix in the metal layers
-alone. Its settings are ``flow/1250_lp.tcl``, read over release 3.0's, and
-it builds in ``build/vicosa_cbr_1250_lp``.
+alone, and the fixes of six faults of the earlier releases
+(``eco/release_3_1_fixes.patch``, described in the sections above), for
+which the functional SDC bounds ``hresetn`` into its new synchronizer. Its
+settings are ``flow/1250_lp.tcl``, read over release 3.0's, and it builds
+in ``build/vicosa_cbr_1250_lp``.
+
+Its floorplan is release 3.0's with two soft strips for the fixed
+netlist, each where one track over stopped several of its layouts: 3 um
+below bank 1's low and bank 2's high SRAMs, reaching 10 um into both
+channels, where the read data of banks 0 and 1 runs east along the row,
+and the top 4 um of bank 2's channel, where the address and control wires
+cross between its halves (``runs/1250lp-3.rst``).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1326,11 +1336,14 @@ register; with leaf buffers below the gates its registers came at 0.9 to
 gated register stays on the tree net that its gate hangs from, and the
 builder places leaves among them as for any register. After the build each
 gate takes its registers back and stands beside the leaf that clocked most
-of them. A gate with more than 24 registers is copied with the same
-enables, one copy for each cluster of up to 24, since one gate that drove
+of them. A gate with more than 12 registers is copied with the same
+enables, one copy for each cluster of up to 12, since one gate that drove
 leaf buffers across a whole array clocked them up to 228 ps after its clock
-pin. Each gate drives two, three or four by its load, and leaves that clock
-only gated registers go. A gate into an SRAM clock pin stands at the pin,
+pin, and gates of 16 to 24 registers that stood far apart gave up to
+93.1 ps of slew at TT on layout T7 against 53 ps for those of up to 12.
+Each gate drives two, three or four by its load, and leaves that clock
+only gated registers go. On the routes, the functional hold round steps up
+each gate whose clock pins see more than 70 ps at SS, about 52 ps at TT. A gate into an SRAM clock pin stands at the pin,
 10 um out from the pin edge: at the edge, and at 5 um, its three inputs
 crowded the top of the pin edge one track over at global route.
 
@@ -1344,11 +1357,13 @@ ps after the branch's leaves do (its own delay against a leaf's, and the
 copy's wider net), and on the upper copy about 30 ps before them, so
 neither level alone puts every group within the skew limit. Each gate may
 therefore take one or two delay cells of its own (BUFx2) after either copy.
-In four rounds, each gate whose registers come more than 32 ps from its
-tree's aim (the middle of its ungated registers' arrivals, 1st to 99th
+In up to eight rounds, each gate whose registers come more than 32 ps from
+its tree's aim (the middle of its ungated registers' arrivals, 1st to 99th
 percentile) moves to the level that brings them nearest it, where that
-gains at least 10 ps. All arrivals of a round are read before any gate
-moves. SRAM gates take the copies alone, without delay cells. A delay cell
+gains at least 15 ps, and the gates end on the levels of the round that
+measured best. All arrivals of a round are read before any gate moves. With
+a gain of 10 ps the rounds of the fixed netlist moved 90 to 180 gates each
+without settling. SRAM gates take the copies alone, without delay cells. A delay cell
 shared by the gates of a branch slowed with each gate that joined it and
 the rounds diverged, so each gate has its own. The runs of these choices
 are in ``runs/1250lp-2.rst``.
@@ -1446,7 +1461,9 @@ in. The tree stage copies gates for the larger groups and adds the spares
 (17.4 um2), and the balance of the trees adds a delay cell or two to many
 gates (1,222 BUFx2 on layout T7, 89.1 um2). The chains' gated-first
 order costs no lockup latch (three, as in release 3.0). Layout T7 routed
-at 64.7% of the core (``runs/1250lp-2.rst``), well under the 70% ceiling.
+at 64.7% of the core (``runs/1250lp-2.rst``). The fixes of the datapath
+add 3,914 cells to synthesis (74,449), and layout V24 routed at 67.9%
+(``runs/1250lp-3.rst``), under the 70% ceiling.
 
 Hold
 ~~~~
