@@ -6,8 +6,9 @@ Usage: design.py DESIGN_JSON FOLDER [CLK_ROOT_PERIOD_NS [TEST ...]] > FOLDER/des
 
 RTL files that the patch added are listed too, in name order. A period
 given sets clk_root's period and target, so that the bench and gate-level
-runs see a grade's clock. Each test named after it is added to the bench
-runs with seed 1, for tests that the patch added to the testbench.
+runs see a grade's clock. The tests named after it, which the patch added
+to the testbench, run after the test of the bench's last run, in that run,
+since sign-off takes twelve runs at most.
 """
 
 import json
@@ -44,11 +45,14 @@ def main():
             raise KeyError("no clk_root clock in the design description")
         clocks[0]["period_ns"] = period
         clocks[0]["target_ns"] = period
-    for test in sys.argv[4:]:
-        run = f"+test={test} +seed=1"
-        if run in design["bench"]["plusargs"]:
-            raise ValueError(f"the bench already runs {test}")
-        design["bench"]["plusargs"].append(run)
+    if len(sys.argv) > 4:
+        runs = design["bench"]["plusargs"]
+        words = runs[-1].split()
+        tests = [word for word in words if word.startswith("+test=")]
+        if len(tests) != 1:
+            raise ValueError(f"no single test in the bench's last run: {runs[-1]}")
+        chained = ",".join([tests[0]] + sys.argv[4:])
+        runs[-1] = " ".join(chained if word == tests[0] else word for word in words)
     print(json.dumps(design, indent=1))
     return 0
 
