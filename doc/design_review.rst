@@ -733,15 +733,15 @@ unclocked in the open timer, which the flow's shift view works round.
        at TT on layout T7, over the 60 ps limit, at 345 clock pins behind
        52 gates whose registers stand far apart (writer 0's FIFO copies).
      - serious
-     - The functional routed hold round steps each gate whose clock pins
-       see over 75 ps at SS on the extracted wires up a drive, to
-       ``ICGx5`` at most, splits the registers of a gate still over between
-       it and a copy, and routes the gates' nets again before it repairs
-       hold (``routed_gate_slew_max``). Each layout built so came one
-       track over at an SRAM pin edge, so the step is off and the slew is
-       open (``signoff/pending``).
-     - open; sign-off ``clocks`` of layout T7, and the attempts T9 to T12
-       (``runs/1250lp-2.rst``)
+     - A gate with more than 12 registers is copied, one copy for each
+       cluster, and the functional routed hold round steps up each gate
+       whose clock pins see over 70 ps at SS on the extracted wires
+       (``routed_gate_slew_max``), with strips below the middle banks and
+       at the top of bank 2's channel that keep the routes under the
+       derated capacity.
+     - sign-off ``clocks`` of layout V24: 53.5 ps at TT
+       (``runs/1250lp-3.rst``); T7 and the attempts T9 to T12 in
+       ``runs/1250lp-2.rst``
 
 Release 3.1 fixes
 -----------------

@@ -455,9 +455,11 @@ Release 3.1
 -----------
 
 Release 3.1 is release 3.0 with clock gating and spare cells, for lower
-power: the same function (release 1.1's, ``ID`` 0x43425202), outline,
-pins, clocks and SDC files, closed at 800 ps (``doc/plan.rst``, Low-power
-grade). ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
+power, and with the fixes of six faults that releases 1.0 to 3.0 carry
+(``README.rst``): release 1.1's function otherwise (``ID`` 0x43425202), the
+same outline, pins and clocks, closed at 800 ps (``doc/plan.rst``,
+Low-power grade). The functional SDC bounds ``hresetn`` into the new
+configuration synchronizer in place of the old one's clear pins. ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
 whose ``views`` folder holds the same files under the same names. ``make
 lp_drop_in`` compares its abstract and pin table with release 3.0's, byte
 for byte, so the chip keeps its floorplan and routing to the block and
@@ -475,15 +477,15 @@ replaces the other views.
        constraints, with release 3.1's reference registers for the port
        budgets
    * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
-     - changed: a new layout of the patched RTL, with 1,060 clock gates
-       (``ICGx2`` to ``ICGx4``), 1,222 clock delay cells, 154 spare cells
-       and 90,632 logic cells (release 3.0: 113,742)
+     - changed: a new layout of the patched RTL, with 1,851 clock gates
+       and copies (``ICGx2`` to ``ICGx5``), 2,534 clock delay cells, 154
+       spare cells and 98,250 logic cells (release 3.0: 113,742)
    * - the six Liberty views
      - changed arcs, same pins and functions; the views carry no power
        figures, so the chip's power estimate takes the figure below
    * - the clock reports
-     - changed figures, same targets met (``clk_root`` 276.5 to 347.8 ps at
-       SS, skew 71.2 ps)
+     - changed figures, same targets met (``clk_root`` 270.3 to 335.1 ps at
+       SS, skew 64.8 ps)
 
 The neighbours' budgets do not change. Mean register arrivals from the
 bare ``clk_root`` pin (``make lp_chip_views``, release 3.0 in parentheses)
@@ -498,21 +500,21 @@ branches:
      - TT (ps)
      - FF (ps)
    * - ``clk_root``
-     - 304.7 (271.9)
-     - 230.1 (205.2)
-     - 188.6 (167.1)
+     - 293.3 (271.9)
+     - 221.0 (205.2)
+     - 181.0 (167.1)
    * - ``clk_d2``, ingress registers
-     - 321.0 (301.3)
-     - 240.4 (224.9)
-     - 195.6 (181.5)
+     - 304.6 (301.3)
+     - 226.4 (224.9)
+     - 182.5 (181.5)
    * - ``clk_d4``, egress registers
-     - 281.5 (255.8)
-     - 211.1 (190.3)
-     - 172.2 (154.2)
+     - 278.5 (255.8)
+     - 208.0 (190.3)
+     - 168.8 (154.2)
    * - ``hclk``, from the ``hclk`` pin
-     - 120.0 (136.6)
-     - 92.0 (104.5)
-     - 76.3 (86.7)
+     - 122.8 (136.6)
+     - 94.0 (104.5)
+     - 77.6 (86.7)
 
 The port slacks below come from the flat runs of the routed block in ``make
 lp_chip_views``, against release 3.0's, worst over each group
@@ -527,62 +529,64 @@ lp_chip_views``, against release 3.0's, worst over each group
      - hold (ps), 3.0 and 3.1
    * - func SS
      - AHB inputs
-     - 1,015.8 and 1,071.2
-     - 45.6 and 51.7
+     - 1,015.8 and 1,015.1
+     - 45.6 and 38.0
    * - func SS
      - AHB outputs
-     - 1,427.5 and 1,583.0
-     - 267.1 and 152.8
+     - 1,427.5 and 1,540.5
+     - 267.1 and 167.3
    * - func SS
      - ingress
-     - 609.7 and 574.7
-     - -10.2 and -2.8
+     - 609.7 and 587.9
+     - -10.2 and 37.3
    * - func SS
      - egress
-     - 1,206.0 and 1,212.4
-     - 127.6 and 146.6
+     - 1,206.0 and 1,281.7
+     - 127.6 and 86.5
    * - func SS
      - ``eg_ready``
-     - 1,064.3 and 1,039.5
-     - 98.1 and 64.5
+     - 1,064.3 and 1,027.5
+     - 98.1 and 46.4
    * - func SS
      - ``div_sync``
-     - 155.4 and 106.0
-     - 44.8 and 63.6
+     - 155.4 and 90.9
+     - 44.8 and 89.3
    * - func FF
      - ingress
-     - 729.9 and 716.5
-     - -10.7 and -5.0
+     - 729.9 and 725.3
+     - -10.7 and 0.1
    * - shift SS
      - scan inputs
-     - 6,401.6 and 6,329.7
-     - 22.7 and 51.6
+     - 6,401.6 and 6,262.3
+     - 22.7 and 37.0
    * - shift FF
      - scan inputs
-     - 6,542.9 and 6,534.2
-     - 4.6 and 4.6
+     - 6,542.9 and 6,484.7
+     - 4.6 and 18.1
 
-``div_sync`` keeps 106.0 ps of setup at SS, 49.4 ps less than in release
-3.0, within the same budget. The ingress hold is still negative without a driver, less so than before, and
-the neighbour's clock-to-output must cover it (Port budgets).
+``div_sync`` keeps 90.9 ps of setup at SS, 64.5 ps less than in release
+3.0, within the same budget. The ingress hold is no longer negative without
+a driver (0.1 ps at FF). In ``shift`` at FF the egress outputs' hold reads
+-11.5 ps without a driver (release 3.0: +21.9 ps), which the neighbour's
+scan capture must cover as for the ingress before (Port budgets).
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-Release 3.1 draws 80.3 mW on the workload at 1,250 MHz (sign-off's
+Release 3.1 draws 85.5 mW on the workload at 1,250 MHz (sign-off's
 estimate, with the specification's macro figures), against 128.4 mW for
-release 3.0. Of the 48.1 mW saved, 27.2 mW come from gating the SRAM
+release 3.0. Of the 42.9 mW saved, 27.2 mW come from gating the SRAM
 clocks and rest on the abstracts' energy per clock edge, an estimate;
-without them the block would draw 107.5 mW. The Liberty views carry no
-power figures, so the chip's budget takes these.
+without them the block would draw 112.7 mW, over its 110.0 mW. The Liberty
+views carry no power figures, so the chip's budget takes these.
 
-The block's own static drop, fed over its M9 straps, is 1.709% (11.97 mV)
-on the worst rail at 80.3 mW, held to 2.0%. The chip's drop down to the
+The block's own static drop, fed over its M9 straps, is 1.207% (8.45 mV)
+on the worst rail at 85.5 mW, held to 2.0%. The chip's drop down to the
 straps was planned at 0.9% for 118.7 mW per block and scales with the
-current to 0.9% x 80.3 / 118.7 = 0.61%, so the two add up to 2.32%, within
-the 3% of each rail. Should the SRAM estimate fail entirely (107.5 mW), the
-chip's share would be 0.82%, and the block's own drop, if it grew in
-proportion, about 2.29%, over its 2.0%; that case is not analysed.
+current to 0.9% x 85.5 / 118.7 = 0.65%, so the two add up to 1.86%, within
+the 3% of each rail. Should the SRAM estimate fail entirely (112.7 mW), the
+chip's share would be 0.85%, and the block's own drop, if it grew in
+proportion, about 1.59%, 2.44% together; that case is not analysed.
 
 Test
 ~~~~
@@ -591,8 +595,8 @@ Every gate is the kit's ICG with its test enable on ``scan_en``, so shift
 clocks every flop, and ``make lp_scan_flush`` shifts all 16 chains of the
 routed netlist through the gates. In capture (``scan_en`` low) a gate
 passes the clock only where its enable is high, as in function. The gates
-add these stuck-at faults, counted from the final netlist's 1,060 gates
-(605 in the RTL and 455 copies) and not by a fault simulation:
+add these stuck-at faults, counted from the final netlist's 1,851 gates
+(605 in the RTL and 1,246 copies) and not by a fault simulation:
 
 .. list-table::
    :header-rows: 1
@@ -601,23 +605,23 @@ add these stuck-at faults, counted from the final netlist's 1,060 gates
      - faults
      - seen by
    * - ``SE`` stuck-at-0
-     - 1,060
+     - 1,851
      - shift: the group's flops clock only where their enable happens to be
        high, which a chain flush sees
    * - ``SE`` stuck-at-1
-     - 1,060
+     - 1,851
      - capture only: the group loads in a cycle where its enable is low,
        with new data at D
    * - ``ENA`` stuck-at-1
-     - 1,060
+     - 1,851
      - capture only, as ``SE`` stuck-at-1
    * - ``ENA`` stuck-at-0
-     - 1,060
+     - 1,851
      - capture only: the group holds in a cycle where its enable is high
        and D differs from Q
 
-So 3,180 gate faults cannot be seen by shift and need capture patterns
-that set each enable low and high with changing data, and the 455 copies'
+So 5,553 gate faults cannot be seen by shift and need capture patterns
+that set each enable low and high with changing data, and the 1,246 copies'
 enables share their original gate's logic, so their faults can only be
 told apart by the copy's own registers. The latches inside the gates are
 transparent while the clock is low and are set by the first low phase in
@@ -643,7 +647,7 @@ cluster, and moves the input of that writer's ECO tap
    :alt: the core with the 14 spare clusters in red, the writers' capture
          registers in green and the ECO taps in blue
 
-The picture (``make lp_pictures``, from the filled DEF of layout T7) shows
+The picture (``make lp_pictures``, from the filled DEF of layout V24) shows
 the twelve grid clusters, the two clusters at the writers' capture
 registers (green) and the two ECO taps with writer 1's inverter (blue).
 

@@ -147,3 +147,131 @@ the functional routed hold round stepping up each gate over 70 ps at SS
    clk_root ff       19389     155.6     203.6     188.3     48.0  pass
    clk_d2   ss        4691     285.6     343.5     320.2     57.9  pass
    clk_d4   ss        1078     283.0     297.1     294.2     14.1  pass
+
+Tests of the fixes
+------------------
+
+Each of the five datapath fixes has a bench test, written from the
+interface and the failing cases, which was seen to fail on the RTL before
+the fixes, for the rule it checks, and to pass after them (simulator, seed
+1, and seeds 2 to 5 with the same verdicts):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - test
+     - checks
+     - before the fixes
+   * - ``port_base_held``
+     - every word of an SDU held at the stalled egress keeps Port-ID 0x0005
+       across a ``PORT_BASE`` write, and 0x6205 across ``hresetn`` alone
+     - ``eg_port_id 6205 from word 3 of an SDU that began as Port-ID
+       0005``; 13 of 15 words with another Port-ID
+   * - ``invalidate_waiting``
+     - fragments 2 to 6 waiting at a ``CMD`` invalidate never come out
+       after the newer SDUs; a waiting fragment that follows the first one
+       commits; ``LATE`` 6, ``LOSS`` 0
+     - ``unexpected SDU of Port-ID 00f1, 170 bytes`` after the last SDU
+       sent; ``LATE`` 0, ``LOSS`` 2
+   * - ``invalidate_open``
+     - an SDU open at a ``CMD`` invalidate of one or of every Port-ID ends
+       with the filler before the next SDU; ``TRUNCATED`` 1, then 3
+     - ``eg_start on Port-ID 00f8 while its SDU of 127 bytes is still
+       open``; ``TRUNCATED`` 0
+   * - ``stall_long``
+     - after ``eg_ready`` low for 24 and for 44 superframes, all 36 SDUs of
+       the 4th to 15th superframe come out and ``NO_ROOM`` stays
+     - after 44 superframes: 0 of 36 SDUs, 72 fragments dropped for room
+   * - ``max_sdu_small``
+     - with ``MAX_SDU`` 6, SDUs of 7 and 17 bytes keep at most 6 bytes and
+       the filler; ``TRUNCATED`` 2
+     - the 7-byte SDU whole, the 17-byte one as 16 bytes and the filler;
+       ``TRUNCATED`` 1
+
+Sign-off takes twelve bench runs at most, and the first sign-off run of
+V24 failed its design check on 17. The five tests now run after
+``backpressure`` in the bench's last run, each from both resets after the
+one before has drained; the chained run passes on the fixed RTL and fails
+on the RTL before the fixes. The twelve earlier runs and the quiet run pass
+on both.
+
+The fault of the ``hresetn`` crossing has no test, since a zero-delay
+simulation cannot show it. Sign-off's crossing check takes the new
+synchronizer (``u_clock_reset.u_sync_cfg.meta``) through its own entry in
+release 3.1's configuration.
+
+Sign-off of layout V24
+----------------------
+
+``make THREADS=8 signoff_lp SIGNOFF_FLAGS=--record`` on V24 passed every
+check but ``clocks``, which failed only on the pending row of layout T7's
+slew: nothing failed under it any more (53.5 ps at TT against 60). The row
+went, and ``make THREADS=8 signoff_lp SIGNOFF_FLAGS=--release`` at
+``03cecdf`` gave::
+
+   PASS  slack        42 of 42 items passed, 634 s
+   PASS  clocks       19 of 19 items passed, 2365 s
+   PASS  gatesim      24 of 24 items passed, 2383 s
+   PASS  mutants      2 of 2 items passed, 2649 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vicosa_cbr_1250_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Power by group of that run (``make lp_power_groups``):
+
+.. code-block:: text
+
+   group                      instances  internal switching   leakage     total
+   SRAM macros (Liberty)             11     16.64      0.07      1.42     18.12
+   flops and latches              25382     15.37      0.68      0.07     16.12
+   clock gates                     1851      1.17      0.65      0.01      1.83
+   clock tree buffers              3061      6.23      7.18      0.00     13.42
+   hold buffers                   13387      0.49      0.18      0.00      0.67
+   other logic                   355004      1.97      4.44      0.08      6.49
+   added by the configuration                                             28.80
+   power_mw                                                               85.45
+
+The clock tree takes 3.6 mW more than on T7 (1,851 gates and copies, 2,534
+delay cells against 1,060 and 1,222), and the fixes' registers 1.0 mW.
+Its own checks (``lp_build``, ``lp_checks``, ``lp_equiv``,
+``lp_check_faults``) pass, with 12 of 12 planted faults caught, and
+``make release_sums`` rebuilt releases 1.0 to 3.0 with the flow of
+``9c556b0`` and matched all eight sums. Mutant survivors on the fixed RTL
+are 2, 13, 19, 91, 104, 105 and 108; none has a test yet.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout T7
+     - layout V24
+   * - synthesized cells
+     - 70,535
+     - 74,438
+   * - routed utilization
+     - 64.7%
+     - 67.9%
+   * - setup at SS, hold at FF (sign-off, ps)
+     - +29.1, +12.3
+     - +20.3, +12.4
+   * - ``clk_root`` at SS (ps), skew
+     - 276.5 to 347.8, 71.2
+     - 270.3 to 335.1, 64.8
+   * - clock slew at TT (ps, limit 60)
+     - 93.1
+     - 53.5
+   * - power on the workload (mW)
+     - 80.3
+     - 85.5
+   * - static IR drop
+     - 1.709%
+     - 1.207%
+   * - sign-off
+     - SIGNOFF OPEN (slew pending)
+     - SIGNOFF PASS with ``--release``
+
+Not run: the full release run from a clean clone (``make THREADS=8
+signoff``), which signs off all five releases in turn.

@@ -417,3 +417,29 @@ are not measured yet.
      - 0
      - gates met 75 ps at SS on the routes (T10, T11)
      - ``1250lp-2.rst``
+   * - release 3.1 with its fixes, layouts V1 to V23
+     - ``01d98f0``, then the floorplan, tree and routed-gate settings edited
+       in turn
+     - global route or the hold rounds (one or two edges over, below the
+       middle banks or at the top of bank 2's channel), or the routed
+       clock report (insertion 354.6 to 441.7 ps, skew 78.2 to 155.4 ps)
+     - +16.5 (V7, global route)
+     - 0
+     - not judged
+     - 0 to 3 edges (table in the record)
+     - 0 where routed
+     - 74,449 synthesized cells, 1,851 gates and copies
+     - ``1250lp-3.rst``
+   * - release 3.1 with its fixes, layout V24
+     - ``9c556b0``
+     - full sign-off with ``--release``: SIGNOFF PASS, 29 checks; own
+       checks and planted faults pass
+     - +11.6 (route timing), +20.3 (sign-off)
+     - 0
+     - +14.2 at FF (route timing), +12.4 (sign-off)
+     - 0 before and after repair; 0 in both hold rounds
+     - 0
+     - 98,250 cells, 16,812 um2, 67.9% routed, SLVT 6.2%, 85.5 mW, IR
+       drop 1.207%; ``clk_root`` 270.3 to 335.1 ps (skew 64.8 ps), clock
+       slew 53.5 ps at TT
+     - ``1250lp-3.rst``
