@@ -273,5 +273,10 @@ Before and after
      - SIGNOFF OPEN (slew pending)
      - SIGNOFF PASS with ``--release``
 
+CI from a clean clone of ``1b009eb``, under ``env -i`` with an empty
+``HOME`` and alone on the machine: ``make ci`` passed in 1,282 s, over the
+20-minute aim. Release 3.1's bench, coverage and mutants (692 s) and its
+early sign-off (359 s) take most of it.
+
 Not run: the full release run from a clean clone (``make THREADS=8
 signoff``), which signs off all five releases in turn.
