@@ -773,18 +773,16 @@ while the counts lie within 31 of each other, and ``hresetn``'s minimum of
        to 20,000, truncates the new SDU and makes the new flow late. An old
        entry at 11 would join the new flow.
      - high
-     - None in this release. The interface keeps the order flags of the
-       fragments in the window, and a waiting fragment that follows the
-       first one in sequence commits. Turning every entry of the Port-ID
-       into a drop at the invalidate would remove the case.
-     - open; no test
+     - Every fragment accepted before the invalidate leaves as late, in the
+       window, the insertion stages and the stores (plan, Invalidate).
+     - ``invalidate_ahead``, ``invalidate_stored``, ``invalidate_waiting``
    * - Q2
      - An old in-order entry held back by a full commit queue commits after
        the first fragment has written the expected table, and moves the
        expected value past the new flow.
      - medium
-     - None in this release, as Q1.
-     - open; no test
+     - As Q1: the in-order entry turns into a drop at the invalidate.
+     - ``invalidate_stored`` (old SDUs held at the stalled egress)
    * - Q3
      - Two fragments of an invalid Port-ID released in consecutive cycles:
        stage I1 forwards a commit or skip in flight, and the plan does not
@@ -805,8 +803,8 @@ while the counts lie within 31 of each other, and ``hresetn``'s minimum of
      - A loss search on a Port-ID that a ``CMD`` invalidate makes invalid
        in its course: whether the skip sets the valid bit is not stated.
      - medium
-     - To be stated in the interface's requests that meet.
-     - open; no test
+     - The search is cancelled and writes nothing (plan, Invalidate).
+     - open; no test of an invalidate inside a search
    * - Q6
      - The interface did not give the late drops of a loss nor the case
        with nothing ahead, and "the oldest fragment" could be an in-order
@@ -846,9 +844,9 @@ while the counts lie within 31 of each other, and ``hresetn``'s minimum of
        ahead of channel 1's 50 to 60, and a striped Port-ID fills the
        window with later numbers and loses.
      - medium
-     - None in this release. Ordering the heads by their superframes from
-       the count difference and each head's age would remove it.
-     - open; no test
+     - The heads are ordered by superframe from their epochs (four age
+       classes) and their low five bits (plan, Deskew aligner).
+     - ``stall_skewed`` (skew 28 with a stall of 39, skew 30 with 35)
    * - Q12
      - A quiet channel's age classes follow only its own count, so once the
        other count is 32 or more ahead, its held heads read as not
@@ -876,3 +874,58 @@ while the counts lie within 31 of each other, and ``hresetn``'s minimum of
      - low
      - To be stated as free in the interface.
      - open; no test
+
+Invalidate and aligner mends
+----------------------------
+
+The mends of Q1 and Q11 (``eco/release_3_1_order.patch``) were read again
+against the interface's sequence rules and the aligner's release rules.
+These findings follow from that reading. N5 was checked by a simulation run
+with assertions on the two removed paths (all twelve bench runs, seeds 1 and
+2), which never fired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - N1
+     - A Port-ID of the barrier set is invalidated again before the stores
+       have given up what they held at the barrier. The barrier moves, and
+       the fragments of the set's other Port-IDs accepted after their own
+       invalidate and still held at the move leave as late.
+     - low
+     - Stated in the plan (Invalidate). Nothing comes out of order, but
+       those fragments are lost. One bit of epoch for each Port-ID and one
+       barrier were chosen over a position for each Port-ID and channel.
+     - open; no test
+   * - N2
+     - A head held more than about 96 superframes behind its channel's
+       count is taken as of the last class, so two such heads can be
+       ordered wrongly.
+     - low
+     - Stated in the plan (Deskew aligner). The store holds 64 descriptors
+       of a channel, so a head that old comes only from sparse traffic.
+     - open; ``stall_skewed`` stays within the range
+   * - N3
+     - A header still in the parser's queue at the invalidate is accepted
+       after it, and its fragment counts as one of the new flow.
+     - low
+     - Stated in the interface (Sequence order).
+     - text
+   * - N4
+     - No fragment commits in the cycle of an invalidate.
+     - low
+     - One cycle of throughput for each ``CMD`` write.
+     - text
+   * - N5
+     - The clean-up of waiting entries behind a first fragment and the
+       restart of an invalid Port-ID in a loss search can no longer occur,
+       since no entry of an invalid Port-ID waits.
+     - low
+     - Both paths were removed.
+     - assertion run (above)

@@ -235,6 +235,18 @@ difference, read as signed, is negative) is late, dropped and counted in
 ``LATE``. A sender must not repeat a sequence number of a Port-ID. A repeat is
 late once the first copy has committed.
 
+A fragment is accepted when its descriptor is written into its channel's
+descriptor store, in the ``clk_root`` cycle after the parser puts its header
+out, so one whose header is still in the parser at an invalidate is accepted
+after it. A fragment accepted before a ``CMD`` invalidate of its Port-ID is
+late wherever it is at the invalidate (a descriptor store, the insertion
+stages or the window). It never commits, never sets or moves the expected
+value and never leaves after a fragment accepted later, because the Port-ID's
+new numbering says nothing about the old one. For example, with fragments 2
+to 4 of Port-ID 0x0034 waiting for fragment 1, a ``CMD`` invalidate turns
+them into late drops, and the flow that the sender restarts at 40,449 comes
+out from its second SDU on, pauses included.
+
 A fragment that waits is released by loss when nothing can commit and the
 window, a descriptor store or the buffer is full, or when the oldest waiting
 fragment has waited ``LOSS_TIMEOUT`` cycles in the window while no fragment of
@@ -527,14 +539,13 @@ Requests that meet
      - the new values apply from the next header of each channel, and in the
        merge engine and reassembly from the cycle of the copy. No fragment is
        split between two configurations in a parser.
-   * - a ``CMD`` invalidate of a Port-ID that has fragments in the window
+   * - a ``CMD`` invalidate of a Port-ID that has fragments in the block
        or an SDU open
-     - the fragments in the window keep their order flags. The next fragment
-       inserted is taken as the first of the Port-ID, and the waiting
-       fragments numbered behind it leave as late (``LATE``). A waiting
-       fragment that follows it in sequence commits in order. An open SDU of
-       the Port-ID ends with an ``eg_end`` word whose last valid byte is the
-       filler (``TRUNCATED`` counts one) before the Port-ID's next SDU
-       begins.
+     - every fragment of the Port-ID accepted before the invalidate leaves as
+       late (``LATE``), in order or waiting, and no fragment commits in the
+       cycle of the invalidate. The first fragment accepted after it is taken
+       as the first of the Port-ID. An open SDU of the Port-ID ends with an
+       ``eg_end`` word whose last valid byte is the filler (``TRUNCATED``
+       counts one) before the Port-ID's next SDU begins.
    * - ``rst_n`` and ``hresetn`` together
      - each side resets as when alone. No order between them is needed.

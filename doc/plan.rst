@@ -292,16 +292,24 @@ S when its count is not behind the channel's own (modular 6-bit distance
 below 32), when the head is 32 or more superframes behind its own channel's
 count, or else when the modular 6-bit distance from S to the other channel's
 count is below 32. Descriptors carry only 6 bits of S, so each channel counts
-its held descriptors in three age classes that move down whenever its count
-crosses a multiple of 32, and a head of the oldest class is one that has
-waited 32 superframes or more. After a long ``eg_ready`` stall such heads go
-out at once.
+its held descriptors in four age classes that move down whenever its count
+crosses a multiple of 32. A head of class k was written in the 32-superframe
+epoch k below its channel's (the last class takes every older one), and a
+head of class 2 or more has waited 32 superframes or more. After a long
+``eg_ready`` stall such heads go out at once.
 
 The last rule keeps a lone in-order fragment from waiting for the skew
-(finding R7). Of two releasable heads one that is 32 or more superframes
-behind its channel goes first, otherwise the one of the older superframe,
-otherwise the channels alternate. A descriptor is released only when
-the window has a free entry counting the ones in the insertion stages.
+(finding R7). Of two releasable heads the one of the older superframe goes
+first, otherwise the channels alternate. The heads' superframes are ordered
+by their epochs (each channel's epoch less its head's class, the two channel
+epochs lying at most one apart) and then by their low five bits. This is
+exact while each head lies within the three classes below its channel's
+epoch, about 96 superframes, and a head held longer is taken as of the last
+class. For example, with channel 0 leading by 28 superframes and ``eg_ready``
+low for 39, channel 0's heads are 60 or more superframes behind its count and
+channel 1's 39, and channel 1's heads, which are older, go first. A
+descriptor is released only when the window has a free entry counting the
+ones in the insertion stages.
 
 Sequence merge engine
 ---------------------
@@ -323,10 +331,10 @@ it. Stage I2 decides:
   whether this fragment begins an SDU, so reassembly starts the Port-ID in the
   dropping state and delivers from the SDU after the first fragment with LF.
   A fragment that was sent before the first one but arrives after it is late.
-  Two cycles after the first fragment writes the table, the waiting entries
-  of its Port-ID that lie behind the new expected value become drop entries
-  (late), so that none of them commits after the newer SDUs. A waiting entry
-  that follows the first fragment in sequence still commits in order.
+  No entry of an invalid Port-ID waits, because every entry of the Port-ID
+  is a drop entry from its invalidate on.
+* A fragment accepted before a ``CMD`` invalidate of its Port-ID is late,
+  whatever its number (see Invalidate below).
 * If its sequence equals the expected value it is in order.
 * If it lies behind the expected value by modular 16-bit distance (the
   difference, read as a signed number, is negative), it is late (finding R5).
@@ -375,6 +383,43 @@ entry lies ahead, nothing is skipped and no loss event is sent.
 The expected table has one write port. A first fragment in I2 writes it, so
 the commit of that cycle is held, and throughput is one commit a cycle except
 for one cycle each time a Port-ID starts.
+
+Invalidate
+~~~~~~~~~~
+
+A ``CMD`` invalidate clears the Port-ID's valid bit, and every fragment of
+the Port-ID accepted before it must leave as late. Those inside the engine
+are found by their Port-ID in the cycle of the command: the descriptor being
+released, I1, I2 and every entry of the window, which becomes a drop entry in
+order. No entry commits in that cycle. Those still in the aligner carry an
+epoch bit. The table keeps one for each Port-ID, which every invalidate
+toggles. The descriptor takes its Port-ID's bit at its store write, in the
+bit that holds the channel number elsewhere (each store holds one channel,
+and the aligner puts the number back). At I1 a fragment whose bit differs
+from its Port-ID's is late. A loss search whose Port-ID is
+invalidated meanwhile ends without a table write, a skip or an event.
+
+One bit is not enough when a Port-ID is invalidated twice while a fragment
+from before the first of the two is still in a store, since the two toggles
+cancel. The engine therefore keeps a barrier. The first invalidate with none
+open opens it, and the aligner counts the descriptors that each channel holds
+at that moment. Every Port-ID invalidated while it is open joins its set. A
+Port-ID of the set invalidated again moves the barrier to the present (the
+counts are taken again). A fragment released while its channel's count is
+not zero and whose Port-ID is in the set is late. The barrier closes when
+both counts are zero. A joining Port-ID's fragments from before its earlier
+invalidate are all held at the barrier, so they are caught. The cost of the
+move is that the fragments of the other Port-IDs of the set accepted between
+their own invalidate and the move, and still held at it, leave as late too.
+It happens only when a Port-ID is invalidated twice before the stores have
+given up what they held at the first of the two.
+
+The epoch and set bits (512 registers) are clock gated in groups of sixteen
+Port-IDs and load only at an invalidate, at the barrier's close and in
+reset. Three other arrangements were laid out first (``runs/1250lp-4.rst``):
+one gate for all 512 took about 190 um2 of ``shift`` hold buffers, the bits
+on the ungated clock or beside each Port-ID's expected value left the
+``clk_root`` tree late at the table (insertion 352 to 364 ps against 350).
 
 Commit queue and reader
 -----------------------
@@ -1055,9 +1100,11 @@ Release 3.1 is release 3.0 with clock gating: release 1.1's function with
 3.0's die, pins, clocks and SDC files, every limit of release 3.0, power on
 the workload of at most 110.0 mW, and the project's routed ceiling of 70%
 again. It also carries spare cells for a later fix in the metal layers
-alone, and the fixes of six faults of the earlier releases
+alone, the fixes of six faults of the earlier releases
 (``eco/release_3_1_fixes.patch``, described in the sections above), for
-which the functional SDC bounds ``hresetn`` into its new synchronizer. Its
+which the functional SDC bounds ``hresetn`` into its new synchronizer, and
+the mends of the invalidate and of the aligner's head choice
+(``eco/release_3_1_order.patch``, Invalidate and Deskew aligner). Its
 settings are ``flow/1250_lp.tcl``, read over release 3.0's, and it builds
 in ``build/vicosa_cbr_1250_lp``.
 
