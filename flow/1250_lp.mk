@@ -11,7 +11,7 @@ LP_LOGS    := $(LP_BUILD)/logs
 LP_STAMPS  := $(LP_BUILD)/stamps
 LP_PATCH   := eco/release_3_1.patch eco/release_3_1_fixes.patch eco/release_3_1_order.patch
 LP_TESTS   := port_base_held invalidate_waiting invalidate_open stall_long max_sdu_small invalidate_ahead \
-  invalidate_stored stall_skewed
+  invalidate_stored stall_skewed invalidate_search
 LP_CONFIG  := signoff/$(LP_NAME).toml
 LP_PERIOD_NS := $(shell awk '/^set clk_root_period / {print $$3 / 1000}' constraints/vicosa_cbr_1250.sdc)
 LP_RTL     := $(addprefix $(LP_SOURCE)/,$(sort $(RTL_FILES) \
