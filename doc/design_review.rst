@@ -804,7 +804,7 @@ while the counts lie within 31 of each other, and ``hresetn``'s minimum of
        in its course: whether the skip sets the valid bit is not stated.
      - medium
      - The search is cancelled and writes nothing (plan, Invalidate).
-     - open; no test of an invalidate inside a search
+     - ``invalidate_search`` (16 CMD writes swept across the search)
    * - Q6
      - The interface did not give the late drops of a loss nor the case
        with nothing ahead, and "the oldest fragment" could be an in-order

@@ -455,11 +455,15 @@ Release 3.1
 -----------
 
 Release 3.1 is release 3.0 with clock gating and spare cells, for lower
-power, and with the fixes of six faults that releases 1.0 to 3.0 carry
+power, and with the fixes of seven faults that releases 1.0 to 3.0 carry
 (``README.rst``): release 1.1's function otherwise (``ID`` 0x43425202), the
 same outline, pins and clocks, closed at 800 ps (``doc/plan.rst``,
 Low-power grade). The functional SDC bounds ``hresetn`` into the new
-configuration synchronizer in place of the old one's clear pins. ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
+configuration synchronizer in place of the old one's clear pins. For the
+chip's software, a ``CMD`` invalidate now also turns every fragment of the
+Port-ID accepted before it into a late drop, wherever it is in the block,
+so the Port-ID's new flow starts clean however long the egress has been
+stalled (``doc/interface.rst``, Sequence order). ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
 whose ``views`` folder holds the same files under the same names. ``make
 lp_drop_in`` compares its abstract and pin table with release 3.0's, byte
 for byte, so the chip keeps its floorplan and routing to the block and
@@ -477,20 +481,22 @@ replaces the other views.
        constraints, with release 3.1's reference registers for the port
        budgets
    * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
-     - changed: a new layout of the patched RTL, with 1,851 clock gates
-       and copies (``ICGx2`` to ``ICGx5``), 2,534 clock delay cells, 154
-       spare cells and 98,250 logic cells (release 3.0: 113,742)
+     - changed: a new layout of the patched RTL (layout W8), with 1,915
+       clock gates and copies (``ICGx2`` to ``ICGx5``), 2,757 clock delay
+       cells, 154 spare cells and 101,840 logic cells in the final check
    * - the six Liberty views
      - changed arcs, same pins and functions; the views carry no power
        figures, so the chip's power estimate takes the figure below
    * - the clock reports
-     - changed figures, same targets met (``clk_root`` 270.3 to 335.1 ps at
-       SS, skew 64.8 ps)
+     - changed figures, same targets met (``clk_root`` 287.8 to 348.1 ps at
+       SS, skew 60.3 ps)
 
 The neighbours' budgets do not change. Mean register arrivals from the
-bare ``clk_root`` pin (``make lp_chip_views``, release 3.0 in parentheses)
-are later, since the gated registers hang a gate below the tree's
-branches:
+bare ``clk_root`` pin, measured on layout V24 before the mends (``make
+lp_chip_views``, release 3.0 in parentheses), are later, since the gated
+registers hang a gate below the tree's branches. Layout W8's trees are
+about 16 ps later again at SS (clock report mean 325.2 ps against 309.0
+ps); its arrivals were not tabulated.
 
 .. list-table::
    :header-rows: 1
@@ -529,64 +535,74 @@ lp_chip_views``, against release 3.0's, worst over each group
      - hold (ps), 3.0 and 3.1
    * - func SS
      - AHB inputs
-     - 1,015.8 and 1,015.1
-     - 45.6 and 38.0
+     - 1,015.8 and 1,065.6
+     - 45.6 and 58.1
    * - func SS
      - AHB outputs
-     - 1,427.5 and 1,540.5
-     - 267.1 and 167.3
+     - 1,427.5 and 1,507.6
+     - 267.1 and 156.2
    * - func SS
      - ingress
-     - 609.7 and 587.9
-     - -10.2 and 37.3
+     - 609.7 and 607.1
+     - -10.2 and 7.3
    * - func SS
      - egress
-     - 1,206.0 and 1,281.7
-     - 127.6 and 86.5
+     - 1,206.0 and 1,249.6
+     - 127.6 and 133.7
    * - func SS
      - ``eg_ready``
-     - 1,064.3 and 1,027.5
-     - 98.1 and 46.4
+     - 1,064.3 and 986.2
+     - 98.1 and 100.5
    * - func SS
      - ``div_sync``
-     - 155.4 and 90.9
-     - 44.8 and 89.3
+     - 155.4 and 125.1
+     - 44.8 and 57.2
    * - func FF
      - ingress
-     - 729.9 and 725.3
-     - -10.7 and 0.1
+     - 729.9 and 733.5
+     - -10.7 and -7.7
+   * - shift SS
+     - AHB inputs
+     - 5,711.3 and 5,902.0
+     - 155.6 and -6.2
    * - shift SS
      - scan inputs
-     - 6,401.6 and 6,262.3
-     - 22.7 and 37.0
+     - 6,401.6 and 6,454.9
+     - 22.7 and 15.9
    * - shift FF
      - scan inputs
-     - 6,542.9 and 6,484.7
-     - 4.6 and 18.1
+     - 6,542.9 and 6,577.3
+     - 4.6 and 6.5
+   * - shift FF
+     - egress
+     - 6,571.7 and 6,584.6
+     - 21.9 and 28.2
 
-``div_sync`` keeps 90.9 ps of setup at SS, 64.5 ps less than in release
-3.0, within the same budget. The ingress hold is no longer negative without
-a driver (0.1 ps at FF). In ``shift`` at FF the egress outputs' hold reads
--11.5 ps without a driver (release 3.0: +21.9 ps), which the neighbour's
-scan capture must cover as for the ingress before (Port budgets).
+``div_sync`` keeps 125.1 ps of setup at SS, 30.3 ps less than in release
+3.0, within the same budget. Without a driver the ingress hold reads -7.7
+ps at FF (release 3.0: -10.7 ps), and in ``shift`` the AHB inputs' hold
+reads -6.2 ps at SS and -3.7 ps at TT (release 3.0: +155.6 and +108.9
+ps), because ``hclk``'s registers now take ``scan_clk`` with ``clk_root``'s
+(F2). The neighbour's drive or its scan capture must cover both, as for
+the ingress before (Port budgets).
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-Release 3.1 draws 85.5 mW on the workload at 1,250 MHz (sign-off's
+Release 3.1 draws 86.2 mW on the workload at 1,250 MHz (sign-off's
 estimate, with the specification's macro figures), against 128.4 mW for
-release 3.0. Of the 42.9 mW saved, 27.2 mW come from gating the SRAM
+release 3.0. Of the 42.2 mW saved, 27.2 mW come from gating the SRAM
 clocks and rest on the abstracts' energy per clock edge, an estimate;
-without them the block would draw 112.7 mW, over its 110.0 mW. The Liberty
+without them the block would draw 113.4 mW, over its 110.0 mW. The Liberty
 views carry no power figures, so the chip's budget takes these.
 
-The block's own static drop, fed over its M9 straps, is 1.207% (8.45 mV)
-on the worst rail at 85.5 mW, held to 2.0%. The chip's drop down to the
+The block's own static drop, fed over its M9 straps, is 1.066% (7.46 mV)
+on the worst rail at 86.2 mW, held to 2.0%. The chip's drop down to the
 straps was planned at 0.9% for 118.7 mW per block and scales with the
-current to 0.9% x 85.5 / 118.7 = 0.65%, so the two add up to 1.86%, within
-the 3% of each rail. Should the SRAM estimate fail entirely (112.7 mW), the
-chip's share would be 0.85%, and the block's own drop, if it grew in
-proportion, about 1.59%, 2.44% together; that case is not analysed.
+current to 0.9% x 86.2 / 118.7 = 0.65%, so the two add up to 1.72%, within
+the 3% of each rail. Should the SRAM estimate fail entirely (113.4 mW), the
+chip's share would be 0.86%, and the block's own drop, if it grew in
+proportion, about 1.40%, 2.26% together; that case is not analysed.
 
 Test
 ~~~~
@@ -595,8 +611,8 @@ Every gate is the kit's ICG with its test enable on ``scan_en``, so shift
 clocks every flop, and ``make lp_scan_flush`` shifts all 16 chains of the
 routed netlist through the gates. In capture (``scan_en`` low) a gate
 passes the clock only where its enable is high, as in function. The gates
-add these stuck-at faults, counted from the final netlist's 1,851 gates
-(605 in the RTL and 1,246 copies) and not by a fault simulation:
+add these stuck-at faults, counted from the final netlist's 1,915 gates
+(637 in the RTL and 1,278 copies) and not by a fault simulation:
 
 .. list-table::
    :header-rows: 1
@@ -605,23 +621,23 @@ add these stuck-at faults, counted from the final netlist's 1,851 gates
      - faults
      - seen by
    * - ``SE`` stuck-at-0
-     - 1,851
+     - 1,915
      - shift: the group's flops clock only where their enable happens to be
        high, which a chain flush sees
    * - ``SE`` stuck-at-1
-     - 1,851
+     - 1,915
      - capture only: the group loads in a cycle where its enable is low,
        with new data at D
    * - ``ENA`` stuck-at-1
-     - 1,851
+     - 1,915
      - capture only, as ``SE`` stuck-at-1
    * - ``ENA`` stuck-at-0
-     - 1,851
+     - 1,915
      - capture only: the group holds in a cycle where its enable is high
        and D differs from Q
 
-So 5,553 gate faults cannot be seen by shift and need capture patterns
-that set each enable low and high with changing data, and the 1,246 copies'
+So 5,745 gate faults cannot be seen by shift and need capture patterns
+that set each enable low and high with changing data, and the 1,278 copies'
 enables share their original gate's logic, so their faults can only be
 told apart by the copy's own registers. The latches inside the gates are
 transparent while the clock is low and are set by the first low phase in
@@ -647,7 +663,7 @@ cluster, and moves the input of that writer's ECO tap
    :alt: the core with the 14 spare clusters in red, the writers' capture
          registers in green and the ECO taps in blue
 
-The picture (``make lp_pictures``, from the filled DEF of layout V24) shows
+The picture (``make lp_pictures``, from the filled DEF of layout W8) shows
 the twelve grid clusters, the two clusters at the writers' capture
 registers (green) and the two ECO taps with writer 1's inverter (blue).
 

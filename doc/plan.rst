@@ -1509,8 +1509,11 @@ in. The tree stage copies gates for the larger groups and adds the spares
 gates (1,222 BUFx2 on layout T7, 89.1 um2). The chains' gated-first
 order costs no lockup latch (three, as in release 3.0). Layout T7 routed
 at 64.7% of the core (``runs/1250lp-2.rst``). The fixes of the datapath
-add 3,914 cells to synthesis (74,449), and layout V24 routed at 67.9%
-(``runs/1250lp-3.rst``), under the 70% ceiling.
+add 3,914 cells to synthesis (74,449). The invalidate and aligner mends
+add 2,430 more (76,879 cells, 327.5 um2 more than with the fixes alone),
+mostly the 512 epoch and barrier registers with their read multiplexers,
+and layout W8 routed at 69.1% (``runs/1250lp-4.rst``), under the 70%
+ceiling.
 
 Hold
 ~~~~

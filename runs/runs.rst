@@ -443,3 +443,31 @@ are not measured yet.
        drop 1.207%; ``clk_root`` 270.3 to 335.1 ps (skew 64.8 ps), clock
        slew 53.5 ps at TT
      - ``1250lp-3.rst``
+   * - release 3.1 with its invalidate and aligner mends, layouts W1 to W7
+       and W9
+     - ``d3b6ab3``'s RTL with the table's epoch and barrier registers
+       clocked in turn by one gate, ungated, beside the expected values
+       or in groups
+     - routed utilization (W1, 70.3%), the ``shift`` hold round (W3, W7)
+       or the routed clock report (insertion 351.7 to 374.5 ps, skew up to
+       100.0 ps)
+     - +8.6 (trial, global route)
+     - 0
+     - not judged
+     - 0 to 4 edges (table in the record)
+     - 0 where routed
+     - 76,879 synthesized cells with the final RTL
+     - ``1250lp-4.rst``
+   * - release 3.1 with its mends, layout W8
+     - ``d3b6ab3``
+     - full sign-off with ``--record``, then with ``--release``; own checks
+       and planted faults pass
+     - +14.7 (route timing), +22.9 (sign-off)
+     - 0
+     - +14.2 at FF (route timing), +11.0 (sign-off)
+     - 0 before and after repair; 0 in both hold rounds
+     - 0
+     - 101,840 logic cells, 17,244 um2, 69.1% routed, SLVT 5.2%, 86.2 mW,
+       IR drop 1.066%; ``clk_root`` 287.8 to 348.1 ps (skew 60.3 ps),
+       clock slew 47.7 ps at TT
+     - ``1250lp-4.rst``
