@@ -196,10 +196,22 @@ SIGNOFF PASS, 28 checks, and renewed release 3.1's row of
    PASS  ir           2 of 2 items passed, 2098 s
    SIGNOFF PASS vicosa_cbr_1250_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``make THREADS=8 signoff_lp SIGNOFF_FLAGS=--release`` then gave SIGNOFF
+PASS, 29 checks and nothing open, at ``c749ee9`` and again at ``b5427eb``
+with ``invalidate_search`` in the bench (coverage 97.9% of lines and
+97.8% of branches there, the other figures unchanged)::
+
+   PASS  slack        42 of 42 items passed, 664 s
+   PASS  clocks       19 of 19 items passed, 2636 s
+   PASS  gatesim      24 of 24 items passed, 2695 s
+   PASS  mutants      2 of 2 items passed, 2895 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vicosa_cbr_1250_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Its setup is +22.9 ps at SS (the epoch bit from writer 0's capture into
 its store), hold +11.0 ps at FF (bank 0's write data), clock slew 47.7 ps
-at TT, power 86.24 mW and IR drop 1.066% (7.46 mV). Coverage is 97.8% of
-lines and 97.6% of branches, and mutants 86.7% (26 of 30, two proved
+at TT, power 86.24 mW and IR drop 1.066% (7.46 mV). Coverage was 97.8% of
+lines and 97.6% of branches before ``invalidate_search``, and mutants 86.7% (26 of 30, two proved
 equivalent) and 80% on the control logic. The survivors are 2, 13, 19, 30,
 92, 105, 106 and 109. Survivor 30 is new: it takes away the mark of a
 fragment released in the very cycle of an invalidate, which decides only
@@ -264,3 +276,8 @@ Not checked: a release in the very cycle of a second invalidate (survivor
 30) has no test. The barrier's
 move (N1) and heads older than about 96 superframes (N2) are argued in the
 plan, not simulated.
+
+CI from a clean clone of ``b5427eb`` (``env -i``, ``HOME`` empty), with the
+release run of ``b5427eb`` beside it: ``make ci`` passed in 1,448 s, over
+the 20-minute aim; release 3.1's bench, coverage and mutants took 940 s of
+it.

@@ -460,8 +460,9 @@ are not measured yet.
      - ``1250lp-4.rst``
    * - release 3.1 with its mends, layout W8
      - ``d3b6ab3``
-     - full sign-off with ``--record``, then with ``--release``; own checks
-       and planted faults pass
+     - full sign-off with ``--record``, then with ``--release`` (SIGNOFF
+       PASS, 29 checks, at ``c749ee9`` and ``b5427eb``); own checks and
+       planted faults pass
      - +14.7 (route timing), +22.9 (sign-off)
      - 0
      - +14.2 at FF (route timing), +11.0 (sign-off)
