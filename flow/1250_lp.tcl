@@ -79,6 +79,13 @@ set routed_hold_repair_margin 14
 # 70 ps at SS on the routes, about 52 ps at TT against sign-off's 60 ps.
 set routed_gate_slew_max 70.0
 
+# After the hold rounds every register on a leaf of the ungated clk_root
+# tree that arrives more than this (ps) ahead of the tree's latest sink gets
+# a delay cell, 5 ps inside the clock report's skew limit of 80 ps. With the
+# store search one register stood alone on a leaf 7.3 ps ahead of the next
+# sink and took the tree's skew to 81.3 ps.
+set clock_skew_repair 75.0
+
 # final check
 # The project's routed ceiling again
 set routed_utilization_max 0.70

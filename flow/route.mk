@@ -73,6 +73,8 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt
 # and repairs hold on the extracted routes, functional mode first, then
 # shift; the last of these is its 5_2_route.
 ROUTED_HOLD := $(shell echo 'set ::env(FLOW_VARIANT) "$(FLOW_VARIANT)"; source flow/settings.tcl; puts $$routed_hold_margin' | tclsh)
+SKEW_REPAIR := $(shell echo 'set ::env(FLOW_VARIANT) "$(FLOW_VARIANT)"; source flow/settings.tcl; \
+  puts [expr {[info exists clock_skew_repair] ? $$clock_skew_repair : ""}]' | tclsh)
 
 ifeq ($(ROUTED_HOLD),)
 $(STAMPS)/5_2_route: FORCE $(RESULTS)/5_1_grt.odb
@@ -95,12 +97,31 @@ $(RESULTS)/5_2_2_hold_func.odb: $(STAMPS)/5_2_2_hold_func
 	MODE=func HOLD_START=5_2_1_detail HOLD_STAGE=5_2_2_hold_func $(PNR) -log $(LOGS)/5_2_2_hold_func.log \
 	  flow/route_hold.tcl
 
+ifeq ($(SKEW_REPAIR),)
 $(STAMPS)/5_2_route: FORCE $(RESULTS)/5_2_2_hold_func.odb
 	@$(STAMP) $@ $(RESULTS)/5_2_2_hold_func.odb $(RESULTS)/5_2_2_hold_func.spef flow/route_hold.tcl flow/hold_checks.tcl \
 	  $(ROUTE_COMMON) $(SHIFT_SDC)
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route
 	MODE=shift HOLD_START=5_2_2_hold_func HOLD_STAGE=5_2_route $(PNR) -log $(LOGS)/5_2_route.log flow/route_hold.tcl
+else
+# A grade with a skew repair in its settings ends the shift round in
+# 5_2_3_hold_shift, and the repair on that database writes 5_2_route.
+$(STAMPS)/5_2_3_hold_shift: FORCE $(RESULTS)/5_2_2_hold_func.odb
+	@$(STAMP) $@ $(RESULTS)/5_2_2_hold_func.odb $(RESULTS)/5_2_2_hold_func.spef flow/route_hold.tcl flow/hold_checks.tcl \
+	  $(ROUTE_COMMON) $(SHIFT_SDC)
+
+$(RESULTS)/5_2_3_hold_shift.odb: $(STAMPS)/5_2_3_hold_shift
+	MODE=shift HOLD_START=5_2_2_hold_func HOLD_STAGE=5_2_3_hold_shift $(PNR) -log $(LOGS)/5_2_3_hold_shift.log \
+	  flow/route_hold.tcl
+
+$(STAMPS)/5_2_route: FORCE $(RESULTS)/5_2_3_hold_shift.odb
+	@$(STAMP) $@ $(RESULTS)/5_2_3_hold_shift.odb $(RESULTS)/5_2_3_hold_shift.spef flow/clock_eco.tcl flow/hold_checks.tcl \
+	  $(ROUTE_COMMON) $(FUNC_SDC)
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route
+	MODE=func ECO_START=5_2_3_hold_shift $(PNR) -log $(LOGS)/5_2_route.log flow/clock_eco.tcl
+endif
 endif
 
 # clock tree report on the extracted routes

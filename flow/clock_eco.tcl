@@ -1,0 +1,148 @@
+# Vicosa-CBR skew repair on the routed database, after the hold rounds
+
+source flow/corners.tcl
+source flow/hold_checks.tcl
+set start $::env(ECO_START)
+set stage 5_2_route
+open_stage $start 1
+keep_clock_cells
+leave_scan_ports_to_shift
+set_routing_layers -signal $signal_layers -clock M4-$top_signal_layer
+foreach corner {ss ff} {
+  read_spef -corner $corner $results_dir/$start.spef
+}
+
+set report $reports_dir/$stage.txt
+set summary [open $report w]
+puts $summary "func mode on extracted wires, before the skew repair"
+puts $summary [slack_summary]
+
+# clk_root sinks
+# The clock report's walk from the scan mux, through buffers and through
+# clock gates. A register hung straight on a leaf of the ungated tree can be
+# given a delay cell; one behind a gate is the gate balance's business.
+set block [ord::get_db_block]
+set leaf_sinks {}
+set all_sinks {}
+set todo [list [[[$block findInst u_clock_reset/u_mux_root/u_cell] findITerm Y] getNet] 0]
+while {[llength $todo]} {
+  lassign [lrange $todo 0 1] net gated
+  set todo [lrange $todo 2 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    set output [$load findITerm Y]
+    if {![$master isBlock] && $output ne "NULL" && [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      lappend todo [$output getNet] $gated
+      continue
+    }
+    if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend todo [[$load findITerm GCLK] getNet] 1
+      continue
+    }
+    if {![$master isBlock] && ![$master isSequential]} continue
+    set pin [get_pins -quiet "[$load getName]/[[$iterm getMTerm] getName]"]
+    if {![llength $pin]} continue
+    lappend all_sinks $pin
+    if {!$gated && ![$master isBlock]} {
+      lappend leaf_sinks [list $pin $iterm]
+    }
+  }
+}
+
+# Arrival of the rising edge, midway between early and late, as the clock
+# report reads it.
+proc arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene ss -digits 3 $pin]
+  foreach line [split $text \n] {
+    if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "clock eco: no arrival at [get_full_name $pin]"
+}
+
+set latest [tcl::mathfunc::max {*}[lmap pin $all_sinks {arrival $pin}]]
+set floor [expr {$latest - $clock_skew_repair}]
+puts $summary "\nclk_root at SS: latest sink at [format %.1f $latest] ps, registers before [format %.1f $floor] ps get a delay cell"
+
+# delay cells
+# Each early register takes one delay cell beside its clock pin, fed from
+# its leaf.
+global_route -start_incremental
+set count 0
+set moving [dict create]
+set touched {}
+foreach entry $leaf_sinks {
+  lassign $entry pin iterm
+  set time [arrival $pin]
+  if {$time >= $floor} continue
+  set register [$iterm getInst]
+  set leaf_net [$iterm getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $gate_delay_buffer] clkbuf_skew_eco_$count]
+  set net [odb::dbNet_create $block clknet_skew_eco_$count]
+  $net setSigType CLOCK
+  set box [$register getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $net
+  [$cell findITerm A] connect $leaf_net
+  [$cell findITerm Y] connect $net
+  dict set moving [$cell getName] 1
+  lappend touched $leaf_net $net
+  puts $summary "  [get_full_name $pin]: [format %.1f $time] ps, delay cell [$cell getName]"
+  incr count
+}
+puts $summary "$count delay cells"
+
+# The new cells move in legalisation alone, and the touched nets are routed
+# again.
+if {$count} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/${stage}_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer $top_signal_layer \
+    -verbose 1
+  if {[file size $reports_dir/${stage}_drc.rpt] > 0} {
+    error "clock eco: router violations left, see $reports_dir/${stage}_drc.rpt"
+  }
+}
+set antennas [check_antennas -report_file $reports_dir/${stage}_antennas.rpt]
+if {$antennas > 0} {
+  error "clock eco: $antennas antenna violations, see $reports_dir/${stage}_antennas.rpt"
+}
+save_stage $stage
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/$stage.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $results_dir/$stage.spef
+}
+puts $summary "\nfunc mode on extracted wires, after the skew repair"
+puts $summary [slack_summary]
+
+set faults [routed_hold_faults $summary $reports_dir/${stage}_congestion.rpt]
+close $summary
+report_design_area >> $report
+if {[llength $faults]} {
+  error "clock eco: [join $faults {; }]"
+}
