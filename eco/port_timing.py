@@ -41,12 +41,30 @@ def main():
         if set(before) != set(after):
             print(f"port_timing.py: {run}: the ports differ", file=sys.stderr)
             return 1
-        one_sided = [port for port in before if (before[port][1] is None) != (after[port][1] is None)]
-        if one_sided:
-            print(f"port_timing.py: {run}: timed in one layout only: {' '.join(one_sided)}", file=sys.stderr)
+        # An input that loaded nothing before and loads registers now is
+        # listed on its own. Its slacks must be no worse than the worst of
+        # its group before, which the neighbours' budgets already cover.
+        lost = [port for port in before if before[port][1] is not None and after[port][1] is None]
+        if lost:
+            print(f"port_timing.py: {run}: no longer timed: {' '.join(lost)}", file=sys.stderr)
             return 1
+        gained = sorted(port for port in before if before[port][1] is None and after[port][1] is not None)
+        for port in gained:
+            group = after[port][0]
+            timed = [entry for entry in before.values() if entry[0] == group and entry[1] is not None]
+            if not timed:
+                print(f"port_timing.py: {run}: newly timed {port} in a group timed nowhere before", file=sys.stderr)
+                return 1
+            setup_floor = min(entry[1] for entry in timed)
+            hold_floor = min(entry[2] for entry in timed)
+            print(f"{run:<10} {group:<8} newly timed {port}: setup {after[port][1]:.1f} (group before "
+                  f"{setup_floor:.1f}), hold {after[port][2]:.1f} (group before {hold_floor:.1f})")
+            if after[port][1] < setup_floor or after[port][2] < hold_floor:
+                print(f"port_timing.py: {run}: newly timed {port} below its group's worst before", file=sys.stderr)
+                return 1
         for group in sorted({entry[0] for entry in before.values()}):
-            ports = [port for port in before if before[port][0] == group and before[port][1] is not None]
+            ports = [port for port in before if before[port][0] == group and before[port][1] is not None
+                     and after[port][1] is not None]
             changes = [max(abs(after[port][1] - before[port][1]), abs(after[port][2] - before[port][2]))
                        for port in ports]
             largest = max(range(len(ports)), key=lambda index: changes[index])
