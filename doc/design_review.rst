@@ -844,8 +844,9 @@ while the counts lie within 31 of each other, and ``hresetn``'s minimum of
        ahead of channel 1's 50 to 60, and a striped Port-ID fills the
        window with later numbers and loses.
      - medium
-     - The heads are ordered by superframe from their epochs (four age
-       classes) and their low five bits (plan, Deskew aligner).
+     - The heads are ordered by their 10-bit superframe counts, and a head
+       of the last age class goes before one of the first two (plan,
+       Deskew aligner).
      - ``stall_skewed`` (skew 28 with a stall of 39, skew 30 with 35)
    * - Q12
      - A quiet channel's age classes follow only its own count, so once the
@@ -882,7 +883,7 @@ The mends of Q1 and Q11 (``eco/release_3_1_order.patch``) were read again
 against the interface's sequence rules and the aligner's release rules.
 These findings follow from that reading. N5 was checked by a simulation run
 with assertions on the two removed paths (all twelve bench runs, seeds 1 and
-2), which never fired.
+2), which never fired. N1 and N2 are mended in ``eco/release_3_1_search.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -898,19 +899,25 @@ with assertions on the two removed paths (all twelve bench runs, seeds 1 and
        have given up what they held at the barrier. The barrier moves, and
        the fragments of the set's other Port-IDs accepted after their own
        invalidate and still held at the move leave as late.
-     - low
-     - Stated in the plan (Invalidate). Nothing comes out of order, but
-       those fragments are lost. One bit of epoch for each Port-ID and one
-       barrier were chosen over a position for each Port-ID and channel.
-     - open; no test
+     - medium
+     - The epoch bits and the barrier went. The command marks every held
+       descriptor of its Port-ID late, those in the store by a search
+       through the read port (plan, Invalidate).
+     - ``invalidate_repeat`` (a second invalidate of one Port-ID, and an
+       invalidate of every Port-ID followed by one of a single Port-ID),
+       ``invalidate_full``, ``invalidate_random``
    * - N2
      - A head held more than about 96 superframes behind its channel's
        count is taken as of the last class, so two such heads can be
        ordered wrongly.
-     - low
-     - Stated in the plan (Deskew aligner). The store holds 64 descriptors
-       of a channel, so a head that old comes only from sparse traffic.
-     - open; ``stall_skewed`` stays within the range
+     - medium
+     - The aligner keeps four more superframe bits of each entry, and the
+       heads are ordered by their 10-bit counts (plan, Deskew aligner).
+       Two heads more than 511 superframes apart, the younger held over two
+       turns, are still ordered wrongly.
+     - ``stall_held`` (skew 29 with a stall of 124 superframes, skew 30
+       with 126); ``stall_held_long`` (124, 128 and 480 superframes) outside
+       the sign-off runs
    * - N3
      - A header still in the parser's queue at the invalidate is accepted
        after it, and its fragment counts as one of the new flow.
@@ -929,3 +936,11 @@ with assertions on the two removed paths (all twelve bench runs, seeds 1 and
      - low
      - Both paths were removed.
      - assertion run (above)
+   * - N6
+     - A ``CMD`` write of one Port-ID is answered only once the stores have
+       been searched, up to 66 ``clk_root`` cycles later with a full store.
+     - low
+     - Stated in the interface (Access timing): at most 18 ``hclk``
+       cycles at the nominal clocks.
+     - ``invalidate_full`` (17 wait states with a full store),
+       ``invalidate_random``

@@ -463,7 +463,15 @@ configuration synchronizer in place of the old one's clear pins. For the
 chip's software, a ``CMD`` invalidate now also turns every fragment of the
 Port-ID accepted before it into a late drop, wherever it is in the block,
 so the Port-ID's new flow starts clean however long the egress has been
-stalled (``doc/interface.rst``, Sequence order). ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
+stalled and whatever other Port-IDs are invalidated meanwhile
+(``doc/interface.rst``, Sequence order). A ``CMD`` write of one Port-ID is
+answered once the descriptor stores have been searched, in at most 18
+``hclk`` cycles at the nominal clocks (Access timing), so software that
+writes ``CMD`` in a loop sees longer waits with the egress stalled. The
+aligner now keeps bits 6 to 9 of ``ch0_sfc`` and ``ch1_sfc``, which release
+3.0 left unconnected, so those eight inputs are timed in ``func`` within the
+ingress budget like the six below them (``make lp_checks`` lists them, no
+worse than the worst ingress input of release 3.0). ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
 whose ``views`` folder holds the same files under the same names. ``make
 lp_drop_in`` compares its abstract and pin table with release 3.0's, byte
 for byte, so the chip keeps its floorplan and routing to the block and
@@ -481,22 +489,21 @@ replaces the other views.
        constraints, with release 3.1's reference registers for the port
        budgets
    * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
-     - changed: a new layout of the patched RTL (layout W8), with 1,915
-       clock gates and copies (``ICGx2`` to ``ICGx5``), 2,757 clock delay
-       cells, 154 spare cells and 101,840 logic cells in the final check
+     - changed: a new layout of the patched RTL (layout X8), with 102,716
+       logic cells in the final check and 154 spare cells
    * - the six Liberty views
      - changed arcs, same pins and functions; the views carry no power
        figures, so the chip's power estimate takes the figure below
    * - the clock reports
-     - changed figures, same targets met (``clk_root`` 287.8 to 348.1 ps at
-       SS, skew 60.3 ps)
+     - changed figures, same targets met (``clk_root`` 268.9 to 342.9 ps at
+       SS, skew 74.0 ps)
 
 The neighbours' budgets do not change. Mean register arrivals from the
 bare ``clk_root`` pin, measured on layout V24 before the mends (``make
 lp_chip_views``, release 3.0 in parentheses), are later, since the gated
-registers hang a gate below the tree's branches. Layout W8's trees are
-about 16 ps later again at SS (clock report mean 325.2 ps against 309.0
-ps); its arrivals were not tabulated.
+registers hang a gate below the tree's branches. Layout X8's trees are
+about 7 ps later at SS (clock report mean 315.9 ps against 309.0 ps); its
+arrivals were not tabulated.
 
 .. list-table::
    :header-rows: 1
@@ -663,7 +670,7 @@ cluster, and moves the input of that writer's ECO tap
    :alt: the core with the 14 spare clusters in red, the writers' capture
          registers in green and the ECO taps in blue
 
-The picture (``make lp_pictures``, from the filled DEF of layout W8) shows
+The picture (``make lp_pictures``, from the filled DEF of layout X8) shows
 the twelve grid clusters, the two clusters at the writers' capture
 registers (green) and the two ECO taps with writer 1's inverter (blue).
 

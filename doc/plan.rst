@@ -291,25 +291,32 @@ The two counts lie within 31 of each other, so the other channel has reached
 S when its count is not behind the channel's own (modular 6-bit distance
 below 32), when the head is 32 or more superframes behind its own channel's
 count, or else when the modular 6-bit distance from S to the other channel's
-count is below 32. Descriptors carry only 6 bits of S, so each channel counts
-its held descriptors in four age classes that move down whenever its count
-crosses a multiple of 32. A head of class k was written in the 32-superframe
-epoch k below its channel's (the last class takes every older one), and a
-head of class 2 or more has waited 32 superframes or more. After a long
-``eg_ready`` stall such heads go out at once.
+count is below 32. Each channel counts its held descriptors in four age
+classes that move down whenever its count crosses a multiple of 32. A head of
+class k was written k turns of 32 superframes ago (the last class takes every
+older one), and a head of class 2 or more has waited 32 superframes or more.
+After a long ``eg_ready`` stall such heads go out at once.
 
 The last rule keeps a lone in-order fragment from waiting for the skew
 (finding R7). Of two releasable heads the one of the older superframe goes
-first, otherwise the channels alternate. The heads' superframes are ordered
-by their epochs (each channel's epoch less its head's class, the two channel
-epochs lying at most one apart) and then by their low five bits. This is
-exact while each head lies within the three classes below its channel's
-epoch, about 96 superframes, and a head held longer is taken as of the last
-class. For example, with channel 0 leading by 28 superframes and ``eg_ready``
-low for 39, channel 0's heads are 60 or more superframes behind its count and
-channel 1's 39, and channel 1's heads, which are older, go first. A
-descriptor is released only when the window has a free entry counting the
-ones in the insertion stages.
+first, otherwise the channels alternate. Descriptors carry only the low six
+bits of S, so the aligner keeps the four bits above them for every store
+entry: bit 6 in the bit that holds the channel number elsewhere (each store
+holds one channel, and the aligner puts the number back), and bits 7 to 9 in
+registers beside the store, written with the descriptor and fetched with it
+into the head queue. The heads are ordered by their 10-bit
+counts (the difference read as signed), which is exact while they lie within
+511 superframes of each other, however long they have been held. A head of
+the last class is older than one of the first two whatever the distance,
+because the two channels' counts lie within 31, so such a pair is ordered by
+the classes. For example, with channel 0 leading by 30 superframes and
+``eg_ready`` low for 126, channel 0's head of superframe 51 leaves before
+channel 1's heads of superframes 56 to 81, although all of them are in the
+last class. Two heads more than 511 superframes apart are ordered wrongly
+once the younger one has waited two turns, which takes a channel without a
+fragment for 512 superframes while a head of the other waits through a
+stall. A descriptor is released only when the window has a free entry
+counting the ones in the insertion stages.
 
 Sequence merge engine
 ---------------------
@@ -391,35 +398,30 @@ A ``CMD`` invalidate clears the Port-ID's valid bit, and every fragment of
 the Port-ID accepted before it must leave as late. Those inside the engine
 are found by their Port-ID in the cycle of the command: the descriptor being
 released, I1, I2 and every entry of the window, which becomes a drop entry in
-order. No entry commits in that cycle. Those still in the aligner carry an
-epoch bit. The table keeps one for each Port-ID, which every invalidate
-toggles. The descriptor takes its Port-ID's bit at its store write, in the
-bit that holds the channel number elsewhere (each store holds one channel,
-and the aligner puts the number back). At I1 a fragment whose bit differs
-from its Port-ID's is late. A loss search whose Port-ID is
-invalidated meanwhile ends without a table write, a skip or an event.
+order. No entry commits in that cycle. Those still in the aligner are marked
+there. Each store entry has a late bit beside it, cleared at the entry's
+write, and each head in the prefetch queue carries one. In the command's
+cycle the heads and the entry arriving from the store are marked by their
+Port-ID, and an invalidate of every Port-ID sets every late bit of the
+stores. A released fragment whose bit is set is late at I1. A loss search
+whose Port-ID is invalidated meanwhile ends without a table write, a skip or
+an event.
 
-One bit is not enough when a Port-ID is invalidated twice while a fragment
-from before the first of the two is still in a store, since the two toggles
-cancel. The engine therefore keeps a barrier. The first invalidate with none
-open opens it, and the aligner counts the descriptors that each channel holds
-at that moment. Every Port-ID invalidated while it is open joins its set. A
-Port-ID of the set invalidated again moves the barrier to the present (the
-counts are taken again). A fragment released while its channel's count is
-not zero and whose Port-ID is in the set is late. The barrier closes when
-both counts are zero. A joining Port-ID's fragments from before its earlier
-invalidate are all held at the barrier, so they are caught. The cost of the
-move is that the fragments of the other Port-IDs of the set accepted between
-their own invalidate and the move, and still held at it, leave as late too.
-It happens only when a Port-ID is invalidated twice before the stores have
-given up what they held at the first of the two.
-
-The epoch and set bits (512 registers) are clock gated in groups of sixteen
-Port-IDs and load only at an invalidate, at the barrier's close and in
-reset. Three other arrangements were laid out first (``runs/1250lp-4.rst``):
-one gate for all 512 took about 190 um2 of ``shift`` hold buffers, the bits
-on the ungated clock or beside each Port-ID's expected value left the
-``clk_root`` tree late at the table (insertion 352 to 364 ps against 350).
+An invalidate of one Port-ID must find that Port-ID's entries in a store
+that has one read port. The aligner therefore reads every entry written up
+to the command's cycle and not yet fetched. The fetches go on from the front
+as usual and are compared on their way into the queue, while a search reads
+from the back in the cycles that the fetches leave free and sets the late
+bits of the entries that match. A fetch of the row whose search result
+arrives in the same cycle takes the mark with it. The two meet after at
+most 64 reads, and only
+then does the register block answer the ``CMD`` write, so a command never
+finds a search still running. The search adds at most 66 ``clk_root``
+cycles (53 ns at the nominal clocks) to the write, the figure that the
+interface gives under Access timing. Each mark is made by
+a command that comes after the entry's write, so a fragment accepted after
+its own Port-ID's latest invalidate is judged as usual however often and in
+whatever order software writes ``CMD``.
 
 Commit queue and reader
 -----------------------
@@ -1510,9 +1512,10 @@ gates (1,222 BUFx2 on layout T7, 89.1 um2). The chains' gated-first
 order costs no lockup latch (three, as in release 3.0). Layout T7 routed
 at 64.7% of the core (``runs/1250lp-2.rst``). The fixes of the datapath
 add 3,914 cells to synthesis (74,449). The invalidate and aligner mends
-add 2,430 more (76,879 cells, 327.5 um2 more than with the fixes alone),
-mostly the 512 epoch and barrier registers with their read multiplexers,
-and layout W8 routed at 69.1% (``runs/1250lp-4.rst``), under the 70%
+with the store search bring it to 77,086 cells (19,380.6 um2, 356.1 um2
+more than with the fixes alone), mostly the late and upper superframe bits
+of the 128 store entries with their write and read multiplexers, and
+layout X8 routed at 69.4% (``runs/1250lp-5.rst``), under the 70%
 ceiling.
 
 Hold
@@ -1529,3 +1532,19 @@ that in shift ``hclk``'s registers are clocked with ``clk_root``'s (F2):
 BUFx2 cells between ``scan_clk`` and the ``hclk`` mux's scan input until
 the ``hclk`` tree's registers come within 10 ps of ``clk_root``'s by the
 depths of the two trees at SS (nine cells on the trial).
+
+Skew repair
+~~~~~~~~~~~
+
+After the two hold rounds a last routed stage (``flow/clock_eco.tcl``)
+looks at the ``clk_root`` tree as the clock report does. Every register
+that hangs straight on a leaf of the ungated tree and arrives more than
+75 ps ahead of the tree's latest sink at SS gets a delay cell
+(``BUFx2``) in front of its clock pin, 5 ps inside the 80 ps skew limit.
+Only the new cells move in legalisation, only their nets are routed again,
+and the stage then makes the hold rounds' checks (the 12 ps margin in
+``func`` and no gcell edge over in a fresh global route). A register alone
+on a leaf is clocked well ahead of the rest, and the tree builder leaves
+one now and then: on the layout of the store search it was one loss-search
+register, 7.3 ps ahead of the next sink, which took the skew to 81.3 ps
+(``runs/1250lp-5.rst``).
