@@ -31,8 +31,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to the ne
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ch0_sfc[6]", "ch0_sfc[7]", "ch0_sfc[8]", "ch0_sfc[9]", "ch0_sfc[10]", "ch0_sfc[11]", "ch0_sfc[12]", "ch0_sfc[13]", "ch0_sfc[14]", "ch0_sfc[15]", "ch1_sfc[6]", "ch1_sfc[7]", "ch1_sfc[8]", "ch1_sfc[9]", "ch1_sfc[10]", "ch1_sfc[11]", "ch1_sfc[12]", "ch1_sfc[13]", "ch1_sfc[14]", "ch1_sfc[15]"]
-reason = "only word accesses are served, so the two low address bits and the IDLE/BUSY bit of HTRANS carry nothing; no register is wider than 20 bits; the aligner compares superframes by their low 6 bits"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "ch0_sfc[10]", "ch0_sfc[11]", "ch0_sfc[12]", "ch0_sfc[13]", "ch0_sfc[14]", "ch0_sfc[15]", "ch1_sfc[10]", "ch1_sfc[11]", "ch1_sfc[12]", "ch1_sfc[13]", "ch1_sfc[14]", "ch1_sfc[15]"]
+reason = "only word accesses are served, so the two low address bits and the IDLE/BUSY bit of HTRANS carry nothing; no register is wider than 20 bits; the aligner keeps at most the low 10 bits of a superframe count"
 
 # hresetn, the AHB-Lite reset, released by the fabric on an hclk edge and
 # timed as an AHB input
