@@ -472,3 +472,29 @@ are not measured yet.
        IR drop 1.066%; ``clk_root`` 287.8 to 348.1 ps (skew 60.3 ps),
        clock slew 47.7 ps at TT
      - ``1250lp-4.rst``
+   * - release 3.1 with the store search, layouts X1 to X7
+     - ``27ffada`` (RTL of each as in the record)
+     - routed clock report, or the stage that stopped
+     - +14.1 to +28.0 (route timing, where reached)
+     - 0 where reached
+     - +14.1 to +14.2 at FF where reached
+     - 1 to 10 edges one track over in X1, X2, X5 and X6 (table in the
+       record)
+     - 0 where routed
+     - ``clk_root`` 285.6 to 361.7 ps (X3), 261.6 to 342.9 ps (X4, skew
+       81.3 ps), 283.2 to 375.1 ps (X7)
+     - ``1250lp-5.rst``
+   * - release 3.1 with the store search, layout X8
+     - ``01af63b``, sign-off at ``9e65de5``
+     - sign-off with ``--record`` at ``9e65de5``: SIGNOFF FAIL, 27 checks
+       passed, ``rtl`` failed on seven registers; own checks and planted
+       faults pass
+     - +28.0 (route timing), +30.9 (sign-off)
+     - 0
+     - +14.2 at FF (route timing), +13.2 (sign-off)
+     - 0 before and after repair; 0 in both hold rounds and the skew repair
+     - 0
+     - 102,716 logic cells, 69.4% routed, SLVT 6.4%, 86.9 mW,
+       IR drop 0.893%;
+       ``clk_root`` 268.9 to 342.9 ps (skew 74.0 ps)
+     - ``1250lp-5.rst``
