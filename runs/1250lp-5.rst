@@ -275,3 +275,9 @@ Before and after
    * - mutants, control
      - 86.7%, 80%
      - 90.0%, 80%
+
+With the seven under ``[[retimed]]``, ``signoff run
+signoff/vicosa_cbr_1250_lp.toml --only rtl`` at ``85c87b6`` passed (7 of 7
+items, 1,247 s); 3,283 of 79,590 compare points rest on 20,000 random
+cycles. The full runs with ``--record`` and ``--release`` were not made
+again at that commit.
