@@ -240,16 +240,32 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 
 .PHONY: signoff_releases signoff_release release_checks release_sums
+# The release runs built every layout at 8 threads, and make signoff builds
+# them so whatever THREADS says, so that the byte comparison sets like
+# against like.
+RELEASE_THREADS := 8
+
 signoff:
-	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) SIGNOFF_CHAIN=1 signoff_releases
+	$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) THREADS=$(RELEASE_THREADS) SIGNOFF_CHAIN=1 signoff_releases
 
 signoff_releases: signoff_release signoff_eco signoff_compact release_sums signoff_grade signoff_lp
 
 release_sums: release_checks eco_checks compact_checks grade_checks
 	sha256sum --strict -c signoff/releases.sha256
 
-release_checks: gds route_timing clock_report_route check_final netlist_final check_views chip_views scan_flush \
-  xcheck_netlist quiet_test
+# A release's layout to GDS with its reports and views comes first. The
+# checks that only read its final netlist and views follow in a make call of
+# their own: they name none of those files as a prerequisite, so that calling
+# one alone never rebuilds a layout stage, and make would otherwise start them
+# beside the layout, before the files exist. Every release builds this way.
+LAYOUT_GOALS := gds route_timing clock_report_route check_final netlist_final check_views
+READ_GOALS := chip_views scan_flush xcheck_netlist
+
+.PHONY: release_layout
+release_layout: $(LAYOUT_GOALS)
+
+release_checks: release_layout quiet_test
+	$(MAKE) --no-print-directory $(READ_GOALS)
 
 signoff_release: release_checks
 	signoff run signoff/$(DESIGN).toml -D results=$(RESULTS) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff \
@@ -283,7 +299,7 @@ include flow/1250_lp.mk
 # previous release's views once those are built, and the sign-off runs
 # follow in release order.
 ifeq ($(SIGNOFF_CHAIN),1)
-eco_checks: | chip_views
+eco_checks: | release_checks
 compact_checks: | eco_checks
 grade_checks: | compact_checks
 lp_checks: | grade_checks

@@ -112,8 +112,8 @@ $(ECO_REPORTS)/frozen.toml: $(ECO_RESULTS)/5_2_route.odb eco/frozen.py
 # fill, GDS, views and the project's own checks of the ECO layout, by the
 # release's rules
 eco_checks: $(ECO_RESULTS)/5_2_route.odb $(ECO_REPORTS)/frozen.toml $(ECO_REPORTS)/6_0_equiv.json 
-	$(ECO_MAKE) fill gds route_timing clock_report_route check_final netlist_final check_views chip_views \
-	  scan_flush xcheck_netlist
+	$(ECO_MAKE) fill $(LAYOUT_GOALS)
+	$(ECO_MAKE) $(READ_GOALS)
 	python3 eco/port_timing.py $(BUILD)/chip_views $(ECO_BUILD)/chip_views > $(ECO_REPORTS)/port_timing.txt
 
 # sign-off of the ECO; only SIGNOFF PASS lets the target pass

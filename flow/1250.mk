@@ -22,8 +22,8 @@ grade_%: $(ECO_SOURCE)/design.json FORCE
 # the project's own checks of the grade's layout, and its port timing and
 # abstract against release 2.0's
 grade_build: $(ECO_SOURCE)/design.json
-	$(GRADE_MAKE) gds route_timing clock_report_route check_final netlist_final check_views chip_views \
-	  scan_flush xcheck_netlist
+	$(GRADE_MAKE) $(LAYOUT_GOALS)
+	$(GRADE_MAKE) $(READ_GOALS)
 
 grade_checks: grade_build
 	python3 eco/port_timing.py $(COMPACT_BUILD)/chip_views $(GRADE_BUILD)/chip_views > $(GRADE_BUILD)/reports/port_timing.txt

@@ -59,8 +59,8 @@ lp_%: $(LP_SOURCE)/design.json FORCE
 # the project's own checks of the release's layout, and its port timing and
 # abstract against release 3.0's
 lp_build: $(LP_SOURCE)/design.json
-	$(LP_MAKE) gds route_timing clock_report_route check_final netlist_final check_views chip_views \
-	  scan_flush xcheck_netlist
+	$(LP_MAKE) $(LAYOUT_GOALS)
+	$(LP_MAKE) $(READ_GOALS)
 
 lp_checks: lp_build
 	python3 eco/port_timing.py $(GRADE_BUILD)/chip_views $(LP_BUILD)/chip_views > $(LP_REPORTS)/port_timing.txt

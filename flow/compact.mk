@@ -21,8 +21,8 @@ compact_%: $(ECO_SOURCE)/design.json FORCE
 # the project's own checks of the derivative's layout, and its port timing
 # against release 1.1's
 compact_build: $(ECO_SOURCE)/design.json
-	$(COMPACT_MAKE) gds route_timing clock_report_route check_final netlist_final check_views chip_views \
-	  scan_flush xcheck_netlist
+	$(COMPACT_MAKE) $(LAYOUT_GOALS)
+	$(COMPACT_MAKE) $(READ_GOALS)
 
 compact_checks: compact_build
 	python3 eco/port_timing.py $(ECO_BUILD)/chip_views $(COMPACT_BUILD)/chip_views > $(COMPACT_BUILD)/reports/port_timing.txt
