@@ -652,11 +652,14 @@ places, supplies, clocks and times the block, and lists the constraints that
 the chip must add.
 
 In ``make THREADS=8 signoff``, release 1.0 comes first: the flow to GDS, the
-clock report, the final layout check, the views and their checks at the
-block and the chip, the scan shift simulation, the four-state check of the
-netlist, the long quiet run and the full sign-off with
-``../signoff/vicosa_cbr.toml``. ``make THREADS=8 signoff_release`` runs the
-same for release 1.0 alone.
+route timing and clock reports, the final layout check, the views and their
+check at the block, and only then, in a make call of its own, the views'
+check at the chip, the scan shift simulation and the four-state check of
+the netlist, which read the final netlist and views without naming them as
+prerequisites; beside these the long quiet run, and last the full sign-off
+with ``../signoff/vicosa_cbr.toml``. Every later release builds in the same
+two steps. ``make THREADS=8 signoff_release`` runs the same for release 1.0
+alone.
 
 Open in release 1.0
 ~~~~~~~~~~~~~~~~~~~
