@@ -498,3 +498,15 @@ are not measured yet.
        IR drop 0.893%;
        ``clk_root`` 268.9 to 342.9 ps (skew 74.0 ps)
      - ``1250lp-5.rst``
+   * - the five releases from a clean clone, ``make signoff
+       SIGNOFF_FLAGS=--record``
+     - ``e6dd7d3``
+     - SIGNOFF PASS for releases 1.0 to 3.0; release 3.1's sign-off
+       stopped unfinished after 19 passed checks
+     - as each release's record
+     - 0
+     - as each release's record
+     - as each release's record
+     - 0
+     - eight sums match; release 3.1 with layout X8's figures
+     - ``signoff-five.rst``
