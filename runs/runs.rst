@@ -501,8 +501,8 @@ are not measured yet.
    * - the five releases from a clean clone, ``make signoff
        SIGNOFF_FLAGS=--record``
      - ``e6dd7d3``
-     - SIGNOFF PASS for releases 1.0 to 3.0; release 3.1's sign-off
-       stopped unfinished after 19 passed checks
+     - SIGNOFF PASS for all five releases (lock not judged from the
+       clone)
      - as each release's record
      - 0
      - as each release's record

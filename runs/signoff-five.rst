@@ -100,6 +100,7 @@ The sign-off verdicts::
    SIGNOFF PASS vicosa_cbr-eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
    SIGNOFF PASS vicosa_cbr_compact: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS vicosa_cbr_1250: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS vicosa_cbr_1250_lp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -120,24 +121,17 @@ The sign-off verdicts::
      - 05:29 to 06:24
      - 55
    * - 3.1
-     - 06:25 to past 07:33, stopped unfinished
-     - over 68
+     - 06:25 to 08:00
+     - 95
 
 The clone lay outside the project folder, where the specification's lock
 files are not found, so ``lock`` was not applicable; with ``--record`` the
 figures are written, not compared, so ``record`` was not applicable
-either. The figures written for releases 1.0 to 3.0 are those that
-``runs/signoff.csv`` already held: the file came out unchanged for them.
+either. The figures written for all five releases are those that
+``runs/signoff.csv`` already held (release 3.1's from the run at
+``9e65de5``): the file came out unchanged.
 CI from a clean clone of ``e6dd7d3`` (``env -i``, empty ``HOME``) passed
 in 2,441 s beside release 1.0's sign-off.
-
-Release 3.1's sign-off, the last, passed 19 checks before the run was
-stopped (size, placement, structure, grid, design, crossings, lvs, equiv,
-macros, parasitics, electrical, slack, corners, power, bench, ir, rtl,
-routing, coverage), ``rtl`` with the ``[[retimed]]`` entry of
-``signoff/vicosa_cbr_1250_lp.toml``. Its gate-level runs, mutants, DRC and
-the checks after them had not ended, so it gave no verdict and wrote no
-figures.
 
 Not run
 -------
