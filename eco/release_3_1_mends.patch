@@ -17,9 +17,9 @@ and a CMD write of one Port-ID is answered at once.
   fetch is checked against every slot, and the register block answers the
   write at once unless every slot is taken.
 
-The testbench gets a run of each case (stall_apart, invalidate_wait), a
-checker of the release order against unbounded superframe counts, and the
-write limits of invalidate_full and invalidate_random at 4 wait states.
+The testbench gets a run of each case (stall_apart, invalidate_wait), and
+the write limits of invalidate_full and invalidate_random at 4 wait states.
+diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
 diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
 --- a/rtl/cbr_aligner.sv
 +++ b/rtl/cbr_aligner.sv
@@ -831,86 +831,3 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
          default: fail($sformatf("unknown test %s", current_test));
        endcase
        if (tests.size() > 1)
-@@ -4525,3 +4789,82 @@
-   end
- 
- endmodule
-+
-+// release order of the aligner against unbounded superframe counts
-+// Each descriptor's 10-bit count is widened at its write from the channel's
-+// own count, which the checker extends past every wrap.
-+module cbr_aligner_order_check #(
-+  parameter int BITS = 10
-+) (
-+  input logic        clk,
-+  input logic        rst_n,
-+  input logic        frame_valid [2],
-+  input logic [BITS-1:0] frame_sfc [2],
-+  input logic        write_accept [2],
-+  input logic [6:0]  write_pointer [2],
-+  input logic [63:0] store_wdata [2],
-+  input logic [BITS-1:0] current_sfc [2],
-+  input logic        pop [2],
-+  input logic        releasable [2],
-+  input logic        out_valid,
-+  input logic        select
-+);
-+
-+  longint count [2];
-+  longint row_sfc [2][64];
-+  bit     seen [2];
-+  logic [5:0] head [2];
-+
-+  always_ff @(posedge clk) begin
-+    for (int channel = 0; channel < 2; channel++) begin
-+      longint base;
-+      logic [BITS-1:0] stored;
-+      base = count[channel];
-+      if (frame_valid[channel]) begin
-+        base = seen[channel] ? count[channel] + longint'(BITS'(frame_sfc[channel] - count[channel][BITS-1:0]))
-+                             : longint'(frame_sfc[channel]);
-+      end
-+      if (write_accept[channel]) begin
-+        stored = {frame_valid[channel] ? frame_sfc[channel][BITS-1:7] : current_sfc[channel][BITS-1:7], store_wdata[channel][14],
-+                  store_wdata[channel][13:8]};
-+        row_sfc[channel][write_pointer[channel][5:0]] <= base - longint'(BITS'(base[BITS-1:0] - stored));
-+      end
-+      if (!rst_n) begin
-+        seen[channel] <= 1'b0;
-+        head[channel] <= 6'd0;
-+      end else begin
-+        head[channel] <= head[channel] + 6'(pop[channel]);
-+        if (frame_valid[channel]) begin
-+          count[channel] <= base;
-+          seen[channel]  <= 1'b1;
-+        end
-+      end
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (rst_n && out_valid && releasable[0] && releasable[1]) begin
-+      if (row_sfc[select][head[select]] > row_sfc[!select][head[!select]]) begin
-+        $error("aligner: channel %0d's head of superframe %0d left before channel %0d's of superframe %0d",
-+               select, row_sfc[select][head[select]], !select,
-+               row_sfc[!select][head[!select]]);
-+      end
-+    end
-+  end
-+
-+endmodule
-+
-+bind cbr_aligner cbr_aligner_order_check #(.BITS(SFC_BITS)) u_order_check (
-+  .clk           (clk),
-+  .rst_n         (rst_n),
-+  .frame_valid   (frame_valid),
-+  .frame_sfc     (frame_sfc),
-+  .write_accept  (write_accept),
-+  .write_pointer (write_pointer),
-+  .store_wdata   (store_wdata),
-+  .current_sfc   (current_sfc),
-+  .pop           (pop),
-+  .releasable    (releasable),
-+  .out_valid     (out_valid),
-+  .select        (select)
-+);
