@@ -510,3 +510,15 @@ are not measured yet.
      - 0
      - eight sums match; release 3.1 with layout X8's figures
      - ``signoff-five.rst``
+   * - release 3.1 with the aligner's marks and the invalidate slots, first
+       layout
+     - ``56f8e12``
+     - first routed hold round, stopped on 2 global-route edges over
+       capacity
+     - +12.6 (global routes, before repair)
+     - 0
+     - -9.1 at FF (global routes, before repair)
+     - 2 edges in the routed hold round
+     - not run
+     - 78,605 cells, 19,594.7 um2 synthesized
+     - ``1250lp-6.rst``
