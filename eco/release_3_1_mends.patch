@@ -17,8 +17,10 @@ and a CMD write of one Port-ID is answered at once.
   fetch is checked against every slot, and the register block answers the
   write at once unless every slot is taken.
 
-The testbench gets a run of each case (stall_apart, invalidate_wait), and
-the write limits of invalidate_full and invalidate_random at 4 wait states.
+The testbench gets a run of each case (stall_apart, invalidate_wait), a
+first invalidate in the fifth slot (invalidate_slots), and the write limits
+of invalidate_full and invalidate_random at 4 wait states.
+diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
 diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
 diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
 --- a/rtl/cbr_aligner.sv
@@ -661,7 +663,7 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
      if (waits > limit)
        fail($sformatf("%s: CMD write took %0d wait states, more than %0d", label, waits, limit));
  
-@@ -4378,6 +4488,158 @@
+@@ -4378,6 +4488,247 @@
               $time, writes[0], most[0], writes[1], most[1]);
    endtask
  
@@ -817,10 +819,99 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 +    check_counters(label);
 +  endtask
 +
++  // Invalidates that share the search slots: a store held nearly full of
++  // one-fragment SDUs of 22 Port-IDs, then one CMD write of each, back to
++  // back, so that up to five slots are taken at once and a first invalidate
++  // lands in the fifth. Only the SDUs committed ahead of the writes may
++  // leave, and every other one is late.
++  localparam int SLOT_PORTS = 22;
++  localparam int SLOT_SDUS = 4;
++
++  task automatic test_invalidate_slots();
++    bit [15:0] ports[SLOT_PORTS];
++    bit [7:0] indices[$];
++    int waits[$];
++    int order[$];
++    ReceivedSdu held[SLOT_PORTS][$];
++    ReceivedSdu expected[$];
++    XgemFrame frame;
++    bit [31:0] committed_before;
++    bit [31:0] committed_stalled;
++    bit [31:0] late_before;
++    bit [31:0] late_after;
++    string label;
++    int committed;
++    int late;
++    power_up();
++    frame_shape(128, 136, 0);
++    start_sources(0);
++    config_write(ADDR_CTRL, 1);
++    foreach (ports[p]) begin
++      ports[p] = 16'h0068 + p[15:0];
++      prime(ports[p], 0);
++    end
++    drain("priming");
++    log_egress = 1;
++    egress_log.delete();
++    label = $sformatf("%0d SDUs of %0d Port-IDs held, a CMD write of each back to back", SLOT_PORTS * SLOT_SDUS,
++                      SLOT_PORTS);
++    $display("[%0t] case: %s", $time, label);
++    foreach (ports[p])
++      model.unchecked[ports[p][7:0]] = 1;
++    read_counter(ADDR_COMMITTED, committed_before);
++    read_counter(ADDR_LATE, late_before);
++    ready_mode = READY_LOW;
++
++    // held SDUs, round robin
++    for (int sdu = 0; sdu < SLOT_SDUS; sdu++)
++      foreach (ports[p]) begin
++        frame = send(0, ports[p], $urandom_range(60, 10), 1);
++        held[p].push_back(sent_sdu(ports[p]));
++        add_bytes(held[p][sdu], frame);
++        order.push_back(p);
++      end
++    wait_sent();
++    cycles(200);
++    read_counter(ADDR_COMMITTED, committed_stalled);
++    committed = committed_stalled - committed_before;
++
++    // one write of each Port-ID
++    foreach (ports[p])
++      indices.push_back(ports[p][7:0]);
++    invalidate_burst(indices, waits);
++    foreach (waits[i])
++      if (waits[i] > WAIT_FOLLOWING)
++        fail($sformatf("%s: back-to-back CMD write %0d of Port-ID %02h held ahb_hreadyout low for %0d hclk cycles, limit %0d",
++                       label, i, indices[i], waits[i], WAIT_FOLLOWING));
++    $display("[%0t] %0d SDUs committed ahead of the writes, hclk cycles with ahb_hreadyout low:%s", $time, committed,
++             wait_list(waits));
++    cycles(40);
++    ready_mode = READY_HIGH;
++    drain(label);
++
++    // the committed SDUs leave in the order sent, the rest are late
++    foreach (ports[p]) begin
++      expected.delete();
++      for (int i = 0; i < committed && i < order.size(); i++)
++        if (order[i] == p)
++          expected.push_back(held[p][expected.size()]);
++      expect_sdus(ports[p], expected, $sformatf("%s: SDUs of Port-ID %04h", label, ports[p]));
++    end
++    read_counter(ADDR_LATE, late_after);
++    late = SLOT_PORTS * SLOT_SDUS - committed;
++    if (late_after - late_before != late)
++      fail($sformatf("%s: LATE rose by %0d, expected %0d", label, late_after - late_before, late));
++    model.committed += committed;
++    model.late += late;
++    foreach (ports[p])
++      model.unchecked[ports[p][7:0]] = 0;
++    check_counters(label);
++  endtask
++
    // run selection
    initial begin
      clk_root = 0;
-@@ -4513,8 +4775,10 @@
+@@ -4513,8 +4864,11 @@
          "invalidate_repeat": test_invalidate_repeat();
          "stall_held": test_stall_held();
          "stall_held_long": test_stall_held_long();
@@ -828,6 +919,7 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
          "invalidate_full": test_invalidate_full();
          "invalidate_random": test_invalidate_random();
 +        "invalidate_wait": test_invalidate_wait();
++        "invalidate_slots": test_invalidate_slots();
          default: fail($sformatf("unknown test %s", current_test));
        endcase
        if (tests.size() > 1)

@@ -13,7 +13,7 @@ LP_PATCH   := eco/release_3_1.patch eco/release_3_1_fixes.patch eco/release_3_1_
   eco/release_3_1_search.patch eco/release_3_1_mends.patch
 LP_TESTS   := port_base_held invalidate_waiting invalidate_open stall_long max_sdu_small invalidate_ahead \
   invalidate_stored stall_skewed invalidate_search invalidate_repeat stall_held invalidate_full invalidate_random \
-  stall_apart invalidate_wait
+  stall_apart invalidate_wait invalidate_slots
 LP_CONFIG  := signoff/$(LP_NAME).toml
 LP_PERIOD_NS := $(shell awk '/^set clk_root_period / {print $$3 / 1000}' constraints/vicosa_cbr_1250.sdc)
 LP_RTL     := $(addprefix $(LP_SOURCE)/,$(sort $(RTL_FILES) \
