@@ -23,6 +23,7 @@ of invalidate_full and invalidate_random at 4 wait states.
 diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
 diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
 diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
+diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
 --- a/rtl/cbr_aligner.sv
 +++ b/rtl/cbr_aligner.sv
 @@ -4,10 +4,12 @@
@@ -663,7 +664,7 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
      if (waits > limit)
        fail($sformatf("%s: CMD write took %0d wait states, more than %0d", label, waits, limit));
  
-@@ -4378,6 +4488,247 @@
+@@ -4378,6 +4488,249 @@
               $time, writes[0], most[0], writes[1], most[1]);
    endtask
  
@@ -832,7 +833,7 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 +    bit [7:0] indices[$];
 +    int waits[$];
 +    int order[$];
-+    ReceivedSdu held[SLOT_PORTS][$];
++    ReceivedSdu held[$];
 +    ReceivedSdu expected[$];
 +    XgemFrame frame;
 +    bit [31:0] committed_before;
@@ -866,8 +867,8 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 +    for (int sdu = 0; sdu < SLOT_SDUS; sdu++)
 +      foreach (ports[p]) begin
 +        frame = send(0, ports[p], $urandom_range(60, 10), 1);
-+        held[p].push_back(sent_sdu(ports[p]));
-+        add_bytes(held[p][sdu], frame);
++        held.push_back(sent_sdu(ports[p]));
++        add_bytes(held[held.size() - 1], frame);
 +        order.push_back(p);
 +      end
 +    wait_sent();
@@ -889,12 +890,14 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 +    ready_mode = READY_HIGH;
 +    drain(label);
 +
-+    // the committed SDUs leave in the order sent, the rest are late
++    // The committed SDUs leave in the order sent, the rest are late. The
++    // SDUs stand in one queue, since the simulator that sign-off runs makes
++    // an array of queues into one.
 +    foreach (ports[p]) begin
 +      expected.delete();
 +      for (int i = 0; i < committed && i < order.size(); i++)
 +        if (order[i] == p)
-+          expected.push_back(held[p][expected.size()]);
++          expected.push_back(held[i]);
 +      expect_sdus(ports[p], expected, $sformatf("%s: SDUs of Port-ID %04h", label, ports[p]));
 +    end
 +    read_counter(ADDR_LATE, late_after);
@@ -911,7 +914,7 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
    // run selection
    initial begin
      clk_root = 0;
-@@ -4513,8 +4864,11 @@
+@@ -4513,8 +4866,11 @@
          "invalidate_repeat": test_invalidate_repeat();
          "stall_held": test_stall_held();
          "stall_held_long": test_stall_held_long();
