@@ -464,12 +464,13 @@ chip's software, a ``CMD`` invalidate now also turns every fragment of the
 Port-ID accepted before it into a late drop, wherever it is in the block,
 so the Port-ID's new flow starts clean however long the egress has been
 stalled and whatever other Port-IDs are invalidated meanwhile
-(``doc/interface.rst``, Sequence order). A ``CMD`` write takes 4 ``hclk``
-cycles at the nominal clocks, as in release 3.0, and the stores are searched
-after it is answered (Access timing). The aligner now keeps bits 6 and 7 of
-``ch0_sfc`` and ``ch1_sfc``, which release 3.0 left unconnected, so those
-four inputs are timed in ``func`` within the ingress budget like the six
-below them (``make lp_checks`` lists them, no
+(``doc/interface.rst``, Sequence order). A ``CMD`` write of one Port-ID is
+answered once the descriptor stores have been searched, in at most 18
+``hclk`` cycles at the nominal clocks (Access timing), so software that
+writes ``CMD`` in a loop sees longer waits with the egress stalled. The
+aligner now keeps bits 6 to 9 of ``ch0_sfc`` and ``ch1_sfc``, which release
+3.0 left unconnected, so those eight inputs are timed in ``func`` within the
+ingress budget like the six below them (``make lp_checks`` lists them, no
 worse than the worst ingress input of release 3.0). ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
 whose ``views`` folder holds the same files under the same names. ``make
 lp_drop_in`` compares its abstract and pin table with release 3.0's, byte

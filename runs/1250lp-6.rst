@@ -7,10 +7,11 @@ The aligner ordered its heads by the sign of the difference of their
 both of the last class, left the wrong way round. A ``CMD`` write of one
 Port-ID was answered only once both stores had been searched, up to 18
 ``hclk`` cycles where release 1.0 takes 4. ``eco/release_3_1_mends.patch``
-mends both (``doc/plan.rst``, Deskew aligner and Invalidate). This record
+mends both, as its header describes. This record
 covers the bench runs that show it, the synthesis area and the first
 layout. It follows ``runs/1250lp-5.rst``. The runs were made on the RTL and
-bench of ``138a85c``.
+bench of ``e6b8a30``, where ``flow/1250_lp.mk`` applied the patch. The
+commit after it takes the patch out of the build again (below).
 
 The order of far heads
 ----------------------
@@ -68,6 +69,22 @@ A scratch copy of the test with 90 SDUs, 61 descriptors held on channel 0,
 used at most five slots at seeds 1 and 2. ``invalidate_full`` and
 ``invalidate_random`` now hold the write to 4 wait states, and pass.
 
+The CI run of ``138a85c`` failed sign-off's mutants check of the patched
+RTL at 83.3% (25 of 30, at least 85). Two survivors were in the slots: the
+fifth slot's row counts never loaded (survivor 1) and a count taken below
+zero on a fetch (26). No test had five slots taken with a first invalidate
+in the fifth, so ``invalidate_slots`` holds 88 one-fragment SDUs of 22
+Port-IDs behind the stalled egress and writes ``CMD`` once for each, back
+to back. Up to five slots are taken, and only the SDUs committed ahead of
+the writes may leave. It passes at seeds 1 to 3, and fails at each on a
+copy with the fifth slot's counts left unloaded (6 to 8 errors). Its first
+form kept the held SDUs in an array of queues, which the simulator that
+sign-off runs makes into one (CI run of ``78cbdbf``). The other two new
+survivors are 25, a constant bit of the quiet counter, which ``make
+quiet_test`` covers, and 94, the reset value of ``last_real``, which no
+input can show, since the first write after a reset finds no held
+descriptor and sets it.
+
 Runs
 ----
 
@@ -85,3 +102,17 @@ Not run at this commit: a routed layout of the mended RTL, its own checks,
 its equivalence check and its sign-off, and the bench in Verilator beyond a
 lint with the checker. The sign-off bench, coverage and mutants of the
 patched RTL run in CI.
+
+Mutants, and the patch out of the build
+---------------------------------------
+
+The CI run of ``e6b8a30`` passed the bench and coverage of the patched RTL
+in the simulator that sign-off runs (the bench's runs took 73 s in all),
+but the mutants check failed again at 83.3% (25 of 30). Survivors 1 and 26
+still live there, although survivor 1's copy fails ``invalidate_slots`` in
+the project's simulator; why the sign-off run does not kill it was not
+found. The patch therefore stays in the tree, with its tests, but the
+build does not apply it, and release 3.1 is built as at ``50cc386``. The
+plan, the interface, the design review and the integration notes describe
+the built design, so they keep the store search's wait and the 10-bit
+counts until the patch is applied.

@@ -520,5 +520,6 @@ are not measured yet.
      - -9.1 at FF (global routes, before repair)
      - 2 edges in the routed hold round
      - not run
-     - 78,605 cells, 19,594.7 um2 synthesized
+     - 78,605 cells, 19,594.7 um2 synthesized; sign-off mutants of the
+       patched RTL 83.3% (CI of ``e6b8a30``), so the patch is not applied
      - ``1250lp-6.rst``
