@@ -1,7 +1,7 @@
 // Order checker of the aligner, run appended to the patched bench (runs/1250lp-6.rst); sign-off refuses a bench that binds into the design.
 
 // release order of the aligner against unbounded superframe counts
-// Each descriptor's 10-bit count is widened at its write from the channel's
+// Each descriptor's stored count (BITS wide) is widened at its write from the channel's
 // own count, which the checker extends past every wrap.
 module cbr_aligner_order_check #(
   parameter int BITS = 10
