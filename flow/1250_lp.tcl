@@ -39,6 +39,27 @@ set bank_foot_reach 10.0
 set channel_top_height 4.0
 set channel_top_banks {2}
 
+# scan chains
+# Walked in stripes across the core, the chains crossed the bank SRAMs once
+# in each stripe for each clock tree: 129 of the 324 nets that spanned bank
+# 2's high SRAM above its foot were scan links on the mended RTL's first
+# layout, whose routed hold round then stopped one track over at that
+# SRAM's pin edge near its top. Walked column by column between the bank
+# SRAMs' centres, a chain crosses a bank SRAM only where it leaves a column,
+# and that layout's hold rounds ended with no edge over.
+set scan_column_masters {fakeram_256x64}
+
+# hold cells
+# That layout's routed utilization came to 70.1% of the core, over the
+# 70.0% ceiling, and 14,911 hold buffers (BUFx2 and BUFx4, 1,173 um2) made
+# 3.4% of it. The kit's hold cells are barred with the smallest drive
+# strengths (*xp*); HB1xp67 gives a BUFx2's delay or more on 80% of its
+# area, so the functional hold repairs may use the HB cells. In the shift
+# repairs too, they put four of them (194 ps at SS) on div_sync's path,
+# which shift shares with functional mode, and left it at -43 ps of
+# functional setup.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # ECO taps
 # Each writer's captures hang on root_phase[0], which synthesis shares
 # between both writers, the gearbox and the clock block. The fix of review
@@ -74,6 +95,15 @@ set spare_grid {4 3}
 # clk_d2 path at 11.95 ps at FF once the 2,248 new buffers were routed, so
 # the rounds repair to 14 ps and check the 12 ps margin as before.
 set routed_hold_repair_margin 14
+
+# The shift rounds' buffers on div_sync's path, which functional mode
+# shares, left it 9 to 43 ps short of functional setup on three layouts of
+# the mended RTL while shift hold kept 37.6 ps at FF, so the skew repair
+# also resizes the cells of paths that miss functional setup. It aims for
+# 10 ps, so that the difference between the flow's extraction and
+# sign-off's does not take the path below zero.
+set routed_setup_sizing 1
+set routed_setup_margin 10.0
 
 # The functional round steps up each gate whose clock pins see more than
 # 70 ps at SS on the routes, about 52 ps at TT against sign-off's 60 ps.

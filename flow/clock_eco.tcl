@@ -97,9 +97,41 @@ foreach entry $leaf_sinks {
 }
 puts $summary "$count delay cells"
 
+# setup on the routes
+# A shift round's hold buffers on a path that functional mode shares are not
+# held against functional setup. With routed_setup_sizing set and a path
+# that misses functional setup, the cells of paths under
+# routed_setup_margin are resized, with no buffer added or taken out, and
+# the resized cells move in legalisation like the delay cells.
+set resized 0
+if {$routed_setup_sizing} {
+  set before_masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $routed_setup_margin -sequence {size vt_swap} -skip_buffer_removal
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_masters $name] && [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+      dict set moving $name 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend touched $net
+        }
+      }
+      puts $summary "  $name: [dict get $before_masters $name] -> [[$inst getMaster] getName]"
+      incr resized
+    }
+  }
+  puts $summary "$resized cells resized for setup"
+}
+
 # The new cells move in legalisation alone, and the touched nets are routed
 # again.
-if {$count} {
+if {$count || $resized} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {

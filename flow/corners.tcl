@@ -167,3 +167,28 @@ proc edges_over {file} {
   }
   return $over
 }
+
+# Hold repair, with the cells of hold_cells free for it alone in functional
+# mode. A shift round's delay on a path that functional mode shares is not
+# held against functional setup, so shift repairs keep the plain buffers.
+proc repair_hold {args} {
+  set cells {}
+  if {$::mode ne "func"} {
+    repair_timing -hold {*}$args
+    return
+  }
+  foreach pattern $::hold_cells {
+    set found [get_lib_cells -quiet $pattern]
+    if {![llength $found]} {
+      error "repair_hold: no library cell matches $pattern"
+    }
+    lappend cells {*}$found
+  }
+  if {[llength $cells]} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold {*}$args
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}

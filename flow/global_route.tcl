@@ -40,7 +40,7 @@ repair_electrical
 if {$setup_misses} {
   repair_timing -setup -setup_margin 0 -skip_buffer_removal
 }
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt

@@ -13,7 +13,7 @@ puts $summary [slack_summary]
 
 repair_electrical
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 check_placement
 estimate_parasitics -placement

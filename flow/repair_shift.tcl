@@ -10,7 +10,7 @@ set summary [open $report w]
 puts $summary "before repair"
 puts $summary [slack_summary]
 
-repair_timing -hold -hold_margin 5
+repair_hold -hold_margin 5
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -208,7 +208,7 @@ foreach inst [$block getInsts] {
 # a buffer that would take a path's setup slack below zero is not placed.
 global_route -start_incremental
 set repair_margin [expr {$routed_hold_repair_margin eq "" ? $routed_hold_margin : $routed_hold_repair_margin}]
-repair_timing -hold -hold_margin $repair_margin -setup_margin 0
+repair_hold -hold_margin $repair_margin -setup_margin 0
 
 # Only the new buffers move in legalisation.
 set moving [dict create]

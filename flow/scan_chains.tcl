@@ -56,6 +56,39 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# With scan_column_masters set, the core is cut into columns at the centres
+# of the macros of those masters, and the walk goes column by column
+# (upwards and downwards by turns), so that a chain crosses such a macro once
+# for each column that it leaves rather than once in each stripe.
+set column_edges {}
+if {[llength $scan_column_masters]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_column_masters} {
+      lappend column_edges [lindex [centre $inst] 0]
+    }
+  }
+  if {![llength $column_edges]} {
+    error "scan: no macro of the masters $scan_column_masters"
+  }
+  set column_edges [lsort -integer $column_edges]
+}
+
+# the place of a point along the walk: a rank and a key within the rank
+proc walk_place {x y} {
+  set stripe [expr {int($y / $::stripe_height)}]
+  if {![llength $::column_edges]} {
+    return [list $stripe [expr {$stripe % 2 ? -$x : $x}]]
+  }
+  set column 0
+  foreach edge $::column_edges {
+    if {$x >= $edge} {
+      incr column
+    }
+  }
+  set step [expr {$column % 2 ? 999 - $stripe : $stripe}]
+  return [list [expr {1000 * $column + $step}] [expr {$step % 2 ? -$x : $x}]]
+}
+
 # scan flops by clock tree
 # Each tree is walked as a serpentine of horizontal stripes, 20 rows high.
 set flops [dict create]
@@ -63,8 +96,7 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
   set clock [[tree_net [pin_net $inst CLK]] getName]
   lassign [centre $inst] x y
-  set stripe [expr {int($y / $stripe_height)}]
-  set key [expr {$stripe % 2 ? -$x : $x}]
+  lassign [walk_place $x $y] stripe key
   dict lappend flops $clock [list $stripe $key $inst]
 }
 
@@ -116,8 +148,7 @@ proc tree_order {entries} {
     set xs [lmap entry $members {lindex [centre [lindex $entry 2]] 0}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set stripe [expr {int($y / $::stripe_height)}]
-    lappend centres [list $stripe [expr {$stripe % 2 ? -$x : $x}] $net]
+    lappend centres [list {*}[walk_place $x $y] $net]
   }
   set ordered {}
   foreach centre [serpentine $centres] {

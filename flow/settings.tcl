@@ -125,6 +125,21 @@ set channel_top_height 0.0
 set channel_top_banks {}
 set rows_over_banks 1
 
+# Scan chains walk the core in stripes across its whole width, or, with
+# macro masters named here, column by column between those macros' centres
+# (flow/scan_chains.tcl).
+set scan_column_masters {}
+
+# With routed_setup_sizing set, the skew repair on the routed database also
+# resizes the cells of paths under routed_setup_margin (ps) of functional
+# setup, once any path misses (flow/clock_eco.tcl).
+set routed_setup_sizing 0
+set routed_setup_margin 0.0
+
+# Cells that the hold repairs may add although dont_use bars them
+# (flow/corners.tcl, repair_hold).
+set hold_cells {}
+
 # clock trees
 # Release 1.0 leaves a scan input that meets one flop without a port
 # buffer; repair in its later stages buffered such ports.
