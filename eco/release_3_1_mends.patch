@@ -18,12 +18,10 @@ and a CMD write of one Port-ID is answered at once.
   write at once unless every slot is taken.
 
 The testbench gets a run of each case (stall_apart, invalidate_wait), a
-first invalidate in the fifth slot (invalidate_slots), and the write limits
-of invalidate_full and invalidate_random at 4 wait states.
-diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
-diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
-diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
-diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
+first invalidate in the fifth slot with a store held full
+(invalidate_slots), slots that outlive the rows written before their
+writes while either channel flows (invalidate_flowing), and the write
+limits of invalidate_full and invalidate_random at 4 wait states.
 --- a/rtl/cbr_aligner.sv
 +++ b/rtl/cbr_aligner.sv
 @@ -4,10 +4,12 @@
@@ -443,7 +441,6 @@ diff -ruN pa/rtl/cbr_aligner.sv pb/rtl/cbr_aligner.sv
    assign older_one    = second_older || (!first_older && head_gap[SFC_BITS-1]);
    assign same_sfc     = !first_older && !second_older && head_gap == '0;
  
-diff -ruN pa/rtl/cbr_csr.sv pb/rtl/cbr_csr.sv
 --- a/rtl/cbr_csr.sv
 +++ b/rtl/cbr_csr.sv
 @@ -53,7 +53,7 @@
@@ -496,7 +493,6 @@ diff -ruN pa/rtl/cbr_csr.sv pb/rtl/cbr_csr.sv
        cmd_all  <= access_all;
        cmd_port <= access_port;
        if (access_index < 4'(COUNTERS)) begin
-diff -ruN pa/rtl/vicosa_cbr.sv pb/rtl/vicosa_cbr.sv
 --- a/rtl/vicosa_cbr.sv
 +++ b/rtl/vicosa_cbr.sv
 @@ -435,7 +435,7 @@
@@ -526,7 +522,6 @@ diff -ruN pa/rtl/vicosa_cbr.sv pb/rtl/vicosa_cbr.sv
    );
  
  endmodule
-diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 --- a/tb/vicosa_cbr_tb.sv
 +++ b/tb/vicosa_cbr_tb.sv
 @@ -3893,6 +3893,116 @@
@@ -664,7 +659,7 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
      if (waits > limit)
        fail($sformatf("%s: CMD write took %0d wait states, more than %0d", label, waits, limit));
  
-@@ -4378,6 +4488,249 @@
+@@ -4378,6 +4488,369 @@
               $time, writes[0], most[0], writes[1], most[1]);
    endtask
  
@@ -820,12 +815,14 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 +    check_counters(label);
 +  endtask
 +
-+  // Invalidates that share the search slots: a store held nearly full of
-+  // one-fragment SDUs of 22 Port-IDs, then one CMD write of each, back to
-+  // back, so that up to five slots are taken at once and a first invalidate
-+  // lands in the fifth. Only the SDUs committed ahead of the writes may
-+  // leave, and every other one is late.
-+  localparam int SLOT_PORTS = 22;
++  // Invalidates that share the search slots: a store held full of
++  // one-fragment SDUs of 24 Port-IDs, then one CMD write of each, back to
++  // back. A pass then searches about 61 rows, so that at the grade's period
++  // as at the nominal one five slots are taken at once and a first
++  // invalidate lands in the fifth. Only the SDUs committed ahead of the
++  // writes may leave; the last ones sent may be dropped for room, and every
++  // other one is late.
++  localparam int SLOT_PORTS = 24;
 +  localparam int SLOT_SDUS = 4;
 +
 +  task automatic test_invalidate_slots();
@@ -840,8 +837,11 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 +    bit [31:0] committed_stalled;
 +    bit [31:0] late_before;
 +    bit [31:0] late_after;
++    bit [31:0] no_room_before;
++    bit [31:0] no_room_after;
 +    string label;
 +    int committed;
++    int dropped;
 +    int late;
 +    power_up();
 +    frame_shape(128, 136, 0);
@@ -861,6 +861,7 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 +      model.unchecked[ports[p][7:0]] = 1;
 +    read_counter(ADDR_COMMITTED, committed_before);
 +    read_counter(ADDR_LATE, late_before);
++    read_counter(ADDR_NO_ROOM, no_room_before);
 +    ready_mode = READY_LOW;
 +
 +    // held SDUs, round robin
@@ -901,20 +902,134 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
 +      expect_sdus(ports[p], expected, $sformatf("%s: SDUs of Port-ID %04h", label, ports[p]));
 +    end
 +    read_counter(ADDR_LATE, late_after);
-+    late = SLOT_PORTS * SLOT_SDUS - committed;
++    read_counter(ADDR_NO_ROOM, no_room_after);
++    dropped = no_room_after - no_room_before;
++    if (dropped > 8)
++      fail($sformatf("%s: %0d SDUs dropped for room, expected at most 8", label, dropped));
++    late = SLOT_PORTS * SLOT_SDUS - committed - dropped;
 +    if (late_after - late_before != late)
 +      fail($sformatf("%s: LATE rose by %0d, expected %0d", label, late_after - late_before, late));
-+    model.committed += committed;
++    model.committed += committed + dropped;
++    model.missing[OPTIONAL_ROOM] += dropped;
 +    model.late += late;
 +    foreach (ports[p])
 +      model.unchecked[ports[p][7:0]] = 0;
 +    check_counters(label);
 +  endtask
 +
++  // A CMD invalidate whose slot outlives every row written before it. One
++  // channel runs FLOW_SKEW superframes behind the other, so the leading
++  // channel's store holds about 50 descriptors of one Port-ID, which every
++  // search pass reads, while the lagging channel carries short SDUs of
++  // another Port-ID that are fetched as they come. In each round zero to
++  // three CMD writes of Port-IDs without traffic start passes and queue
++  // more, and the last write, of a Port-ID that has been quiet since its
++  // priming, takes the first, second or third slot and waits for a later
++  // pass. Its new flow is sent on the lagging channel as the write ends, so
++  // that channel fetches every row written before the write, and then the
++  // new fragments, while the slot is still pending. They are judged as
++  // usual: the first is dropped and the SDUs after it leave whole. The case
++  // runs with each channel lagging in turn.
++  localparam int FLOW_SKEW = 18;
++  localparam int FLOW_ROUNDS = 4;
++  localparam int FLOW_SDUS = 6;
++
++  bit flow_feeding;
++
++  // two short one-fragment SDUs on a channel about every 24 cycles
++  task automatic feed_channel(int ch, bit [15:0] port_id);
++    while (flow_feeding) begin
++      if (source[ch].pending.size() == 0)
++        repeat (2)
++          void'(send(ch, port_id, $urandom_range(12, 5), 1));
++      cycles(24);
++    end
++  endtask
++
++  task automatic flowing_case(int lag);
++    bit [15:0] held_port;
++    bit [15:0] busy_port;
++    bit [15:0] port_id;
++    bit [15:0] base;
++    bit [7:0] indices[$];
++    int waits[$];
++    XgemFrame frame;
++    int first_frame;
++    int delivered;
++    string label;
++    power_up();
++    frame_shape(100, 128, 0);
++    base = $urandom;
++    source[1 - lag].start(d2_slot + 2, base, 0);
++    source[lag].start(d2_slot + 2 + FLOW_SKEW * 128, base, 0);
++    config_write(ADDR_LEAD_FREE, 63);
++    held_port = 16'h00B0;
++    busy_port = 16'h00B1;
++    prime(held_port, 1 - lag);
++    prime(busy_port, lag);
++    for (int round = 0; round < FLOW_ROUNDS; round++)
++      prime(16'h00B2 + round[15:0], lag);
++    drain("priming");
++    log_egress = 1;
++    egress_log.delete();
++    label = $sformatf("invalidates while channel %0d flows", lag);
++    $display("[%0t] case: channel %0d %0d superframes behind channel %0d, %0d rounds of CMD writes back to back, the last of a Port-ID whose new flow follows on channel %0d",
++             $time, lag, FLOW_SKEW, 1 - lag, FLOW_ROUNDS, lag);
++
++    // three SDUs of the held Port-ID in each of the leading channel's superframes
++    first_frame = source[1 - lag].frame_index;
++    for (int count = 0; count < 60; count++)
++      for (int i = 0; i < 3; i++) begin
++        frame = send(1 - lag, held_port, $urandom_range(16, 5), 1);
++        frame.new_frame = i == 0;
++      end
++    flow_feeding = 1;
++    fork
++      feed_channel(lag, busy_port);
++    join_none
++    while (source[1 - lag].frame_index <= first_frame + FLOW_SKEW + 6)
++      cycles(16);
++
++    for (int round = 0; round < FLOW_ROUNDS; round++) begin
++      port_id = 16'h00B2 + round[15:0];
++      indices.delete();
++      for (int i = 0; i < round; i++)
++        indices.push_back(8'h40 + 8'(4 * round + i));
++      indices.push_back(port_id[7:0]);
++      invalidate_burst(indices, waits);
++      foreach (waits[i])
++        if (waits[i] > WAIT_FOLLOWING)
++          fail($sformatf("%s, round %0d: back-to-back CMD write %0d held ahb_hreadyout low for %0d hclk cycles, limit %0d",
++                         label, round, i, waits[i], WAIT_FOLLOWING));
++      // the new flow: its first fragment is dropped, the SDUs after it leave
++      for (int i = 0; i <= FLOW_SDUS; i++)
++        void'(send(lag, port_id, $urandom_range(12, 5), 1));
++      cycles(1200 + $urandom_range(255, 0));
++    end
++    flow_feeding = 0;
++    drain(label);
++    check_counters(label);
++    for (int round = 0; round < FLOW_ROUNDS; round++) begin
++      port_id = 16'h00B2 + round[15:0];
++      delivered = 0;
++      foreach (egress_log[i])
++        if (egress_log[i].port_id == port_id && egress_log[i].last)
++          delivered++;
++      if (delivered != FLOW_SDUS)
++        fail($sformatf("%s, round %0d: %0d of the %0d SDUs of Port-ID %04h sent after its CMD write left", label,
++                       round, delivered, FLOW_SDUS, port_id));
++    end
++  endtask
++
++  task automatic test_invalidate_flowing();
++    flowing_case(1);
++    flowing_case(0);
++  endtask
++
    // run selection
    initial begin
      clk_root = 0;
-@@ -4513,8 +4866,11 @@
+@@ -4513,8 +4986,12 @@
          "invalidate_repeat": test_invalidate_repeat();
          "stall_held": test_stall_held();
          "stall_held_long": test_stall_held_long();
@@ -923,6 +1038,7 @@ diff -ruN pa/tb/vicosa_cbr_tb.sv pb/tb/vicosa_cbr_tb.sv
          "invalidate_random": test_invalidate_random();
 +        "invalidate_wait": test_invalidate_wait();
 +        "invalidate_slots": test_invalidate_slots();
++        "invalidate_flowing": test_invalidate_flowing();
          default: fail($sformatf("unknown test %s", current_test));
        endcase
        if (tests.size() > 1)

@@ -10,9 +10,10 @@ LP_REPORTS := $(LP_BUILD)/reports
 LP_LOGS    := $(LP_BUILD)/logs
 LP_STAMPS  := $(LP_BUILD)/stamps
 LP_PATCH   := eco/release_3_1.patch eco/release_3_1_fixes.patch eco/release_3_1_order.patch \
-  eco/release_3_1_search.patch
+  eco/release_3_1_search.patch eco/release_3_1_mends.patch
 LP_TESTS   := port_base_held invalidate_waiting invalidate_open stall_long max_sdu_small invalidate_ahead \
-  invalidate_stored stall_skewed invalidate_search invalidate_repeat stall_held invalidate_full invalidate_random
+  invalidate_stored stall_skewed invalidate_search invalidate_repeat stall_held invalidate_full invalidate_random \
+  stall_apart invalidate_wait invalidate_slots invalidate_flowing
 LP_CONFIG  := signoff/$(LP_NAME).toml
 LP_PERIOD_NS := $(shell awk '/^set clk_root_period / {print $$3 / 1000}' constraints/vicosa_cbr_1250.sdc)
 LP_RTL     := $(addprefix $(LP_SOURCE)/,$(sort $(RTL_FILES) \
@@ -30,10 +31,10 @@ $(LP_STAMPS):
 	mkdir -p $@
 
 # patched copy of the RTL and testbench
-# Release 1.1's patch and then this release's four, each applied exactly:
+# Release 1.1's patch and then this release's five, each applied exactly:
 # its clock gates, its fixes of the datapath and of the hresetn crossing, its
-# invalidate and aligner mends, and the store search with the wider
-# superframe counts, the last three with their tests. The testbench is
+# invalidate and aligner mends, the store search, and the aligner's marks
+# with the invalidate slots, the last four with their tests. The testbench is
 # release 1.1's with those tests, and the design description runs it at the
 # grade's clk_root period (ns).
 $(LP_STAMPS)/source: FORCE | $(LP_STAMPS)

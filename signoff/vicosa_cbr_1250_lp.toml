@@ -29,6 +29,12 @@ to = ["u_clock_reset.u_sync_cfg.meta"]
 modes = ["func"]
 reason = "AHB reset into clk_root for the configuration copy, sampled by a two-register synchronizer so that it asserts and releases at a clk_root edge, where every configuration register takes its default at once"
 
+# superframe bits above the aligner's 8
+[[allow]]
+what = "unread_input"
+names = ["ch0_sfc[8]", "ch0_sfc[9]", "ch1_sfc[8]", "ch1_sfc[9]"]
+reason = "the aligner keeps the low 8 bits of a superframe count, since its marks order heads written far apart"
+
 # The design description runs every bench at the grade's period.
 [power]
 workload = "test=workload,seed=1"
