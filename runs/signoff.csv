@@ -46,19 +46,19 @@ vicosa_cbr_1250,timed_endpoints,100464
 vicosa_cbr_1250,wire_length_um,697109
 vicosa_cbr_1250_lp,bench_commits_per_cycle,1
 vicosa_cbr_1250_lp,bench_latency_cycles,30
-vicosa_cbr_1250_lp,cell_area_um2,17341.6
+vicosa_cbr_1250_lp,cell_area_um2,17200.1
 vicosa_cbr_1250_lp,core_area_um2,34422.7
 vicosa_cbr_1250_lp,die_area_um2,36089.7
-vicosa_cbr_1250_lp,excepted_endpoints,7261
+vicosa_cbr_1250_lp,excepted_endpoints,7691
 vicosa_cbr_1250_lp,exceptions,17
-vicosa_cbr_1250_lp,hold_slack_ns,0.013219
+vicosa_cbr_1250_lp,hold_slack_ns,0.011781
 vicosa_cbr_1250_lp,max_delays_ns,20.6
 vicosa_cbr_1250_lp,period_ns,0.8
-vicosa_cbr_1250_lp,power_mw,86.9355
-vicosa_cbr_1250_lp,setup_slack_ns,0.030863
-vicosa_cbr_1250_lp,synth_cells,77086
-vicosa_cbr_1250_lp,timed_endpoints,110532
-vicosa_cbr_1250_lp,wire_length_um,706818
+vicosa_cbr_1250_lp,power_mw,86.8418
+vicosa_cbr_1250_lp,setup_slack_ns,0.017168
+vicosa_cbr_1250_lp,synth_cells,78594
+vicosa_cbr_1250_lp,timed_endpoints,111350
+vicosa_cbr_1250_lp,wire_length_um,694717
 vicosa_cbr_compact,bench_commits_per_cycle,1
 vicosa_cbr_compact,bench_latency_cycles,28
 vicosa_cbr_compact,cell_area_um2,17383.1
