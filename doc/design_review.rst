@@ -844,9 +844,9 @@ while the counts lie within 31 of each other, and ``hresetn``'s minimum of
        ahead of channel 1's 50 to 60, and a striped Port-ID fills the
        window with later numbers and loses.
      - medium
-     - The heads are ordered by their 10-bit superframe counts, and a head
-       of the last age class goes before one of the first two (plan,
-       Deskew aligner).
+     - A head goes first while the mark that the other head's write left
+       on it is held, and unmarked heads are ordered by their 8-bit
+       superframe counts (plan, Deskew aligner).
      - ``stall_skewed`` (skew 28 with a stall of 39, skew 30 with 35)
    * - Q12
      - A quiet channel's age classes follow only its own count, so once the
@@ -883,7 +883,8 @@ The mends of Q1 and Q11 (``eco/release_3_1_order.patch``) were read again
 against the interface's sequence rules and the aligner's release rules.
 These findings follow from that reading. N5 was checked by a simulation run
 with assertions on the two removed paths (all twelve bench runs, seeds 1 and
-2), which never fired. N1 and N2 are mended in ``eco/release_3_1_search.patch``.
+2), which never fired. N1 is mended in ``eco/release_3_1_search.patch``, and
+N2 and N6 in ``eco/release_3_1_mends.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -911,13 +912,16 @@ with assertions on the two removed paths (all twelve bench runs, seeds 1 and
        count is taken as of the last class, so two such heads can be
        ordered wrongly.
      - medium
-     - The aligner keeps four more superframe bits of each entry, and the
-       heads are ordered by their 10-bit counts (plan, Deskew aligner).
-       Two heads more than 511 superframes apart, the younger held over two
-       turns, are still ordered wrongly.
+     - Every write marks the last old descriptor of the other store, and a
+       head whose mark from the other head's write is held goes first.
+       Unmarked heads lie within 95 superframes and are ordered by their
+       8-bit counts (plan, Deskew aligner, ``eco/release_3_1_mends.patch``).
      - ``stall_held`` (skew 29 with a stall of 124 superframes, skew 30
-       with 126); ``stall_held_long`` (124, 128 and 480 superframes) outside
-       the sign-off runs
+       with 126), ``stall_apart`` (heads 548 superframes apart), and
+       ``tests/cases/aligner_order_check.sv`` appended to every bench run
+       by hand (``runs/1250lp-6.rst``);
+       ``stall_held_long`` (124, 128 and 480 superframes) outside the
+       sign-off runs
    * - N3
      - A header still in the parser's queue at the invalidate is accepted
        after it, and its fragment counts as one of the new flow.
@@ -940,7 +944,11 @@ with assertions on the two removed paths (all twelve bench runs, seeds 1 and
      - A ``CMD`` write of one Port-ID is answered only once the stores have
        been searched, up to 66 ``clk_root`` cycles later with a full store.
      - low
-     - Stated in the interface (Access timing): at most 18 ``hclk``
-       cycles at the nominal clocks.
-     - ``invalidate_full`` (17 wait states with a full store),
-       ``invalidate_random``
+     - The write is answered at once. Each invalidate takes one of eight
+       slots, and the search passes serve the slots after the answer
+       (plan, Invalidate, ``eco/release_3_1_mends.patch``).
+     - ``invalidate_wait`` (twelve writes alone, 4 wait states, and twelve
+       back to back, 5), ``invalidate_full`` and ``invalidate_random`` (4
+       wait states), ``invalidate_slots`` (five slots taken, a first
+       invalidate in the fifth), ``invalidate_flowing`` (a slot pending
+       after every row written before its write has been fetched)

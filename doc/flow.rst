@@ -302,7 +302,11 @@ Stages after placement
 
 The 16 chains are stitched after global placement, each walking the flops
 of one clock tree as a serpentine of 20-row stripes, with a lockup latch
-(``DLLx1``) where a chain passes to another tree. A synchronizer's second
+(``DLLx1``) where a chain passes to another tree. A grade that names macro
+masters in ``scan_column_masters`` (release 3.1: the bank SRAMs) has the
+core cut into columns at those macros' centres instead, and the walk goes
+column by column, up one and down the next, so that a chain crosses a
+bank SRAM only where it leaves a column. A synchronizer's second
 stage always follows its first, so no chain ends on a first stage.
 Placement has already buffered ``scan_en``, and the stage fails if that tree
 misses a scan flop or drives more than 48 loads from one cell.
@@ -339,7 +343,11 @@ Repair and routing
 ~~~~~~~~~~~~~~~~~~
 
 Setup and hold are repaired in functional mode at SS and FF behind the
-trees, hold again in shift, and both once more on the global routes. Both
+trees, hold again in shift, and both once more on the global routes. The
+functional hold repairs may also add the cells that ``hold_cells`` names
+although ``dont_use`` bars them (release 3.1: the kit's ``HB`` hold
+cells); the shift repairs add plain buffers only, because their delay on
+a path that functional mode shares is not held against functional setup. Both
 modes hold ``scan_en`` by case analysis, which leaves the timer no slew on
 its tree, so slew and capacitance repair lifts that case while it runs and
 keeps 15% of slew margin. Clock nets route on M4 to M7 and signals on M2 to

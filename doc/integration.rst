@@ -464,14 +464,14 @@ chip's software, a ``CMD`` invalidate now also turns every fragment of the
 Port-ID accepted before it into a late drop, wherever it is in the block,
 so the Port-ID's new flow starts clean however long the egress has been
 stalled and whatever other Port-IDs are invalidated meanwhile
-(``doc/interface.rst``, Sequence order). A ``CMD`` write of one Port-ID is
-answered once the descriptor stores have been searched, in at most 18
-``hclk`` cycles at the nominal clocks (Access timing), so software that
-writes ``CMD`` in a loop sees longer waits with the egress stalled. The
-aligner now keeps bits 6 to 9 of ``ch0_sfc`` and ``ch1_sfc``, which release
-3.0 left unconnected, so those eight inputs are timed in ``func`` within the
-ingress budget like the six below them (``make lp_checks`` lists them, no
-worse than the worst ingress input of release 3.0). ``make signoff_lp`` builds it into ``build/vicosa_cbr_1250_lp``,
+(``doc/interface.rst``, Sequence order). A ``CMD`` write takes 4 ``hclk``
+cycles at the nominal clocks, as in release 3.0, and the stores are searched
+after it is answered (Access timing). The aligner now keeps bits 6 and 7 of
+``ch0_sfc`` and ``ch1_sfc``, which release 3.0 left unconnected, so those
+four inputs are timed in ``func`` within the ingress budget like the six
+below them, though below the worst ingress input of release 3.0 (port
+slacks below). ``make signoff_lp`` builds it into
+``build/vicosa_cbr_1250_lp``,
 whose ``views`` folder holds the same files under the same names. ``make
 lp_drop_in`` compares its abstract and pin table with release 3.0's, byte
 for byte, so the chip keeps its floorplan and routing to the block and
@@ -530,8 +530,9 @@ arrivals were not tabulated.
      - 77.6 (86.7)
 
 The port slacks below come from the flat runs of the routed block in ``make
-lp_chip_views``, against release 3.0's, worst over each group
-(``build/vicosa_cbr_1250_lp/reports/port_timing.txt``).
+lp_chip_views``, against release 3.0's, worst over each group (the
+``block_MODE_CORNER.txt`` files in ``build/vicosa_cbr_1250_lp/chip_views``;
+``eco/port_timing.py`` stops at the first port below its floor, below).
 
 .. list-table::
    :header-rows: 1
@@ -542,56 +543,69 @@ lp_chip_views``, against release 3.0's, worst over each group
      - hold (ps), 3.0 and 3.1
    * - func SS
      - AHB inputs
-     - 1,015.8 and 1,065.6
-     - 45.6 and 58.1
+     - 1,015.8 and 886.0
+     - 45.6 and 50.1
    * - func SS
      - AHB outputs
-     - 1,427.5 and 1,507.6
-     - 267.1 and 156.2
+     - 1,427.5 and 1,685.5
+     - 267.1 and 86.2
    * - func SS
      - ingress
-     - 609.7 and 607.1
-     - -10.2 and 7.3
+     - 609.7 and 540.0
+     - -10.2 and 62.5
    * - func SS
      - egress
-     - 1,206.0 and 1,249.6
-     - 127.6 and 133.7
+     - 1,206.0 and 1,274.3
+     - 127.6 and 70.6
    * - func SS
      - ``eg_ready``
-     - 1,064.3 and 986.2
-     - 98.1 and 100.5
+     - 1,064.3 and 1,010.1
+     - 98.1 and 43.0
    * - func SS
      - ``div_sync``
-     - 155.4 and 125.1
-     - 44.8 and 57.2
+     - 155.4 and 43.4
+     - 44.8 and 114.7
    * - func FF
      - ingress
-     - 729.9 and 733.5
-     - -10.7 and -7.7
+     - 729.9 and 693.9
+     - -10.7 and 24.1
    * - shift SS
      - AHB inputs
-     - 5,711.3 and 5,902.0
-     - 155.6 and -6.2
+     - 5,711.3 and 5,690.7
+     - 155.6 and 64.8
    * - shift SS
      - scan inputs
-     - 6,401.6 and 6,454.9
-     - 22.7 and 15.9
+     - 6,401.6 and 6,343.5
+     - 22.7 and 44.8
    * - shift FF
      - scan inputs
-     - 6,542.9 and 6,577.3
-     - 4.6 and 6.5
+     - 6,542.9 and 6,513.1
+     - 4.6 and 27.2
+   * - shift FF
+     - AHB outputs
+     - 6,548.6 and 6,598.4
+     - 46.5 and -0.3
    * - shift FF
      - egress
-     - 6,571.7 and 6,584.6
-     - 21.9 and 28.2
+     - 6,571.7 and 6,610.3
+     - 21.9 and -27.6
 
-``div_sync`` keeps 125.1 ps of setup at SS, 30.3 ps less than in release
-3.0, within the same budget. Without a driver the ingress hold reads -7.7
-ps at FF (release 3.0: -10.7 ps), and in ``shift`` the AHB inputs' hold
-reads -6.2 ps at SS and -3.7 ps at TT (release 3.0: +155.6 and +108.9
-ps), because ``hclk``'s registers now take ``scan_clk`` with ``clk_root``'s
-(F2). The neighbour's drive or its scan capture must cover both, as for
-the ingress before (Port budgets).
+``div_sync`` keeps 43.4 ps of setup at SS, 112.0 ps less than in release
+3.0, within the same budget: the shift rounds' hold buffers on its path,
+which both modes time, are held against functional setup only by the last
+routed stage (``doc/plan.rst``, Area). The hold repairs now also pad the
+ingress inputs inside the block (+62.5 ps at SS and +24.1 ps at FF without
+a driver, release 3.0: -10.2 and -10.7 ps), which takes their setup from
+609.7 to 540.0 ps at SS. In ``shift`` at FF the egress outputs' hold reads
+-27.6 ps and the AHB outputs' -0.3 ps without a driver (release 3.0: +21.9
+and +46.5 ps), so the neighbour's capture in shift must cover them, as for
+the ingress before (Port budgets). The comparison with release 3.0's
+figures (``eco/port_timing.py``) asks the four ``chC_sfc`` inputs timed
+for the first time, bits 6 and 7, to be no worse than release 3.0's worst
+of their group, and they miss it by 11.1 to 52.0 ps of setup over the six
+runs (571.6 to 588.6 ps in ``func`` at SS against 609.7 ps), while the
+release's own ingress inputs reach down to 540.0 ps, so ``make lp_checks``
+stops there.
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~

@@ -492,11 +492,11 @@ A read or write of a register marked RO or RW without ``clk_root`` completes
 with no wait state. A read of a counter, or a write of ``CMD``, holds
 ``ahb_hreadyout`` low until the ``clk_root`` side has answered (4 ``hclk``
 cycles at the nominal clocks for an access alone, and at most 5 for one that
-directly follows another), then gives the data with OKAY. A ``CMD``
-invalidate of one Port-ID is answered only once the descriptor stores have
-been searched for its fragments, which adds up to 66 ``clk_root`` cycles
-with a full store, so such a write takes at most 18 ``hclk`` cycles at the
-nominal clocks. While the datapath
+directly follows another), then gives the data with OKAY. This holds for a
+``CMD`` invalidate of one Port-ID too, since the stores are searched for its
+fragments after the write has been answered. At other clocks, where more
+than four such writes can arrive within one search pass of 67 ``clk_root``
+cycles, a write can wait for a free slot of the search. While the datapath
 is in reset (``STATUS`` bit 0), such an access gets the two-cycle ERROR response
 instead, and one that is waiting when ``rst_n`` asserts ends with it too.
 Because ``STATUS`` bit 0 follows ``rst_n`` through a synchronizer, such an

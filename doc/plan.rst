@@ -300,22 +300,34 @@ After a long ``eg_ready`` stall such heads go out at once.
 The last rule keeps a lone in-order fragment from waiting for the skew
 (finding R7). Of two releasable heads the one of the older superframe goes
 first, otherwise the channels alternate. Descriptors carry only the low six
-bits of S, so the aligner keeps the four bits above them for every store
-entry: bit 6 in the bit that holds the channel number elsewhere (each store
-holds one channel, and the aligner puts the number back), and bits 7 to 9 in
-registers beside the store, written with the descriptor and fetched with it
-into the head queue. The heads are ordered by their 10-bit
-counts (the difference read as signed), which is exact while they lie within
-511 superframes of each other, however long they have been held. A head of
-the last class is older than one of the first two whatever the distance,
-because the two channels' counts lie within 31, so such a pair is ordered by
-the classes. For example, with channel 0 leading by 30 superframes and
-``eg_ready`` low for 126, channel 0's head of superframe 51 leaves before
-channel 1's heads of superframes 56 to 81, although all of them are in the
-last class. Two heads more than 511 superframes apart are ordered wrongly
-once the younger one has waited two turns, which takes a channel without a
-fragment for 512 superframes while a head of the other waits through a
-stall. A descriptor is released only when the window has a free entry
+bits of S, so the aligner keeps bit 6 in the bit that holds the channel
+number elsewhere (each store holds one channel, and the aligner puts the
+number back) and bit 7 in a register beside each store entry, written with
+the descriptor and fetched with it into the head queue.
+
+The counts alone cannot order two heads that have waited far apart, since
+any count of fixed width wraps. So every descriptor write also marks the
+last descriptor of the other store that is in class 2 or 3. That descriptor
+and every one ahead of it are older than the new one, because a class-2
+descriptor lies at least 33 superframes behind its channel's count and the
+counts lie within 31. A head goes before the other channel's head while the
+mark made by the other head's write is still held in its own store. Writes
+that find the same descriptor share one mark, and a write that finds no old
+descriptor counts as a mark already passed. Each channel counts the marks of
+its held descriptors that the other store has already given up, and the
+marks left by descriptors already released, so the test is that the other
+channel's count of given-up marks is zero. When neither head is marked, the
+older was still in class 0 or 1 at the younger one's write, so the two lie
+within 95 superframes and their 8-bit counts, read as signed, order them.
+A quiet channel's count stands still, so once the other channel has passed
+it, every descriptor of the quiet channel counts as old. For example, with
+channel 0 holding a head of superframe 7 through a stall and channel 1
+sending no fragment for 547 superframes, channel 1's next descriptor finds
+channel 0's head in class 3 and marks it, and the head leaves first when
+the stall ends, whatever the counts read. Marks and their counts take 2 bits
+for each store entry and about 40 registers.
+
+A descriptor is released only when the window has a free entry
 counting the ones in the insertion stages.
 
 Sequence merge engine
@@ -408,20 +420,23 @@ whose Port-ID is invalidated meanwhile ends without a table write, a skip or
 an event.
 
 An invalidate of one Port-ID must find that Port-ID's entries in a store
-that has one read port. The aligner therefore reads every entry written up
-to the command's cycle and not yet fetched. The fetches go on from the front
-as usual and are compared on their way into the queue, while a search reads
-from the back in the cycles that the fetches leave free and sets the late
-bits of the entries that match. A fetch of the row whose search result
-arrives in the same cycle takes the mark with it. The two meet after at
-most 64 reads, and only
-then does the register block answer the ``CMD`` write, so a command never
-finds a search still running. The search adds at most 66 ``clk_root``
-cycles (53 ns at the nominal clocks) to the write, the figure that the
-interface gives under Access timing. Each mark is made by
-a command that comes after the entry's write, so a fragment accepted after
-its own Port-ID's latest invalidate is judged as usual however often and in
-whatever order software writes ``CMD``.
+that has one read port. The command takes one of eight slots, which holds
+its Port-ID and, for each store, the number of entries written up to the
+command's cycle and not yet fetched. The stores are searched in passes. A
+pass takes every slot waiting at its start and reads every entry not yet
+fetched, the fetches going on from the front as usual and the search
+reading from the back in the cycles that the fetches leave free. An entry
+read by the search, or fetched, is marked late when a slot has its Port-ID
+and counts it among the entries written before its command. A fetch of the
+row whose search result arrives in the same cycle takes the mark with it.
+The two meet after at most 64 reads, and the pass then frees its slots. The
+register block answers the ``CMD`` write at once, and holds it only while
+all eight slots are taken. A pass takes at most 67 ``clk_root`` cycles, in
+which at most four ``CMD`` writes arrive at the nominal clocks, so a slot is
+always free there. Each mark is made for a command that comes after the
+entry's write, so a fragment accepted after its own Port-ID's latest
+invalidate is judged as usual however often and in whatever order software
+writes ``CMD``.
 
 Commit queue and reader
 -----------------------
@@ -1106,8 +1121,10 @@ alone, the fixes of six faults of the earlier releases
 (``eco/release_3_1_fixes.patch``, described in the sections above), for
 which the functional SDC bounds ``hresetn`` into its new synchronizer, and
 the mends of the invalidate and of the aligner's head choice
-(``eco/release_3_1_order.patch``, Invalidate and Deskew aligner). Its
-settings are ``flow/1250_lp.tcl``, read over release 3.0's, and it builds
+(``eco/release_3_1_order.patch``), the store search
+(``eco/release_3_1_search.patch``) and the aligner's marks with the
+invalidate slots (``eco/release_3_1_mends.patch``), all described under
+Invalidate and Deskew aligner. Its settings are ``flow/1250_lp.tcl``, read over release 3.0's, and it builds
 in ``build/vicosa_cbr_1250_lp``.
 
 Its floorplan is release 3.0's with two soft strips for the fixed
@@ -1516,7 +1533,33 @@ with the store search bring it to 77,086 cells (19,380.6 um2, 356.1 um2
 more than with the fixes alone), mostly the late and upper superframe bits
 of the 128 store entries with their write and read multiplexers, and
 layout X8 routed at 69.4% (``runs/1250lp-5.rst``), under the 70%
-ceiling.
+ceiling. The aligner's marks and the eight invalidate slots add 214.1 um2
+to synthesis (19,594.7 um2, 78,605 cells), with the 256 registers of
+superframe bits 8 and 9 gone. On the layout flow of X8 that netlist routed
+at 70.1%, with 14,911 hold buffers (``BUFx2`` and ``BUFx4``, 1,173 um2)
+in it. The kit's hold cells (``HB1xp67`` to ``HB4xp67``), which
+``dont_use`` bars with the smallest drive strengths, give a ``BUFx2``'s
+delay or more on 80% of its area, and the functional hold repairs now use
+them: layout Y7 has 12,486 hold cells and buffers (834 um2) and routes at
+69.0% (``runs/1250lp-6.rst``). The shift repairs keep plain buffers, since
+their delay on a path that functional mode shares is not held against
+functional setup.
+
+The scan chains of release 3.1 walk the core column by column between the
+bank SRAMs' centres rather than in stripes across it (``doc/flow.rst``
+describes both). In stripes they crossed each bank SRAM once in each
+stripe for each clock tree, and 129 of the 324 nets that spanned bank 2's
+high SRAM on the first layout of the mended RTL were scan links; that
+layout stopped one track over at the SRAM's pin edge in its routed hold
+round.
+
+The shift rounds' buffers on ``div_sync``'s path, which both modes time,
+are held against shift setup alone, and on three layouts of the mended RTL
+they took the path 9.3 to 43.0 ps below functional setup while shift hold
+kept 37.6 ps at FF. The skew repair on the routed database therefore also
+resizes, once a path misses functional setup, the cells of the paths under
+10 ps, with no buffer added or removed; on layout Y7 it turned an
+``HB2xp67`` and a ``BUFx4`` on that path into ``BUFx2`` cells.
 
 Hold
 ~~~~
