@@ -129,9 +129,73 @@ if {$routed_setup_sizing} {
   puts $summary "$resized cells resized for setup"
 }
 
+# slew on the routes
+# Each cell whose output is over its slew limit on the extracted wires steps
+# up, a hold cell to a BUFx2 and a buffer to the next drive, until no pin is
+# over; the resized cells move in legalisation like the delay cells. No
+# slew repair runs after the hold rounds, and the functional ones may add
+# the kit's HB cells, which are weak drivers: sign-off's electrical check of
+# layout Y7 found three HB1xp67 in a chain at 366 to 404 ps at SS, over the
+# 320 ps limit.
+set slew_steps {
+  HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+  HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+  HB3xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+  BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
+}
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set stepped 0
+for {set round 0} {$round < 4} {incr round} {
+  set pins [slew_violators]
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    if {![regexp {^(.*)/[^/]+$} $pin -> name]} {
+      error "clock eco: no instance in the pin name $pin"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clock eco: slew over its limit at $pin, which is no instance's pin"
+    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $slew_steps $master]} {
+      error "clock eco: slew over its limit at $pin, a $master, which has no larger step"
+    }
+    set next [dict get $slew_steps $master]
+    if {![replace_cell $name $next]} {
+      error "clock eco: $name could not become a $next"
+    }
+    puts $summary "  $pin over its slew limit: $master -> $next"
+    dict set moving $name 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+    incr stepped
+  }
+}
+if {[llength [slew_violators]]} {
+  error "clock eco: pins still over their slew limit: [slew_violators]"
+}
+puts $summary "$stepped cells stepped up for slew"
+
 # The new cells move in legalisation alone, and the touched nets are routed
 # again.
-if {$count || $resized} {
+if {$count || $resized || $stepped} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
