@@ -60,6 +60,17 @@ set scan_column_masters {fakeram_256x64}
 # functional setup.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# port budgets
+# On layout Y7 the hold repairs chose each budget's reference register before
+# the wires were known, and the shift repair took one far ahead of the mean
+# at FF. They padded every ingress input for hold, the superframe count bits
+# 6 and 7 with five buffers (232 ps at SS), and those four inputs came out
+# 11 to 52 ps of functional setup below release 3.0's worst ingress input.
+# On Y7's tree before repair, chosen on the wires, the shift repair's FF
+# miss at ch1_data[98] read -26.4 ps in place of -56.7 ps, within 1 ps of a
+# session with FF alone.
+set budgets_on_wires 1
+
 # ECO taps
 # Each writer's captures hang on root_phase[0], which synthesis shares
 # between both writers, the gearbox and the clock block. The fix of review

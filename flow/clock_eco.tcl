@@ -4,7 +4,7 @@ source flow/corners.tcl
 source flow/hold_checks.tcl
 set start $::env(ECO_START)
 set stage 5_2_route
-open_stage $start 1
+open_stage $start 1 $results_dir/$start.spef
 keep_clock_cells
 leave_scan_ports_to_shift
 set_routing_layers -signal $signal_layers -clock M4-$top_signal_layer

@@ -26,8 +26,10 @@ rename read_liberty {}
 rename read_liberty_corner read_liberty
 
 # database, constraints and wire values of a stage; built is 1 behind the
-# clock tree
-proc open_stage {name {built 0}} {
+# clock tree. With budgets_on_wires set, wires names what the stage times:
+# placement, for the placement estimate, or a SPEF file, read for each
+# corner; the stage's script still estimates or reads its own wires after.
+proc open_stage {name {built 0} {wires {}}} {
   read_db $::results_dir/$name.odb
 
   # The fast RVT views give XOR2 and XNOR2 other arc groups than the slow
@@ -35,6 +37,9 @@ proc open_stage {name {built 0}} {
   # We build it here, ahead of the strict constraint read, so that those
   # warnings land in the log and not in its check.
   report_worst_slack -max -digits 1
+  if {$built && $::budgets_on_wires} {
+    read_wires_for_budgets $wires
+  }
   if {$built} {
     read_constraints_after_tree
   } else {
@@ -52,6 +57,26 @@ proc open_stage {name {built 0}} {
   # Clock nets are estimated on M5, which carries the trunks, at 19 ohm/um
   # against the 51 that setRC.tcl gives every layer.
   set_wire_rc -clock -layer M5
+}
+
+# Wires ahead of the constraints, so that each port budget's reference
+# register is chosen on wired latencies, as the stage then times them.
+# Chosen on cell delays alone, it can stand far from the mean once the wires
+# are in: on layout Y7's tree, in the shift repair with SS and FF loaded, it
+# was an egress register 62 ps ahead of the ingress capture registers at FF,
+# where the register chosen on the placement estimate stood 33 ps ahead.
+proc read_wires_for_budgets {wires} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  if {$wires eq "placement"} {
+    estimate_parasitics -placement
+  } elseif {$wires ne "" && [file exists $wires]} {
+    foreach corner $::corners {
+      read_spef -corner $corner $wires
+    }
+  } else {
+    error "budgets on wires: no wires for the constraints ($wires)"
+  }
 }
 
 # Constraints again once the tree is built, so that the port budgets take a

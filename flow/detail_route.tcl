@@ -1,7 +1,7 @@
 # Vicosa-CBR detailed route, antenna check and timing on extracted wires
 
 source flow/corners.tcl
-open_stage 5_1_grt 1
+open_stage 5_1_grt 1 placement
 keep_clock_cells
 leave_scan_ports_to_shift
 set_routing_layers -signal $signal_layers -clock M4-$top_signal_layer

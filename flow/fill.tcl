@@ -1,7 +1,7 @@
 # Vicosa-CBR filler cells after routing
 
 source flow/corners.tcl
-open_stage 5_2_route 1
+open_stage 5_2_route 1 $results_dir/5_2_route.spef
 
 # Partial blockages only steer placement, and the filler placement leaves
 # their sites empty. Every site must be filled so that each n-well reaches

@@ -1,7 +1,7 @@
 # Vicosa-CBR global route and repair on its wires
 
 source flow/corners.tcl
-open_stage 4_3_repair_shift 1
+open_stage 4_3_repair_shift 1 placement
 keep_clock_cells
 leave_scan_ports_to_shift
 

@@ -1,7 +1,7 @@
 # Vicosa-CBR setup and hold repair behind the clock trees, functional mode, SS and FF
 
 source flow/corners.tcl
-open_stage 4_1_cts 1
+open_stage 4_1_cts 1 placement
 keep_clock_cells
 leave_scan_ports_to_shift
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Vicosa-CBR hold repair of the scan chains, shift mode, SS and FF
 
 source flow/corners.tcl
-open_stage 4_2_repair 1
+open_stage 4_2_repair 1 placement
 keep_clock_cells
 estimate_parasitics -placement
 

@@ -4,7 +4,7 @@ source flow/corners.tcl
 source flow/hold_checks.tcl
 set start $::env(HOLD_START)
 set stage $::env(HOLD_STAGE)
-open_stage $start 1
+open_stage $start 1 $results_dir/$start.spef
 keep_clock_cells
 if {$mode eq "func"} {
   leave_scan_ports_to_shift

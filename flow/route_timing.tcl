@@ -3,6 +3,9 @@
 source flow/corners.tcl
 read_db $results_dir/5_2_route.odb
 report_worst_slack -max -digits 1
+if {$budgets_on_wires} {
+  read_wires_for_budgets $results_dir/5_2_route.spef
+}
 read_constraints_after_tree
 foreach corner {ss ff} {
   read_spef -corner $corner $results_dir/5_2_route.spef

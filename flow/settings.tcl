@@ -140,6 +140,14 @@ set routed_setup_margin 0.0
 # (flow/corners.tcl, repair_hold).
 set hold_cells {}
 
+# The port budgets are referred to the register nearest the clock's mean
+# arrival, which the constraints choose when they are read. With
+# budgets_on_wires set, a stage behind the clock tree reads its wires first,
+# the placement estimate or the stage's extracted SPEF, so that the register
+# is chosen on the latencies that the stage then times (flow/corners.tcl,
+# open_stage).
+set budgets_on_wires 0
+
 # clock trees
 # Release 1.0 leaves a scan input that meets one flop without a port
 # buffer; repair in its later stages buffered such ports.

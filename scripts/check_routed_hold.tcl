@@ -3,7 +3,7 @@
 source flow/corners.tcl
 source flow/hold_checks.tcl
 set stage $::env(CHECK_STAGE)
-open_stage $stage 1
+open_stage $stage 1 $results_dir/$stage.spef
 keep_clock_cells
 if {$mode eq "func"} {
   leave_scan_ports_to_shift
