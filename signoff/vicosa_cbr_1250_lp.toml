@@ -47,14 +47,3 @@ workload = "test=workload,seed=1"
 [[retimed]]
 registers = ["u_aligner.queue_late*", "u_merge.i1_stale"]
 reason = "synthesis restructures the late marks of the prefetched heads and I1's mark; make lp_equiv proves the netlist equal to the RTL"
-
-# The aligner's arrays of two unpacked dimensions, the prefetched heads,
-# the invalidate slots' counts and the class counts of each store's search,
-# reach the one-to-one comparison under other names than synthesis gives
-# them (u_aligner.queue[0][191] in the RTL as read, u_aligner.queue[0][2][63]
-# in the netlist), so they find no partner, nor do the two bits of channel
-# 0's head count. make lp_equiv proves the placed netlist equal to the RTL
-# with the registers free, and the gate-level bench passes.
-[[retimed]]
-registers = ["u_aligner.queue[*", "u_aligner.queue_count[0]*", "u_aligner.slot_left*", "u_aligner.g_channel*class_count*"]
-reason = "the RTL as read names the bits of these arrays by row, synthesis by element and bit, so they pair with no register of the netlist; make lp_equiv proves the netlist equal to the RTL"
