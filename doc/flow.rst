@@ -347,7 +347,11 @@ trees, hold again in shift, and both once more on the global routes. The
 functional hold repairs may also add the cells that ``hold_cells`` names
 although ``dont_use`` bars them (release 3.1: the kit's ``HB`` hold
 cells); the shift repairs add plain buffers only, because their delay on
-a path that functional mode shares is not held against functional setup. Both
+a path that functional mode shares is not held against functional setup.
+The constraints choose each port budget's reference register when they are
+read; with ``budgets_on_wires`` (release 3.1) each stage behind the trees
+reads the placement estimate or its start's extracted routes first, so
+that the register is chosen on the latencies the stage times. Both
 modes hold ``scan_en`` by case analysis, which leaves the timer no slew on
 its tree, so slew and capacitance repair lifts that case while it runs and
 keeps 15% of slew margin. Clock nets route on M4 to M7 and signals on M2 to

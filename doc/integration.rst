@@ -469,8 +469,8 @@ cycles at the nominal clocks, as in release 3.0, and the stores are searched
 after it is answered (Access timing). The aligner now keeps bits 6 and 7 of
 ``ch0_sfc`` and ``ch1_sfc``, which release 3.0 left unconnected, so those
 four inputs are timed in ``func`` within the ingress budget like the six
-below them, though below the worst ingress input of release 3.0 (port
-slacks below). ``make signoff_lp`` builds it into
+below them, above the worst ingress input of release 3.0 (port slacks
+below). ``make signoff_lp`` builds it into
 ``build/vicosa_cbr_1250_lp``,
 whose ``views`` folder holds the same files under the same names. ``make
 lp_drop_in`` compares its abstract and pin table with release 3.0's, byte
@@ -489,21 +489,21 @@ replaces the other views.
        constraints, with release 3.1's reference registers for the port
        budgets
    * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
-     - changed: a new layout of the patched RTL (layout X8), with 102,716
+     - changed: a new layout of the patched RTL (layout Y8), with 102,219
        logic cells in the final check and 154 spare cells
    * - the six Liberty views
      - changed arcs, same pins and functions; the views carry no power
        figures, so the chip's power estimate takes the figure below
    * - the clock reports
-     - changed figures, same targets met (``clk_root`` 268.9 to 342.9 ps at
-       SS, skew 74.0 ps)
+     - changed figures, same targets met (``clk_root`` 254.6 to 322.7 ps at
+       SS, skew 68.1 ps)
 
 The neighbours' budgets do not change. Mean register arrivals from the
 bare ``clk_root`` pin, measured on layout V24 before the mends (``make
 lp_chip_views``, release 3.0 in parentheses), are later, since the gated
-registers hang a gate below the tree's branches. Layout X8's trees are
-about 7 ps later at SS (clock report mean 315.9 ps against 309.0 ps); its
-arrivals were not tabulated.
+registers hang a gate below the tree's branches. On layout Y8 the
+clock report after routing gives ``clk_root`` a mean of 299.3 ps at SS;
+its arrivals were not tabulated.
 
 .. list-table::
    :header-rows: 1
@@ -543,85 +543,87 @@ lp_chip_views``, against release 3.0's, worst over each group (the
      - hold (ps), 3.0 and 3.1
    * - func SS
      - AHB inputs
-     - 1,015.8 and 886.0
-     - 45.6 and 50.1
+     - 1,015.8 and 1,009.5
+     - 45.6 and 47.4
    * - func SS
      - AHB outputs
-     - 1,427.5 and 1,685.5
-     - 267.1 and 86.2
+     - 1,427.5 and 1,632.0
+     - 267.1 and 141.6
    * - func SS
      - ingress
-     - 609.7 and 540.0
-     - -10.2 and 62.5
+     - 609.7 and 606.2
+     - -10.2 and 14.7
+   * - func SS
+     - ``ch0_sfc[7:6]``, ``ch1_sfc[7:6]``
+     - not timed and 671.7
+     - not timed and 32.3
    * - func SS
      - egress
-     - 1,206.0 and 1,274.3
-     - 127.6 and 70.6
+     - 1,206.0 and 1,240.1
+     - 127.6 and 139.2
    * - func SS
      - ``eg_ready``
-     - 1,064.3 and 1,010.1
-     - 98.1 and 43.0
+     - 1,064.3 and 1,042.3
+     - 98.1 and 43.4
    * - func SS
      - ``div_sync``
-     - 155.4 and 43.4
-     - 44.8 and 114.7
+     - 155.4 and 102.8
+     - 44.8 and 64.3
    * - func FF
      - ingress
-     - 729.9 and 693.9
-     - -10.7 and 24.1
+     - 729.9 and 720.5
+     - -10.7 and 2.1
    * - shift SS
      - AHB inputs
-     - 5,711.3 and 5,690.7
-     - 155.6 and 64.8
+     - 5,711.3 and 5,815.7
+     - 155.6 and 22.6
    * - shift SS
      - scan inputs
-     - 6,401.6 and 6,343.5
-     - 22.7 and 44.8
+     - 6,401.6 and 6,321.3
+     - 22.7 and 1.8
    * - shift FF
      - scan inputs
-     - 6,542.9 and 6,513.1
-     - 4.6 and 27.2
+     - 6,542.9 and 6,500.5
+     - 4.6 and 9.6
    * - shift FF
      - AHB outputs
-     - 6,548.6 and 6,598.4
-     - 46.5 and -0.3
+     - 6,548.6 and 6,576.8
+     - 46.5 and 23.6
    * - shift FF
      - egress
-     - 6,571.7 and 6,610.3
-     - 21.9 and -27.6
+     - 6,571.7 and 6,596.2
+     - 21.9 and 3.8
 
-``div_sync`` keeps 43.4 ps of setup at SS, 112.0 ps less than in release
+``div_sync`` keeps 102.8 ps of setup at SS, 52.6 ps less than in release
 3.0, within the same budget: the shift rounds' hold buffers on its path,
 which both modes time, are held against functional setup only by the last
-routed stage (``doc/plan.rst``, Area). The hold repairs now also pad the
-ingress inputs inside the block (+62.5 ps at SS and +24.1 ps at FF without
-a driver, release 3.0: -10.2 and -10.7 ps), which takes their setup from
-609.7 to 540.0 ps at SS. In ``shift`` at FF the egress outputs' hold reads
--27.6 ps and the AHB outputs' -0.3 ps without a driver (release 3.0: +21.9
-and +46.5 ps), so the neighbour's capture in shift must cover them, as for
-the ingress before (Port budgets). The comparison with release 3.0's
-figures (``eco/port_timing.py``) asks the four ``chC_sfc`` inputs timed
-for the first time, bits 6 and 7, to be no worse than release 3.0's worst
-of their group, and they miss it by 11.1 to 52.0 ps of setup over the six
-runs (571.6 to 588.6 ps in ``func`` at SS against 609.7 ps), while the
-release's own ingress inputs reach down to 540.0 ps, so ``make lp_checks``
-stops there.
+routed stage (``doc/plan.rst``, Area). The ingress inputs keep 606.2 ps of
+setup at SS and +14.7 ps of hold without a driver (release 3.0: 609.7 and
+-10.2 ps). The four ``chC_sfc`` inputs timed for the first time, bits 6 and
+7, have 671.7 to 680.5 ps of setup in ``func`` at SS, above release 3.0's
+worst ingress input, which the comparison with release 3.0's figures
+(``eco/port_timing.py``) asks of a newly timed input in all six runs. The
+hold repairs take each budget's reference register on the wires that they
+time (``doc/plan.rst``, Hold). Without a driver, every group keeps positive
+hold in both modes at every corner; the scan inputs' in ``shift`` is the
+least, +1.1 ps at TT and +1.8 ps at SS (release 3.0: +16.2 and +22.7 ps).
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-Release 3.1 draws 86.2 mW on the workload at 1,250 MHz (sign-off's
-estimate, with the specification's macro figures), against 128.4 mW for
-release 3.0. Of the 42.2 mW saved, 27.2 mW come from gating the SRAM
+Release 3.1 draws 86.8 mW on the workload at 1,250 MHz (sign-off's
+estimate in the release run of layout Y8, with the specification's macro
+figures), against 128.4 mW for
+release 3.0. Of the 41.6 mW saved, 27.2 mW come from gating the SRAM
 clocks and rest on the abstracts' energy per clock edge, an estimate;
-without them the block would draw 113.4 mW, over its 110.0 mW. The Liberty
+without them the block would draw 114.0 mW, over its 110.0 mW. The Liberty
 views carry no power figures, so the chip's budget takes these.
 
-The block's own static drop, fed over its M9 straps, is 1.066% (7.46 mV)
-on the worst rail at 86.2 mW, held to 2.0%. The chip's drop down to the
+The block's own static drop, fed over its M9 straps, is 1.065% (7.46 mV)
+on the worst rail at 86.8 mW, held to 2.0%. The chip's drop down to the
 straps was planned at 0.9% for 118.7 mW per block and scales with the
-current to 0.9% x 86.2 / 118.7 = 0.65%, so the two add up to 1.72%, within
-the 3% of each rail. Should the SRAM estimate fail entirely (113.4 mW), the
+current to 0.9% x 86.8 / 118.7 = 0.66%, so the two add up to 1.72%, within
+the 3% of each rail. Should the SRAM estimate fail entirely (114.0 mW), the
 chip's share would be 0.86%, and the block's own drop, if it grew in
 proportion, about 1.40%, 2.26% together; that case is not analysed.
 
@@ -684,7 +686,7 @@ cluster, and moves the input of that writer's ECO tap
    :alt: the core with the 14 spare clusters in red, the writers' capture
          registers in green and the ECO taps in blue
 
-The picture (``make lp_pictures``, from the filled DEF of layout X8) shows
+The picture (``make lp_pictures``, from the filled DEF of layout Y8) shows
 the twelve grid clusters, the two clusters at the writers' capture
 registers (green) and the two ECO taps with writer 1's inverter (blue).
 

@@ -1540,8 +1540,8 @@ at 70.1%, with 14,911 hold buffers (``BUFx2`` and ``BUFx4``, 1,173 um2)
 in it. The kit's hold cells (``HB1xp67`` to ``HB4xp67``), which
 ``dont_use`` bars with the smallest drive strengths, give a ``BUFx2``'s
 delay or more on 80% of its area, and the functional hold repairs now use
-them: layout Y7 has 12,486 hold cells and buffers (834 um2) and routes at
-69.0% (``runs/1250lp-6.rst``). The shift repairs keep plain buffers, since
+them: layout Y8 has 13,579 hold cells and buffers (911.5 um2) and routes
+at 69.2% (``runs/1250lp-7.rst``). The shift repairs keep plain buffers, since
 their delay on a path that functional mode shares is not held against
 functional setup.
 
@@ -1558,8 +1558,12 @@ are held against shift setup alone, and on three layouts of the mended RTL
 they took the path 9.3 to 43.0 ps below functional setup while shift hold
 kept 37.6 ps at FF. The skew repair on the routed database therefore also
 resizes, once a path misses functional setup, the cells of the paths under
-10 ps, with no buffer added or removed; on layout Y7 it turned an
-``HB2xp67`` and a ``BUFx4`` on that path into ``BUFx2`` cells.
+10 ps, with no buffer added or removed (on layout Y8 none missed, and
+``div_sync`` keeps 102.8 ps without a driver). The HB cells are weak
+drivers, and no slew repair runs after the hold rounds, so the same stage
+then steps up every cell whose output is over its slew limit on the
+extracted wires, a hold cell to a ``BUFx2`` and a buffer to the next drive:
+on Y8, four ``HB1xp67``.
 
 Hold
 ~~~~
@@ -1575,6 +1579,17 @@ that in shift ``hclk``'s registers are clocked with ``clk_root``'s (F2):
 BUFx2 cells between ``scan_clk`` and the ``hclk`` mux's scan input until
 the ``hclk`` tree's registers come within 10 ps of ``clk_root``'s by the
 depths of the two trees at SS (nine cells on the trial).
+
+The port budgets refer each input and output to the register nearest its
+clock's mean arrival, which the constraints choose when they are read.
+The stages behind the tree read their wires first, the placement estimate
+or the extracted routes, so that the register is chosen on the latencies
+they then time (``budgets_on_wires``, release 3.1 alone). Chosen on cell
+delays alone, it stood up to 35 ps off on layout Y7, and the shift repair
+padded every ingress input for that; bits 6 and 7 of both superframe
+counts fell 11.1 to 52.0 ps of setup below release 3.0's worst ingress
+input (``runs/1250lp-7.rst``). On layout Y8 they keep 671.7 to 680.5 ps
+against 609.7 ps.
 
 Skew repair
 ~~~~~~~~~~~

@@ -264,6 +264,16 @@ the path to +3.0 ps; Y7 aims for 10 ps and turned an ``HB2xp67`` and a
 Layout Y7
 ---------
 
+The first release run of Y7 (``signoff run ... --release`` at
+``ef18d3f``) failed sign-off's electrical check: three ``HB1xp67`` in a
+chain, added by the routed functional hold round, had 366 to 404 ps of
+slew at SS in both modes, against 320 ps. We stopped that run and
+``3565690`` lets the skew repair step up every cell over its slew limit on
+the extracted wires; on Y7 it turned the three into ``BUFx2`` cells, with
+the stage's slacks unchanged (+11.8 ps setup at SS, +14.2 ps hold at FF)
+and ``make THREADS=8 lp_build`` passing again. The figures below are from
+that build.
+
 ``make THREADS=8 lp_build``: route timing +11.8 ps at SS (``other
 clk_root``, ``u_aligner/g_channel[1].stale[6]``), hold +14.2 ps at FF,
 merge pick loop +59.2 ps, clock-gate enables +43.9 ps at SS and +57.5 ps

@@ -523,3 +523,130 @@ are not measured yet.
      - 78,605 cells, 19,594.7 um2 synthesized; sign-off mutants of the
        patched RTL 83.3% (CI of ``e6b8a30``), so the patch is not applied
      - ``1250lp-6.rst``
+   * - release 3.1, layouts Y1 to Y6 of the mended RTL (scan columns,
+       ``HB`` hold cells)
+     - ``4871b80``'s sources with the flow changes of ``4daef60``
+     - Y1 stopped in the routed hold round; Y2 70.1% routed; Y3 clock
+       report failed; Y4 to Y6 route timing failed on ``div_sync``
+     - -43.0, -25.3, -9.3 (Y4 to Y6, route timing)
+     - not recorded
+     - not recorded
+     - Y1: 7 tracks on 6 at two edges; Y2 to Y6: 0
+     - not run
+     - Y2: 24,123 um2 after the hold rounds; ``clk_root`` skew 88.3 ps
+       on Y3
+     - ``1250lp-6.rst``
+   * - release 3.1, layout Y7
+     - ``4871b80``
+     - ``lp_build`` passed; ``lp_equiv`` EQUIVALENT
+     - +11.8 (route timing)
+     - 0
+     - +14.2 at FF (route timing)
+     - 0
+     - 0
+     - 101,352 logic cells, 69.0% routed, SLVT 7.0%
+     - ``1250lp-6.rst``
+   * - release 3.1, layout Y7, sign-off of nine checks with ``--record``
+     - ``4871b80``
+     - nine checks pass; release 3.1's row of ``signoff.csv`` renewed
+       (``c389e58``)
+     - +17.2 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 0
+     - not run
+     - 86.8 mW, 78,594 cells synthesized (sign-off's count)
+     - ``1250lp-6.rst``
+   * - release 3.1, layout Y7, release run
+     - ``ef18d3f``
+     - sign-off ``electrical`` failed (slew of three ``HB1xp67``, 366 to
+       404 ps against 320 ps); run stopped
+     - passed (``slack``)
+     - 0
+     - passed (``slack``)
+     - 0
+     - not run
+     - 13 checks passed before the stop
+     - ``1250lp-7.rst``
+   * - release 3.1, layout Y7 with the slew step
+     - ``3565690``
+     - ``lp_build`` passed; ``lp_checks`` stopped in the port timing
+       comparison (``ch0_sfc[7:6]``, ``ch1_sfc[7:6]`` 11.1 to 52.0 ps
+       below release 3.0's worst ingress setup)
+     - +11.8 (route timing)
+     - 0
+     - +14.2 at FF (route timing)
+     - 0
+     - 0
+     - 69.0% routed
+     - ``1250lp-6.rst``, ``1250lp-7.rst``
+   * - the five releases from a clean clone, ``make -k THREADS=8 signoff
+       SIGNOFF_FLAGS=--release``
+     - ``3565690``
+     - eight sums match; release 1.0 SIGNOFF PASS (29 checks); release
+       3.1 stopped in ``lp_checks``; release 1.1's sign-off killed for
+       memory, chain ended
+     - as each release's record
+     - 0
+     - as each release's record
+     - 0
+     - 0 (release 1.0)
+     - releases 1.1, 2.0 and 3.0 not signed off in this run
+     - ``1250lp-7.rst``
+   * - release 3.1, layout Y8 (port budgets chosen on the wires)
+     - ``0b2815f``
+     - ``lp_build``, ``lp_checks`` (``chC_sfc[7:6]`` 671.7 to 680.5 ps
+       against 609.7 ps), ``lp_equiv`` and ``lp_check_faults`` (12 of 12)
+       passed
+     - +22.9 (route timing)
+     - 0
+     - +14.4 at FF (route timing)
+     - 0
+     - 0
+     - 102,219 logic cells, 69.2% routed, SLVT 6.8%
+     - ``1250lp-7.rst``
+   * - releases 1.0 to 3.0 rebuilt, ``make THREADS=8 release_sums``
+     - ``0b2815f``
+     - every release's own checks passed; eight sums match
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - byte for byte as their release runs
+     - ``1250lp-7.rst``
+   * - release 3.1, layout Y8, release run
+     - ``0b2815f``
+     - every check passed but ``rtl`` (4 of 6 items) and ``gatesim``,
+       which was running when the kernel killed the run for memory
+     - passed (``slack``)
+     - 0
+     - passed (``slack``)
+     - 0
+     - 0 (``drc``)
+     - 452 of 25,738 registers' next states differ in ``rtl``
+     - ``1250lp-7.rst``
+   * - release 3.1, layout Y8, ``rtl`` alone with the aligner's arrays
+       under ``[[retimed]]``
+     - ``50acc4c``
+     - ``rtl`` failed, 4 of 6 items
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 445 of 25,731 registers' next states differ; the entry taken out
+       at ``6da6140``
+     - ``1250lp-7.rst``
+   * - release 3.1, layout Y8, release run
+     - ``50acc4c``
+     - SIGNOFF FAIL: 28 checks pass, ``rtl`` fails (4 of 6 items);
+       ``tool:`` rows in ``signoff/pending``
+     - +29.4 (sign-off)
+     - 0
+     - +11.6 at FF (sign-off)
+     - 0
+     - 0 (``drc``)
+     - 86.78 mW, IR drop 1.065%, 445 of 25,731 registers differ in
+       ``rtl``
+     - ``1250lp-7.rst``
