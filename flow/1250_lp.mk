@@ -10,7 +10,7 @@ LP_REPORTS := $(LP_BUILD)/reports
 LP_LOGS    := $(LP_BUILD)/logs
 LP_STAMPS  := $(LP_BUILD)/stamps
 LP_PATCH   := eco/release_3_1.patch eco/release_3_1_fixes.patch eco/release_3_1_order.patch \
-  eco/release_3_1_search.patch eco/release_3_1_mends.patch
+  eco/release_3_1_search.patch eco/release_3_1_mends.patch eco/release_3_1_names.patch
 LP_TESTS   := port_base_held invalidate_waiting invalidate_open stall_long max_sdu_small invalidate_ahead \
   invalidate_stored stall_skewed invalidate_search invalidate_repeat stall_held invalidate_full invalidate_random \
   stall_apart invalidate_wait invalidate_slots invalidate_flowing
@@ -31,10 +31,11 @@ $(LP_STAMPS):
 	mkdir -p $@
 
 # patched copy of the RTL and testbench
-# Release 1.1's patch and then this release's five, each applied exactly:
+# Release 1.1's patch and then this release's six, each applied exactly:
 # its clock gates, its fixes of the datapath and of the hresetn crossing, its
-# invalidate and aligner mends, the store search, and the aligner's marks
-# with the invalidate slots, the last four with their tests. The testbench is
+# invalidate and aligner mends, the store search, the aligner's marks with
+# the invalidate slots, the four with their tests, and the aligner's one-bit
+# prefetch arrays declared as packed rows. The testbench is
 # release 1.1's with those tests, and the design description runs it at the
 # grade's clk_root period (ns).
 $(LP_STAMPS)/source: FORCE | $(LP_STAMPS)

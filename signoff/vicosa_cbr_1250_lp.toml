@@ -39,11 +39,3 @@ reason = "the aligner keeps the low 8 bits of a superframe count, since its mark
 [power]
 workload = "test=workload,seed=1"
 
-# The late marks of the aligner's prefetched heads, and I1's mark that takes
-# them, come out of synthesis in a form whose next states the one-to-one
-# register comparison does not match. The equivalence check of the placed
-# netlist (make lp_equiv) proves the design equal to the RTL, and the
-# gate-level bench passes.
-[[retimed]]
-registers = ["u_aligner.queue_late*", "u_merge.i1_stale"]
-reason = "synthesis restructures the late marks of the prefetched heads and I1's mark; make lp_equiv proves the netlist equal to the RTL"
