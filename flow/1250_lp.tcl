@@ -61,14 +61,8 @@ set scan_column_masters {fakeram_256x64}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # port budgets
-# On layout Y7 the hold repairs chose each budget's reference register before
-# the wires were known, and the shift repair took one far ahead of the mean
-# at FF. They padded every ingress input for hold, the superframe count bits
-# 6 and 7 with five buffers (232 ps at SS), and those four inputs came out
-# 11 to 52 ps of functional setup below release 3.0's worst ingress input.
-# On Y7's tree before repair, chosen on the wires, the shift repair's FF
-# miss at ch1_data[98] read -26.4 ps in place of -56.7 ps, within 1 ps of a
-# session with FF alone.
+# The hold repairs choose each budget's reference register on the latencies
+# of the stage's wires (flow/settings.tcl, budgets_on_wires).
 set budgets_on_wires 1
 
 # ECO taps
@@ -82,6 +76,13 @@ set eco_taps {
 }
 
 # clock trees
+# On the netlist with the aligner's one-bit prefetch arrays in packed rows,
+# global placement left the clock root cells 79 um west of the clk_root
+# pin. The tree builder then began the clk_root register tree with a level
+# more, and its insertion at SS after routing came to 376.8 ps, against the
+# 350 ps limit. Moved to the pin's column, the tree has layout Y8's depth.
+set clock_root_at_pin 1
+
 # Every tree runs on scan_clk in shift, and hclk's short tree took the edge
 # about 120 ps ahead of clk_root's (doc/design_review.rst, F2).
 set hclk_scan_balance 1

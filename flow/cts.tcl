@@ -60,6 +60,34 @@ set clk_root_buffer [$block findInst [get_full_name $clk_root_buffer]]
 set divider_net [[$clk_root_buffer findITerm Y] getNet]
 $divider_net setSigType CLOCK
 lappend port_buffer_names [$clk_root_buffer getName]
+
+# clock root cells (flow/settings.tcl, clock_root_at_pin)
+if {$clock_root_at_pin} {
+  lassign [[$block findInst u_clock_reset/u_mux_root/u_cell] getLocation] mux_x mux_y
+  lassign [$clk_root_buffer getLocation] pin_x pin_y
+  set sum_y 0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm ne "NULL"} {
+      set sum_y [expr {$sum_y + [lindex [[$iterm getInst] getLocation] 1]}]
+      incr count
+    }
+  }
+  set to_x $pin_x
+  set to_y [expr {int(($pin_y + $sum_y / $count) / 2)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match u_clock_reset/* $name] || [string match u_clock_reset/u_mux_h/* $name]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $mux_x) + abs($y - $mux_y) > 6 * $dbu} continue
+    $inst setLocation [expr {$x - $mux_x + $to_x}] [expr {$y - $mux_y + $to_y}]
+    incr moved
+  }
+  puts [format "clock root cells: %d moved by %.1f um, %.1f um" $moved \
+    [expr {($to_x - $mux_x) / double($dbu)}] [expr {($to_y - $mux_y) / double($dbu)}]]
+}
 detailed_placement
 
 # Repair would otherwise take the port buffers out again where they cost

@@ -153,6 +153,17 @@ set budgets_on_wires 0
 # buffer; repair in its later stages buffered such ports.
 set scan_input_buffers 0
 
+# With clock_root_at_pin, the tree stage moves the clock root cells before it
+# builds the trees: the cells of u_clock_reset that global placement put
+# within 6 um of clk_root's scan mux (the scan muxes of clk_root and the
+# divided clocks, the divider and the scan clock's delay line) move as one
+# group, the mux to the clk_root pin's column, halfway from the pin to the
+# centre of the register clock pins. Placement puts them between the pins
+# that they meet, clk_root on the south edge and scan_clk and scan_mode on
+# the west, and the tree builder then starts the register tree with a level
+# more where they lie far from the registers.
+set clock_root_at_pin 0
+
 # A clock gate drives two, three or four by the registers on its output,
 # and a gate with more than gate_tree_sinks of them is copied.
 set gate_fanout_x2 12
