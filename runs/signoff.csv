@@ -46,7 +46,7 @@ vicosa_cbr_1250,timed_endpoints,100464
 vicosa_cbr_1250,wire_length_um,697109
 vicosa_cbr_1250_lp,bench_commits_per_cycle,1
 vicosa_cbr_1250_lp,bench_latency_cycles,30
-vicosa_cbr_1250_lp,cell_area_um2,17200.1
+vicosa_cbr_1250_lp,cell_area_um2,17382.1
 vicosa_cbr_1250_lp,core_area_um2,34422.7
 vicosa_cbr_1250_lp,die_area_um2,36089.7
 vicosa_cbr_1250_lp,excepted_endpoints,7691
@@ -56,9 +56,9 @@ vicosa_cbr_1250_lp,max_delays_ns,20.6
 vicosa_cbr_1250_lp,period_ns,0.8
 vicosa_cbr_1250_lp,power_mw,86.8418
 vicosa_cbr_1250_lp,setup_slack_ns,0.017168
-vicosa_cbr_1250_lp,synth_cells,78594
+vicosa_cbr_1250_lp,synth_cells,79223
 vicosa_cbr_1250_lp,timed_endpoints,111350
-vicosa_cbr_1250_lp,wire_length_um,694717
+vicosa_cbr_1250_lp,wire_length_um,713471
 vicosa_cbr_compact,bench_commits_per_cycle,1
 vicosa_cbr_compact,bench_latency_cycles,28
 vicosa_cbr_compact,cell_area_um2,17383.1
