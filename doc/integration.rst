@@ -489,20 +489,20 @@ replaces the other views.
        constraints, with release 3.1's reference registers for the port
        budgets
    * - ``vicosa_cbr.gds``, ``vicosa_cbr.v``, ``vicosa_cbr.spef``
-     - changed: a new layout of the patched RTL (layout Y8), with 102,219
+     - changed: a new layout of the patched RTL (layout Z2), with 103,780
        logic cells in the final check and 154 spare cells
    * - the six Liberty views
      - changed arcs, same pins and functions; the views carry no power
        figures, so the chip's power estimate takes the figure below
    * - the clock reports
-     - changed figures, same targets met (``clk_root`` 254.6 to 322.7 ps at
-       SS, skew 68.1 ps)
+     - changed figures, same targets met (``clk_root`` 259.5 to 335.7 ps at
+       SS, skew 76.2 ps)
 
 The neighbours' budgets do not change. Mean register arrivals from the
 bare ``clk_root`` pin, measured on layout V24 before the mends (``make
 lp_chip_views``, release 3.0 in parentheses), are later, since the gated
-registers hang a gate below the tree's branches. On layout Y8 the
-clock report after routing gives ``clk_root`` a mean of 299.3 ps at SS;
+registers hang a gate below the tree's branches. On layout Z2 the
+clock report after routing gives ``clk_root`` a mean of 306.5 ps at SS;
 its arrivals were not tabulated.
 
 .. list-table::
@@ -543,89 +543,97 @@ lp_chip_views``, against release 3.0's, worst over each group (the
      - hold (ps), 3.0 and 3.1
    * - func SS
      - AHB inputs
-     - 1,015.8 and 1,009.5
-     - 45.6 and 47.4
+     - 1,015.8 and 987.1
+     - 45.6 and 45.1
    * - func SS
      - AHB outputs
-     - 1,427.5 and 1,632.0
-     - 267.1 and 141.6
+     - 1,427.5 and 1,612.7
+     - 267.1 and 159.2
    * - func SS
      - ingress
-     - 609.7 and 606.2
-     - -10.2 and 14.7
+     - 609.7 and 572.7
+     - -10.2 and 20.1
    * - func SS
      - ``ch0_sfc[7:6]``, ``ch1_sfc[7:6]``
-     - not timed and 671.7
-     - not timed and 32.3
+     - not timed and 627.7
+     - not timed and 36.4
    * - func SS
      - egress
-     - 1,206.0 and 1,240.1
-     - 127.6 and 139.2
+     - 1,206.0 and 1,212.9
+     - 127.6 and 154.1
    * - func SS
      - ``eg_ready``
-     - 1,064.3 and 1,042.3
-     - 98.1 and 43.4
+     - 1,064.3 and 1,030.1
+     - 98.1 and 28.1
    * - func SS
      - ``div_sync``
-     - 155.4 and 102.8
-     - 44.8 and 64.3
+     - 155.4 and 135.1
+     - 44.8 and 58.9
    * - func FF
      - ingress
-     - 729.9 and 720.5
-     - -10.7 and 2.1
+     - 729.9 and 717.3
+     - -10.7 and 3.0
    * - shift SS
      - AHB inputs
-     - 5,711.3 and 5,815.7
-     - 155.6 and 22.6
-   * - shift SS
+     - 5,711.3 and 5,780.2
+     - 155.6 and 36.0
+   * - shift TT
+     - ingress
+     - 6,540.2 and 6,545.6
+     - -4.8 and -7.0
+   * - shift TT
      - scan inputs
-     - 6,401.6 and 6,321.3
-     - 22.7 and 1.8
+     - 6,491.4 and 6,487.9
+     - 16.2 and -4.6
+   * - shift TT
+     - ``ch0_sfc[6]``
+     - not timed and 6,603.1
+     - not timed and -0.3
    * - shift FF
      - scan inputs
-     - 6,542.9 and 6,500.5
-     - 4.6 and 9.6
-   * - shift FF
-     - AHB outputs
-     - 6,548.6 and 6,576.8
-     - 46.5 and 23.6
+     - 6,542.9 and 6,522.9
+     - 4.6 and 4.8
    * - shift FF
      - egress
-     - 6,571.7 and 6,596.2
-     - 21.9 and 3.8
+     - 6,571.7 and 6,589.8
+     - 21.9 and 9.8
 
-``div_sync`` keeps 102.8 ps of setup at SS, 52.6 ps less than in release
-3.0, within the same budget: the shift rounds' hold buffers on its path,
-which both modes time, are held against functional setup only by the last
-routed stage (``doc/plan.rst``, Area). The ingress inputs keep 606.2 ps of
-setup at SS and +14.7 ps of hold without a driver (release 3.0: 609.7 and
--10.2 ps). The four ``chC_sfc`` inputs timed for the first time, bits 6 and
-7, have 671.7 to 680.5 ps of setup in ``func`` at SS, above release 3.0's
-worst ingress input, which the comparison with release 3.0's figures
-(``eco/port_timing.py``) asks of a newly timed input in all six runs. The
-hold repairs take each budget's reference register on the wires that they
-time (``doc/plan.rst``, Hold). Without a driver, every group keeps positive
-hold in both modes at every corner; the scan inputs' in ``shift`` is the
-least, +1.1 ps at TT and +1.8 ps at SS (release 3.0: +16.2 and +22.7 ps).
+These are layout Z2's (``make THREADS=8 lp_checks`` at ``e6f5312``,
+``runs/1250lp-8.rst``). ``div_sync`` keeps 135.1 ps of setup at SS,
+20.3 ps less than in release 3.0, within the same budget: the shift
+rounds' hold buffers on its path, which both modes time, are held against
+functional setup only by the last routed stage (``doc/plan.rst``, Area).
+The ingress inputs keep 572.7 ps of setup at SS and +20.1 ps of hold
+without a driver (release 3.0: 609.7 and -10.2 ps). The four ``chC_sfc``
+inputs timed for the first time, bits 6 and 7, have 627.7 to 666.6 ps of
+setup in ``func`` at SS, above release 3.0's worst ingress input, which the
+comparison with release 3.0's figures (``eco/port_timing.py``) asks of a
+newly timed input in all six runs. The hold repairs take each budget's
+reference register on the wires that they time (``doc/plan.rst``, Hold).
+Without a driver, three groups read negative hold in ``shift`` at TT: the
+ingress inputs -7.0 ps (release 3.0: -4.8 ps), the scan inputs -4.6 ps
+(release 3.0: +16.2 ps) and ``ch0_sfc[6]`` -0.3 ps; at SS and FF every
+group keeps positive hold in both modes, as does every other group at
+TT.
 
 Power and supplies
 ~~~~~~~~~~~~~~~~~~
 
-Release 3.1 draws 86.8 mW on the workload at 1,250 MHz (sign-off's
-estimate in the release run of layout Y8, with the specification's macro
-figures), against 128.4 mW for
-release 3.0. Of the 41.6 mW saved, 27.2 mW come from gating the SRAM
-clocks and rest on the abstracts' energy per clock edge, an estimate;
-without them the block would draw 114.0 mW, over its 110.0 mW. The Liberty
-views carry no power figures, so the chip's budget takes these.
+Release 3.1 draws 87.7 mW on the workload at 1,250 MHz (sign-off's
+estimate in the first release run of layout Z2, with the specification's
+macro figures), against 128.4 mW for release 3.0. Of the 40.7 mW saved,
+27.2 mW come from gating the SRAM clocks and rest on the abstracts' energy
+per clock edge, an estimate; without them the block would draw 114.9 mW,
+over its 110.0 mW. The Liberty views carry no power figures, so the chip's
+budget takes these.
 
-The block's own static drop, fed over its M9 straps, is 1.065% (7.46 mV)
-on the worst rail at 86.8 mW, held to 2.0%. The chip's drop down to the
+The block's own static drop, fed over its M9 straps, is 0.998% (6.99 mV)
+on the worst rail at 87.7 mW, held to 2.0%. The chip's drop down to the
 straps was planned at 0.9% for 118.7 mW per block and scales with the
-current to 0.9% x 86.8 / 118.7 = 0.66%, so the two add up to 1.72%, within
-the 3% of each rail. Should the SRAM estimate fail entirely (114.0 mW), the
-chip's share would be 0.86%, and the block's own drop, if it grew in
-proportion, about 1.40%, 2.26% together; that case is not analysed.
+current to 0.9% x 87.7 / 118.7 = 0.66%, so the two add up to 1.66%, within
+the 3% of each rail. Should the SRAM estimate fail entirely (114.9 mW), the
+chip's share would be 0.87%, and the block's own drop, if it grew in
+proportion, about 1.31%, 2.18% together; that case is not analysed.
 
 Test
 ~~~~
@@ -634,8 +642,9 @@ Every gate is the kit's ICG with its test enable on ``scan_en``, so shift
 clocks every flop, and ``make lp_scan_flush`` shifts all 16 chains of the
 routed netlist through the gates. In capture (``scan_en`` low) a gate
 passes the clock only where its enable is high, as in function. The gates
-add these stuck-at faults, counted from the final netlist's 1,915 gates
-(637 in the RTL and 1,278 copies) and not by a fault simulation:
+add these stuck-at faults, counted from layout Z2's final netlist, with
+1,851 gates (605 in the RTL and 1,246 copies), and not by a fault
+simulation:
 
 .. list-table::
    :header-rows: 1
@@ -644,23 +653,23 @@ add these stuck-at faults, counted from the final netlist's 1,915 gates
      - faults
      - seen by
    * - ``SE`` stuck-at-0
-     - 1,915
+     - 1,851
      - shift: the group's flops clock only where their enable happens to be
        high, which a chain flush sees
    * - ``SE`` stuck-at-1
-     - 1,915
+     - 1,851
      - capture only: the group loads in a cycle where its enable is low,
        with new data at D
    * - ``ENA`` stuck-at-1
-     - 1,915
+     - 1,851
      - capture only, as ``SE`` stuck-at-1
    * - ``ENA`` stuck-at-0
-     - 1,915
+     - 1,851
      - capture only: the group holds in a cycle where its enable is high
        and D differs from Q
 
-So 5,745 gate faults cannot be seen by shift and need capture patterns
-that set each enable low and high with changing data, and the 1,278 copies'
+So 5,553 gate faults cannot be seen by shift and need capture patterns
+that set each enable low and high with changing data, and the 1,246 copies'
 enables share their original gate's logic, so their faults can only be
 told apart by the copy's own registers. The latches inside the gates are
 transparent while the clock is low and are set by the first low phase in
@@ -686,7 +695,7 @@ cluster, and moves the input of that writer's ECO tap
    :alt: the core with the 14 spare clusters in red, the writers' capture
          registers in green and the ECO taps in blue
 
-The picture (``make lp_pictures``, from the filled DEF of layout Y8) shows
+The picture (``make lp_pictures``, from the filled DEF of layout Z2) shows
 the twelve grid clusters, the two clusters at the writers' capture
 registers (green) and the two ECO taps with writer 1's inverter (blue).
 

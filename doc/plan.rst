@@ -1434,6 +1434,19 @@ shared by the gates of a branch slowed with each gate that joined it and
 the rounds diverged, so each gate has its own. The runs of these choices
 are in ``runs/1250lp-2.rst``.
 
+Before the trees are built, the clock root cells (the scan muxes of
+``clk_root`` and the divided clocks, the divider and the scan clock's
+delay line) move as one group to the ``clk_root`` pin's column, halfway
+from the pin to the centre of the register clock pins
+(``clock_root_at_pin``, release 3.1 alone). Global placement puts them
+between the pins that they meet, ``clk_root`` on the south edge and
+``scan_clk`` and ``scan_mode`` on the west. On the first layout with the
+aligner's prefetch arrays in packed rows they lay 79 um west of the pin,
+the builder began the ``clk_root`` register tree with a trunk buffer, one
+level more than before, and the tree's insertion at SS after routing came
+to 376.8 ps against the 350 ps limit; moved, the tree has five levels and
+layout Z2 reaches 335.7 ps (``runs/1250lp-8.rst``).
+
 ``scripts/clock_report.tcl`` walks a tree through a gate from its clock
 input to its gated output, counts only register and macro clock pins as
 sinks, and gives each gate's lead at SS and FF. Crossings into and out of
@@ -1540,8 +1553,10 @@ at 70.1%, with 14,911 hold buffers (``BUFx2`` and ``BUFx4``, 1,173 um2)
 in it. The kit's hold cells (``HB1xp67`` to ``HB4xp67``), which
 ``dont_use`` bars with the smallest drive strengths, give a ``BUFx2``'s
 delay or more on 80% of its area, and the functional hold repairs now use
-them: layout Y8 has 13,579 hold cells and buffers (911.5 um2) and routes
-at 69.2% (``runs/1250lp-7.rst``). The shift repairs keep plain buffers, since
+them. Declared as packed rows, the aligner's one-bit prefetch arrays
+bring synthesis to 79,234 cells (19,630.6 um2), and layout Z2 has 13,179
+hold cells and buffers (904.1 um2) and routes at 69.6%
+(``runs/1250lp-8.rst``). The shift repairs keep plain buffers, since
 their delay on a path that functional mode shares is not held against
 functional setup.
 
@@ -1558,12 +1573,12 @@ are held against shift setup alone, and on three layouts of the mended RTL
 they took the path 9.3 to 43.0 ps below functional setup while shift hold
 kept 37.6 ps at FF. The skew repair on the routed database therefore also
 resizes, once a path misses functional setup, the cells of the paths under
-10 ps, with no buffer added or removed (on layout Y8 none missed, and
-``div_sync`` keeps 102.8 ps without a driver). The HB cells are weak
+10 ps, with no buffer added or removed (on layout Z2 none missed, and
+``div_sync`` keeps 135.1 ps without a driver). The HB cells are weak
 drivers, and no slew repair runs after the hold rounds, so the same stage
 then steps up every cell whose output is over its slew limit on the
-extracted wires, a hold cell to a ``BUFx2`` and a buffer to the next drive:
-on Y8, four ``HB1xp67``.
+extracted wires, a hold cell to a ``BUFx2`` and a buffer to the next drive
+(none on layout Z2).
 
 Hold
 ~~~~
@@ -1584,12 +1599,11 @@ The port budgets refer each input and output to the register nearest its
 clock's mean arrival, which the constraints choose when they are read.
 The stages behind the tree read their wires first, the placement estimate
 or the extracted routes, so that the register is chosen on the latencies
-they then time (``budgets_on_wires``, release 3.1 alone). Chosen on cell
-delays alone, it stood up to 35 ps off on layout Y7, and the shift repair
-padded every ingress input for that; bits 6 and 7 of both superframe
-counts fell 11.1 to 52.0 ps of setup below release 3.0's worst ingress
-input (``runs/1250lp-7.rst``). On layout Y8 they keep 671.7 to 680.5 ps
-against 609.7 ps.
+they then time (``budgets_on_wires``, release 3.1 alone). The hold
+repairs then pad an input only for the hold that the wired latencies ask
+for; on layout Z2 bits 6 and 7 of both superframe counts keep 627.7 to
+666.6 ps of setup against release 3.0's worst ingress input, 609.7 ps
+(``runs/1250lp-8.rst``).
 
 Skew repair
 ~~~~~~~~~~~

@@ -220,7 +220,9 @@ out again. ``make lp_equiv`` (EQUIVALENT, the placed netlist against the
 RTL with the registers free) and the gate-level bench (24 of 24 below)
 stand in; the two items are listed in ``signoff/pending`` with reasons
 that start with ``tool:``, since the check states that it pairs renamed
-registers.
+registers. That account of the cause was wrong: the check paired the
+one-bit ``queue_high`` and ``queue_late`` elements of different slots by
+their equal names, and the rest followed (``runs/1250lp-8.rst``).
 
 The second release run, at ``50acc4c`` (03:49 to 05:33, ``--out
 build/signoff_1250_lp_b``), gave::

@@ -650,3 +650,51 @@ are not measured yet.
      - 86.78 mW, IR drop 1.065%, 445 of 25,731 registers differ in
        ``rtl``
      - ``1250lp-7.rst``
+   * - release 3.1, layout Z1 (the aligner's prefetch arrays in packed
+       rows)
+     - ``197632b``
+     - clock report after routing: ``clk_root`` insertion 376.8 ps at SS,
+       over 350 ps
+     - +29.9 (route timing)
+     - 0
+     - +14.1 at FF (route timing)
+     - 0
+     - not run
+     - 79,234 cells synthesized
+     - ``1250lp-8.rst``
+   * - release 3.1, trials of the tree stage on Z1's placement (sink
+       clusters, root cells at the pin, SLVT upper levels, root cells
+       moved as a group)
+     - ``197632b``
+     - tree stage only; only the group move gave a register tree of
+       five levels (220.7 to 232.8 ps)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``clk_root`` mean arrival at SS 321.9 ps with the group move,
+       369.8 to 405.1 ps without
+     - ``1250lp-8.rst``
+   * - release 3.1, layout Z2 (clock root cells moved before the trees)
+     - ``e6f5312``
+     - ``lp_build``, ``lp_checks`` (``chC_sfc[7:6]`` 627.7 to 666.6 ps
+       against 609.7 ps), ``lp_equiv`` and ``lp_check_faults`` (12 of 12)
+       passed
+     - +11.4 (route timing)
+     - 0
+     - +14.2 at FF (route timing)
+     - 0
+     - 0
+     - 103,780 logic cells, 69.6% routed, SLVT 6.2%
+     - ``1250lp-8.rst``
+   * - releases 1.0 to 3.0 rebuilt, ``make THREADS=8 release_sums``
+     - ``e6f5312``
+     - every release's own checks passed; eight sums match
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - byte for byte as their release runs
+     - ``1250lp-8.rst``
