@@ -246,3 +246,27 @@ layout Y7's. ``signoff run ... --record --only size,placement,routing
 ``core_area_um2`` and ``wire_length_um`` (713,471) from Z2; the other
 figures of the row (slacks, power, endpoints, exceptions, bench) stay as
 recorded, each within 2% of this run's.
+
+The second release run, the same command at ``d220eac`` with ``--out
+build/signoff_1250_lp_b`` (12:03 to 14:10, alone but for the CI run's
+first 40 minutes), gave::
+
+   PASS  rtl          7 of 7 items passed, 5326 s
+   PASS  bench        17 of 17 items passed, 4247 s
+           note: the runs took 62 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 7367 s
+   PASS  gatesim      24 of 24 items passed, 7600 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS vicosa_cbr_1250_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of its ``report.json`` equals the first run's but the bench's
+run time (62.2 s against 78.1 s). ``signoff/pending`` is empty.
+
+CI from a clean clone of ``e6f5312`` (``env -i``, no HOME) passed in
+3,674 s with the release runs beside it; its ``signoff_lp_ci`` step took
+2,788 s of that.
+
+Not run this round: ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` from
+a clean clone at the last commit, which would rebuild the five layouts and
+sign them off in turn (about six hours on this machine).

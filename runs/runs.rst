@@ -698,3 +698,35 @@ are not measured yet.
      - not run
      - byte for byte as their release runs
      - ``1250lp-8.rst``
+   * - release 3.1, layout Z2, first release run
+     - ``e6f5312``
+     - SIGNOFF FAIL: 28 checks pass, ``rtl`` 7 of 7; ``record`` fails on
+       the wire length (2.7% over layout Y7's row)
+     - +18.2 (sign-off)
+     - 0
+     - +12.2 at FF (sign-off)
+     - 0
+     - 0 (``drc``)
+     - 87.70 mW, IR drop 0.998%, 79,223 cells synthesized
+     - ``1250lp-8.rst``
+   * - release 3.1, layout Z2, record row renewed (``--record --only
+       size,placement,routing``)
+     - ``d220eac``
+     - SIGNOFF PARTIAL, three checks, five figures written
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - wire length 713,471 um
+     - ``1250lp-8.rst``
+   * - release 3.1, layout Z2, second release run
+     - ``d220eac``
+     - SIGNOFF PASS, 29 checks, nothing open
+     - +18.2 (sign-off)
+     - 0
+     - +12.2 at FF (sign-off)
+     - 0
+     - 0 (``drc``)
+     - 87.70 mW, IR drop 0.998%
+     - ``1250lp-8.rst``
