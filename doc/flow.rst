@@ -323,8 +323,9 @@ With ``clock_root_at_pin`` (release 3.1), the scan muxes of ``clk_root``
 and the divided clocks, the divider and the delay line first move as one
 group to the pin's column, halfway from the pin to the centre of the
 register clock pins, since global placement may leave them far towards the
-west edge's ``scan_clk`` and ``scan_mode``. The trees are built behind the scan muxes with LVT buffers, a 70 ps slew aim
-at SS and 40 ps of skew at most. The eleven SRAM clock pins are taken off
+west edge's ``scan_clk`` and ``scan_mode``. The trees are built behind the
+scan muxes with LVT buffers, a 70 ps slew aim at SS and 40 ps of skew at
+most. The eleven SRAM clock pins are taken off
 before the build and each gets a copy of the nearest leaf buffer afterwards,
 because the builder would otherwise clock them on a tree of their own, well
 ahead of the registers.
